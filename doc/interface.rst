@@ -592,9 +592,9 @@ The value ``q`` of the 1/w plane is inverted to ``w``:
      read from a 128-entry table.
   2. ``D1 = (2^34 - X * Y0) >> 14`` and ``Y1 = (Y0 * D1) >> 11``.
   3. ``D2 = (2^42 - X * Y1) >> 13`` and ``Y2 = (Y1 * D2) >> 20``.
-  4. ``Y2`` is below ``2^26``. If bit 25 of ``Y2`` is set, the mantissa is
-     bits 24:2 of ``Y2`` and the biased exponent ``E = 253 - e``.
-     Otherwise the mantissa is bits 23:1 and ``E = 252 - e``.
+  4. ``Y2`` lies between ``2^25`` and ``2^26 - 1`` for every mantissa
+     (the reference model checks all 2^23 of them). The mantissa is bits
+     24:2 of ``Y2`` and the biased exponent ``E = 253 - e``.
   5. The sign is that of ``q``; ``E`` of 0 or less gives a zero.
 
 ``Y0``, ``Y1`` and ``Y2`` approximate ``1 / x`` with ``x = X / 2^23`` at
