@@ -1,0 +1,150 @@
+// Truncating FP32 multiply in three stages.
+module siu_fp_mult (
+  input  logic [2:0]  stage_clk,      // gated clocks of the three register stages
+  input  logic [31:0] operand_a,      // Booth recoded
+  input  logic [31:0] operand_b,
+  output logic [31:0] product
+);
+
+  localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
+
+  localparam logic [1:0] KIND_NORMAL = 2'd0;
+  localparam logic [1:0] KIND_ZERO = 2'd1;
+  localparam logic [1:0] KIND_INFINITY = 2'd2;
+  localparam logic [1:0] KIND_NAN = 2'd3;
+
+  // STAGE 1 CLASSES AND PARTIAL PRODUCTS
+
+  logic [7:0] exponent_a;
+  logic [7:0] exponent_b;
+  logic nan_in;
+  logic infinite_in;
+  logic zero_in;
+  logic [1:0] kind;
+
+  assign exponent_a = operand_a[30:23];
+  assign exponent_b = operand_b[30:23];
+
+  assign nan_in = (exponent_a == 8'hFF && operand_a[22:0] != 23'd0) || (exponent_b == 8'hFF && operand_b[22:0] != 23'd0);
+  assign infinite_in = exponent_a == 8'hFF || exponent_b == 8'hFF;
+  assign zero_in = exponent_a == 8'd0 || exponent_b == 8'd0;
+
+  always_comb begin
+    if (nan_in || (infinite_in && zero_in)) begin
+      kind = KIND_NAN;
+    end else if (infinite_in) begin
+      kind = KIND_INFINITY;
+    end else if (zero_in) begin
+      kind = KIND_ZERO;
+    end else begin
+      kind = KIND_NORMAL;
+    end
+  end
+
+  logic [47:0] partial_sum;
+  logic [47:0] partial_carry;
+
+  siu_booth_mult #(
+    .MULTIPLICAND_WIDTH (24),
+    .MULTIPLIER_WIDTH   (24)
+  ) u_mult (
+    .multiplicand ({1'b1, operand_b[22:0]}),
+    .multiplier   ({1'b1, operand_a[22:0]}),
+    .addend       (48'd0),
+    .sum          (partial_sum),
+    .carry        (partial_carry)
+  );
+
+  logic [47:0] partial_sum_s1;
+  logic [47:0] partial_carry_s1;
+  logic        sign_s1;
+  logic [1:0]  kind_s1;
+  logic [9:0]  exponent_s1;     // e(a) + e(b) - 127, two's complement
+
+  always_ff @(posedge stage_clk[0]) begin
+    partial_sum_s1 <= partial_sum;
+    partial_carry_s1 <= partial_carry;
+    sign_s1 <= operand_a[31] ^ operand_b[31];
+    kind_s1 <= kind;
+    exponent_s1 <= {2'd0, exponent_a} + {2'd0, exponent_b} - 10'd127;
+  end
+
+  // STAGE 2 FINAL ADDER
+
+  // The adder forms all 48 bits and truncation only follows it, so a rounding mode can reuse it.
+  logic [47:0] full_product;
+  logic [22:0] unused_product_low;
+
+  siu_prefix_adder #(
+    .WIDTH (48)
+  ) u_adder (
+    .a   (partial_sum_s1),
+    .b   (partial_carry_s1),
+    .sum (full_product)
+  );
+
+  assign unused_product_low = full_product[22:0];
+
+  logic [9:0] exponent_high;
+
+  assign exponent_high = exponent_s1 + 10'd1;
+
+  logic [24:0] product_high_s2;
+  logic        sign_s2;
+  logic [1:0]  kind_s2;
+  logic [7:0]  exponent_low_s2;
+  logic [7:0]  exponent_high_s2;
+  logic        underflow_low_s2;
+  logic        underflow_high_s2;
+  logic        overflow_low_s2;
+  logic        overflow_high_s2;
+
+  always_ff @(posedge stage_clk[1]) begin
+    product_high_s2 <= full_product[47:23];
+    sign_s2 <= sign_s1;
+    kind_s2 <= kind_s1;
+    exponent_low_s2 <= exponent_s1[7:0];
+    exponent_high_s2 <= exponent_high[7:0];
+    underflow_low_s2 <= exponent_s1[9] || exponent_s1 == 10'd0;
+    underflow_high_s2 <= exponent_high[9] || exponent_high == 10'd0;
+    overflow_low_s2 <= !exponent_s1[9] && exponent_s1 >= 10'd255;
+    overflow_high_s2 <= !exponent_high[9] && exponent_high >= 10'd255;
+  end
+
+  // STAGE 3 NORMALIZE AND PACK
+
+  logic high;
+  logic [22:0] mantissa;
+  logic [7:0] exponent;
+  logic underflow;
+  logic overflow;
+  logic [31:0] packed_value;
+
+  assign high = product_high_s2[24];
+  assign mantissa = high ? product_high_s2[23:1] : product_high_s2[22:0];
+  assign exponent = high ? exponent_high_s2 : exponent_low_s2;
+  assign underflow = high ? underflow_high_s2 : underflow_low_s2;
+  assign overflow = high ? overflow_high_s2 : overflow_low_s2;
+
+  always_comb begin
+    case (kind_s2)
+      KIND_NORMAL: begin
+        if (underflow) begin
+          packed_value = {sign_s2, 31'd0};
+        end else if (overflow) begin
+          packed_value = {sign_s2, 8'hFF, 23'd0};
+        end else begin
+          packed_value = {sign_s2, exponent, mantissa};
+        end
+      end
+      KIND_ZERO: packed_value = {sign_s2, 31'd0};
+      KIND_INFINITY: packed_value = {sign_s2, 8'hFF, 23'd0};
+      default: packed_value = CANONICAL_NAN;
+    endcase
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    product <= packed_value;
+  end
+
+endmodule
