@@ -341,7 +341,10 @@ three setup packets are pending (two in the setup buffer and one in the
 skid register), so the count cannot wrap past a pending one.
 
 The write of a setup packet travels with one beat, to all four partitions
-at once, and takes effect after that beat: samples of that beat and of
+at once. That beat is the one that issues the last sample of the quads
+accepted before the setup packet, or a later beat that comes before the
+first sample of a quad accepted after it. The write takes effect after its
+beat: samples of that beat and of
 earlier beats use the old gradients, and samples of later beats the new
 ones. The write uses a beat in which no lane reads its gradient memory. A
 lane reads its memory only when its sample's slot differs from the slot of

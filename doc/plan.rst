@@ -92,23 +92,27 @@ repipelining during closure.
      - 1
      - A+6
    * - plane evaluation
-     - 3
-     - A+9
+     - 4
+     - A+10
    * - reciprocal (seed and two steps)
      - 8
-     - A+17
+     - A+18
    * - final multiply, truncate, pack
      - 3
-     - A+20
-   * - result register (buffer bypassed), partition output register
-     - 2
+     - A+21
+   * - partition output register (result buffer bypassed)
+     - 1
      - A+22
-   * - top return register, drain, output register, transfer
+   * - top return register, return FIFO, output register, transfer
      - 4
      - A+26
 
 The partition's share is 17 edges from capture to its output register, the
-top's 9.
+top's 9. Plane evaluation takes four stages rather than the three first
+planned, because its signed three-term sum and normalization did not fit
+three stages at 941 ps in a trial synthesis of the lane. The stage was found in the partition's output: a
+result whose buffer is empty and whose pop is outstanding goes from the
+final multiply straight into the output register.
 
 Clocks and resets
 -----------------
