@@ -1,6 +1,6 @@
 // Top level of the sample-shading interpolation unit.
 module siu_top #(
-  parameter int WINDOW_QUADS = 2
+  parameter int WINDOW_QUADS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
