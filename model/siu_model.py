@@ -101,7 +101,7 @@ def reciprocal(q):
     return _pack(sign, 252 - exponent, y2 >> 1 & MANTISSA_MASK)
 
 
-def fmul_trunc(a, b):
+def fmul(a, b, round_nearest=False):
     sign_a, exponent_a, mantissa_a = _fields(a)
     sign_b, exponent_b, mantissa_b = _fields(b)
     sign = sign_a ^ sign_b
@@ -118,9 +118,27 @@ def fmul_trunc(a, b):
         return sign << 31
 
     product = (1 << 23 | mantissa_a) * (1 << 23 | mantissa_b)
-    if product >> 47:
-        return _pack(sign, exponent_a + exponent_b - 126, product >> 24 & MANTISSA_MASK)
-    return _pack(sign, exponent_a + exponent_b - 127, product >> 23 & MANTISSA_MASK)
+    shift = 24 if product >> 47 else 23
+    exponent = exponent_a + exponent_b - 150 + shift
+    significand = product >> shift
+
+    if round_nearest:
+        guard = product >> (shift - 1) & 1
+        sticky = product & ((1 << (shift - 1)) - 1) != 0
+        if guard and (sticky or significand & 1):
+            significand += 1
+            if significand >> 24:
+                significand = 1 << 23
+                exponent += 1
+    return _pack(sign, exponent, significand & MANTISSA_MASK)
+
+
+def fmul_trunc(a, b):
+    return fmul(a, b)
+
+
+def fmul_round(a, b):
+    return fmul(a, b, round_nearest=True)
 
 
 def sample_offset(sample_pos_regs, pixel, sample):
@@ -177,8 +195,16 @@ def read_item(address, expected):
 
 # BLOCK MODEL
 
+# The base revision truncates whatever MODE.ROUND holds. The ECO revision
+# rounds the final multiplies to nearest even while the shadow's ROUND is set.
+REVISIONS = ("base", "eco")
+
+
 class SiuModel:
-    def __init__(self):
+    def __init__(self, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -249,6 +275,7 @@ class SiuModel:
             raise ValueError(f"quad reads gradient slot {slot}, which no setup packet has written")
         di_dx, di_dy, dj_dx, dj_dy, dw_dx, dw_dy = self.gradients[slot]
 
+        round_nearest = self.revision == "eco" and bool(self.shadow_mode & 1)
         covered = [index for index in range(16) if coverage >> index & 1]
         lanes = []
         for index in covered:
@@ -258,14 +285,16 @@ class SiuModel:
             j_over_w = plane_eval(origin_j, dj_dx, dj_dy, ox, oy)
             w = reciprocal(plane_eval(origin_w, dw_dx, dw_dy, ox, oy))
             last = int(index == covered[-1])
-            lanes.append(lane_word(last, tag, pixel, sample, fmul_trunc(i_over_w, w), fmul_trunc(j_over_w, w)))
+            i = fmul(i_over_w, w, round_nearest)
+            j = fmul(j_over_w, w, round_nearest)
+            lanes.append(lane_word(last, tag, pixel, sample, i, j))
         return lanes
 
 
 # STIMULUS FILES
 
-def run_stimulus(words):
-    model = SiuModel()
+def run_stimulus(words, revision="base"):
+    model = SiuModel(revision)
     lanes = []
     for line, word in enumerate(words):
         command = _bits(word, 248, 8)
@@ -334,9 +363,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Expected output of a Pyrolusite-SIU stimulus file")
     parser.add_argument("stimulus", help="NAME.stim.hex")
     parser.add_argument("expected", help="NAME.exp.hex to write")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="eco: MODE.ROUND selects round-to-nearest-even")
     arguments = parser.parse_args(argv)
 
-    lanes = run_stimulus(read_hex(arguments.stimulus, "stim"))
+    lanes = run_stimulus(read_hex(arguments.stimulus, "stim"), arguments.revision)
     write_hex(arguments.expected, lanes, "exp")
     print(f"{arguments.expected}: {len(lanes)} samples")
     return 0

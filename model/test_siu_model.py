@@ -231,6 +231,87 @@ def check_multiply_cases():
         assert result == expected, f"fmul_trunc {name}: 0x{result:08X}, expected 0x{expected:08X}"
 
 
+# ROUNDING OF THE ECO REVISION
+
+ROUNDING_CASES = [
+    # The truncation case above: the significand 0xC00001 is odd and the rest
+    # is exactly half, so it goes up to 0xC00002.
+    ("tie rounds odd up", (0x3FC00000, 0x3F800001), 0x3FC00001, 0x3FC00002),
+    ("negative tie", (0xBFC00000, 0x3F800001), 0xBFC00001, 0xBFC00002),
+
+    # (1 + 3 * 2^-23) * 1.5: P = 3 * 2^45 + 9 * 2^22, bits 45:23 = 0xC00004
+    # and the rest 2^22, a tie with an even significand, which stays.
+    ("tie keeps even", (0x3F800003, 0x3FC00000), 0x3FC00004, 0x3FC00004),
+
+    # (1.5 + 2^-22) * 1.5: P = 9 * 2^44 + 3 * 2^23, bit 47 set, bits 47:24 =
+    # 9 * 2^20 + 1 and the rest 2^23, a tie that goes up to an even 0x900002.
+    ("tie with bit 47 set", (0x3FC00002, 0x3FC00000), 0x40100001, 0x40100002),
+
+    # (1.5 + 2^-23) * 1.5: P = 9 * 2^44 + 3 * 2^22, bit 47 set. The guard is
+    # bit 23 and bit 22 alone makes the rest more than half.
+    ("bit 22 is sticky with bit 47 set", (0x3FC00001, 0x3FC00000), 0x40100000, 0x40100001),
+
+    # (1 + 2^-23)^2: P = 2^46 + 2^24 + 1, the guard bit 22 is clear.
+    ("below half", (0x3F800001, 0x3F800001), 0x3F800002, 0x3F800002),
+
+    # (1 + 2^-23) * (2 - 2^-22): P = 2^47 - 2, bits 46:23 all ones with the
+    # guard set. The significand carries out and becomes 2^23 one exponent up.
+    ("carry into the exponent", (0x3F800001, 0x3FFFFFFE), 0x3FFFFFFF, 0x40000000),
+
+    # M = 0x842108 and 0xF80000: P = 2^47 - 2^22 exactly, a tie on an odd
+    # significand that carries out.
+    ("tie carries out", (0x3F842108, 0x3FF80000), 0x3FFFFFFF, 0x40000000),
+
+    # The carry case with E = 254 + 127 - 127 = 254 before rounding and 255
+    # after it.
+    ("overflow after rounding", (0x7F000001, 0x3FFFFFFE), MAX_FINITE, POSITIVE_INFINITY),
+    ("negative overflow after rounding", (0x7F000001, 0xBFFFFFFE), 0xFF7FFFFF, NEGATIVE_INFINITY),
+
+    # The carry case with E = 1 + 126 - 127 = 0 before rounding, a zero when
+    # truncated, and the smallest normal after it.
+    ("smallest normal after rounding", (0x00800001, 0x3F7FFFFE), 0, MIN_NORMAL),
+    ("negative smallest normal after rounding", (0x80800001, 0x3F7FFFFE), NEGATIVE_ZERO, 0x80800000),
+]
+
+
+@pytest.mark.parametrize("name, operands, truncated, rounded", ROUNDING_CASES,
+                         ids=[case[0] for case in ROUNDING_CASES])
+def test_rounding_cases(name, operands, truncated, rounded):
+    assert siu.fmul_trunc(*operands) == truncated
+    assert siu.fmul(*operands) == truncated
+    assert siu.fmul_round(*operands) == rounded
+    assert siu.fmul(*operands, round_nearest=True) == rounded
+
+
+def test_rounding_leaves_exact_and_special_products():
+    for name, arguments, expected in MULTIPLY_SPECIAL_CASES + MULTIPLY_CASES[2:]:
+        result = siu.fmul_round(*arguments)
+        assert result == expected, f"fmul_round {name}: 0x{result:08X}, expected 0x{expected:08X}"
+
+
+def random_normal(rng):
+    return rng.getrandbits(1) << 31 | rng.randint(1, 254) << 23 | rng.getrandbits(23)
+
+
+# The product of two FP32 values is exact in double precision, and packing a
+# double into FP32 rounds to nearest even, so it checks fmul_round wherever
+# the result is normal.
+def test_rounding_against_ieee():
+    rng = random.Random(7)
+    checked = 0
+    for _ in range(100000):
+        a = random_normal(rng)
+        b = random_normal(rng)
+        exact = value_of(a) * value_of(b)
+        if not 2.0**-126 <= abs(exact) < 2.0**128 - 2.0**103:
+            continue
+        assert siu.fmul_round(a, b) == bits_of(exact), f"0x{a:08X} * 0x{b:08X}"
+        truncated = siu.fmul_trunc(a, b)
+        assert abs(value_of(truncated)) <= abs(exact)
+        checked += 1
+    assert checked > 40000
+
+
 # ACCURACY ON PERSPECTIVE TRIANGLES
 
 def random_triangle(rng):
@@ -483,6 +564,45 @@ def test_stimulus_errors():
 
 
 # REGISTERS AND RESETS
+
+def test_round_mode_by_revision():
+    with pytest.raises(ValueError):
+        siu.SiuModel(revision="next")
+
+    words = [
+        setup_item(3, GRADIENTS_B),
+        siu.write_item(siu.MODE, 1),
+        quad_item(0xFFFF, 3, 1),
+        siu.stimulus_word(siu.COMMAND_COMMIT),
+        quad_item(0xFFFF, 3, 2),
+        siu.write_item(siu.MODE, 0),
+        siu.stimulus_word(siu.COMMAND_COMMIT),
+        quad_item(0xFFFF, 3, 3),
+    ]
+    base = siu.run_stimulus(words)
+    eco = siu.run_stimulus(words, revision="eco")
+    assert base == siu.run_stimulus(words, revision="base")
+
+    # Only the quad accepted while the shadow holds ROUND differs, and only in i and j
+    assert eco[:16] == base[:16]
+    assert eco[32:] == base[32:]
+    assert [word >> 64 for word in eco[16:32]] == [word >> 64 for word in base[16:32]]
+    assert eco[16:32] != base[16:32]
+
+    model = siu.SiuModel(revision="eco")
+    model.ahb_write(siu.MODE, 1)
+    model.commit()
+    model.setup(siu.setup_packet(3, GRADIENTS_B))
+    reset = [siu.SAMPLE_POS_RESET] * 4
+    for word in model.quad(siu.quad_packet(0xFFFF, 3, 2, *ORIGINS)):
+        lane = siu.lane_fields(word)
+        ox, oy = siu.sample_offset(reset, lane["pixel"], lane["sample"])
+        w = siu.reciprocal(siu.plane_eval(ORIGINS[2], GRADIENTS_B[4], GRADIENTS_B[5], ox, oy))
+        i_over_w = siu.plane_eval(ORIGINS[0], GRADIENTS_B[0], GRADIENTS_B[1], ox, oy)
+        j_over_w = siu.plane_eval(ORIGINS[1], GRADIENTS_B[2], GRADIENTS_B[3], ox, oy)
+        assert lane["i"] == siu.fmul_round(i_over_w, w)
+        assert lane["j"] == siu.fmul_round(j_over_w, w)
+
 
 def test_registers():
     model = siu.SiuModel()

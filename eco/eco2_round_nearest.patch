@@ -1,0 +1,189 @@
+--- a/rtl/siu_fp_mult.sv
++++ b/rtl/siu_fp_mult.sv
+@@ -1,6 +1,7 @@
+-// Truncating FP32 multiply in three stages.
++// FP32 multiply in three stages, truncating or rounding to nearest even.
+ module siu_fp_mult (
+   input  logic [2:0]  stage_clk,      // gated clocks of the three register stages
++  input  logic        round,          // static while samples are in flight
+   input  logic [31:0] operand_a,      // Booth recoded
+   input  logic [31:0] operand_b,
+   output logic [31:0] product
+@@ -71,9 +72,7 @@
+ 
+   // STAGE 2 FINAL ADDER
+ 
+-  // The adder forms all 48 bits and truncation only follows it, so a rounding mode can reuse it.
+   logic [47:0] full_product;
+-  logic [22:0] unused_product_low;
+ 
+   siu_prefix_adder #(
+     .WIDTH (48)
+@@ -83,13 +82,18 @@
+     .sum (full_product)
+   );
+ 
+-  assign unused_product_low = full_product[22:0];
++  // The low product bits settle early in the adder, so the sticky OR is
++  // taken here and only one bit of it is registered.
++  logic sticky_low;
++
++  assign sticky_low = |full_product[21:0];
+ 
+   logic [9:0] exponent_high;
+ 
+   assign exponent_high = exponent_s1 + 10'd1;
+ 
+-  logic [24:0] product_high_s2;
++  logic [25:0] product_high_s2;   // product bits 47:22
++  logic        sticky_s2;         // OR of product bits 21:0
+   logic        sign_s2;
+   logic [1:0]  kind_s2;
+   logic [7:0]  exponent_low_s2;
+@@ -100,7 +104,8 @@
+   logic        overflow_high_s2;
+ 
+   always_ff @(posedge stage_clk[1]) begin
+-    product_high_s2 <= full_product[47:23];
++    product_high_s2 <= full_product[47:22];
++    sticky_s2 <= sticky_low;
+     sign_s2 <= sign_s1;
+     kind_s2 <= kind_s1;
+     exponent_low_s2 <= exponent_s1[7:0];
+@@ -111,20 +116,43 @@
+     overflow_high_s2 <= !exponent_high[9] && exponent_high >= 10'd255;
+   end
+ 
+-  // STAGE 3 NORMALIZE AND PACK
++  // STAGE 3 NORMALIZE, ROUND AND PACK
+ 
+   logic high;
++  logic [22:0] fraction;
++  logic guard;
++  logic sticky;
++  logic round_up;
++  logic ones_high;                // fraction bits all set, bit 47 set
++  logic ones_low;                 // fraction bits all set, bit 47 clear
++  logic carry;
+   logic [22:0] mantissa;
+   logic [7:0] exponent;
+   logic underflow;
+   logic overflow;
+   logic [31:0] packed_value;
+ 
+-  assign high = product_high_s2[24];
+-  assign mantissa = high ? product_high_s2[23:1] : product_high_s2[22:0];
+-  assign exponent = high ? exponent_high_s2 : exponent_low_s2;
+-  assign underflow = high ? underflow_high_s2 : underflow_low_s2;
+-  assign overflow = high ? overflow_high_s2 : overflow_low_s2;
++  assign high = product_high_s2[25];
++  assign fraction = high ? product_high_s2[24:2] : product_high_s2[23:1];
++  assign guard = high ? product_high_s2[1] : product_high_s2[0];
++  assign sticky = sticky_s2 || (high && product_high_s2[0]);
++
++  // Ties go to even
++  assign round_up = round && guard && (sticky || fraction[0]);
++
++  // The carry out is taken straight from the register bits of both alignments,
++  // so the exponent select does not wait for the incremented fraction.
++  assign ones_high = &product_high_s2[24:2];
++  assign ones_low = &product_high_s2[23:1];
++  assign carry = round_up && (high ? ones_high : ones_low);
++  assign mantissa = fraction + 23'(round_up);
++
++  // A carry out of the fraction leaves it at zero, so the significand is
++  // 2^23 one exponent up. It can only happen with bit 47 clear, because
++  // (2^24 - 1)^2 is below 2^48 - 2^24, so it takes the exponent of the high case.
++  assign exponent = (high || carry) ? exponent_high_s2 : exponent_low_s2;
++  assign underflow = (high || carry) ? underflow_high_s2 : underflow_low_s2;
++  assign overflow = (high || carry) ? overflow_high_s2 : overflow_low_s2;
+ 
+   always_comb begin
+     case (kind_s2)
+--- a/rtl/siu_lane.sv
++++ b/rtl/siu_lane.sv
+@@ -45,7 +45,7 @@
+   logic         sample_valid;
+   logic         write_valid;
+   logic         pop;
+-  logic         round_mode;                 // no load while rounding is not implemented
++  logic         round_mode;
+   logic [11:0]  sample_info;                // end, last, tag, pixel, sample
+   logic [5:0]   sample_slot;
+   logic [4:0]   offset_x;
+@@ -296,6 +296,7 @@
+ 
+   siu_fp_mult u_mult_i (
+     .stage_clk (stage_clk[16:14]),
++    .round     (round_mode),
+     .operand_a (g_waiting[13].values[63:32]),
+     .operand_b (weight),
+     .product   (result_i)
+@@ -303,6 +304,7 @@
+ 
+   siu_fp_mult u_mult_j (
+     .stage_clk (stage_clk[16:14]),
++    .round     (round_mode),
+     .operand_a (g_waiting[13].values[31:0]),
+     .operand_b (weight),
+     .product   (result_j)
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -380,9 +380,8 @@
+      - ``MODE``
+      - RW
+      - 0x00000000
+-     - Bit 0 ``ROUND``: rounding of the final multiplies, reserved for
+-       round-to-nearest-even. This revision truncates whatever its value.
+-       Bits 31:1 read as zero.
++     - Bit 0 ``ROUND``: rounding of the final multiplies, 0 to truncate
++       and 1 to round to nearest with ties to even. Bits 31:1 read as zero.
+    * - 0x04
+      - ``COMMIT``
+      - WO
+@@ -515,7 +514,8 @@
+ * a result whose biased exponent would be 255 or more is an infinity of
+   the result's sign;
+ * every NaN produced is the canonical NaN 0x7FC00000;
+-* every result is truncated (rounded toward zero), never rounded up.
++* every result is truncated (rounded toward zero), except the final
++  multiplies while ``MODE.ROUND`` is set.
+ 
+ For a finite nonzero FP32 value ``a`` we write ``e(a)`` for its biased
+ exponent and ``M(a) = 2^23 + mantissa`` for its 24-bit significand, so
+@@ -615,13 +615,28 @@
+ * a NaN operand, or zero times infinity, gives the canonical NaN;
+ * otherwise an infinite operand gives an infinity, and a zero operand a
+   zero, with the exclusive OR of the signs;
+-* otherwise ``P = M(a) * M(b)`` (48 bits). If bit 47 of ``P`` is set, the
+-  mantissa is bits 46:24 and ``E = e(a) + e(b) - 126``; else the mantissa
+-  is bits 45:23 and ``E = e(a) + e(b) - 127``. The sign is the exclusive
+-  OR of the signs, and ``E`` is limited as above.
+-
+-``MODE.ROUND`` is wired to these multipliers as ``cfg_round`` and has no
+-effect in this revision.
++* otherwise ``P = M(a) * M(b)`` (48 bits), normalized by one bit. If bit
++  47 of ``P`` is set, the 24-bit significand ``F`` is bits 47:24, the guard
++  bit ``G`` is bit 23, the sticky bit ``S`` is the OR of bits 22:0 and
++  ``E = e(a) + e(b) - 126``. Else ``F`` is bits 46:23, ``G`` is bit 22,
++  ``S`` is the OR of bits 21:0 and ``E = e(a) + e(b) - 127``.
++* with ``MODE.ROUND`` clear, ``F`` is kept as it is (truncation). With
++  ``MODE.ROUND`` set, one is added to ``F`` when ``G`` is set and either
++  ``S`` or bit 0 of ``F`` is set (round to nearest, ties to even). If the
++  addition carries out of 24 bits, ``F`` becomes 2^23 and ``E`` increases
++  by one.
++* the mantissa is the 23 bits of ``F`` below its leading one, the sign is
++  the exclusive OR of the signs, and ``E`` is then limited as above. A
++  product that rounds up to ``E = 255`` is an infinity, and one that rounds
++  up from ``E = 0`` to ``E = 1`` is the smallest normal number.
++
++The core's shadow of ``MODE.ROUND`` reaches these multipliers as
++``cfg_round``. Because a quad uses the configuration in force at its
++acceptance, every sample of a quad is rounded the same way. The rounding
++carry can only occur when bit 47 of ``P`` is clear, since
++``(2^24 - 1)^2 < 2^48 - 2^24``. The reference model rounds only when it is
++built with ``revision="eco"``, so expectations of the base revision do not
++change.
+ 
+ Accuracy
+ ~~~~~~~~
