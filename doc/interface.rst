@@ -639,8 +639,9 @@ Throughput and latency
   and ``o_ready`` held high, leaves at four samples a cycle once the
   pipeline has filled: 4000 samples per 1000 cycles, counted from the
   first output transfer to the last.
-* With the block idle, a fully covered quad's first sample leaves at most
-  28 cycles after its acceptance edge: the latency
+* With the block idle, a fully covered quad's first sample leaves exactly
+  26 cycles after its acceptance edge (the requirement allows 28): the
+  latency
   is the number of ``clk`` cycles from the rising edge at which the quad is
   accepted to the rising edge at which its first sample is transferred.
 * Refill of the window is one quad a cycle, so sparse coverage (one sample
