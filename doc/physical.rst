@@ -1,0 +1,470 @@
+Physical design
+===============
+
+Pyrolusite-SIU is built in two levels on the ASAP7 PDK. The partition
+``siu_lane`` is placed and hardened once and used four times as
+``u_lane0`` to ``u_lane3`` under the top level ``siu_top``. Both levels run
+through OpenROAD-flow-scripts, driven from the root ``Makefile``, with the
+block settings in ``flow/<level>/config.mk`` and the block scripts beside it.
+Every placement decision is made by a script that finds its objects by
+query: macros by master name, partitions by instance name and pins by port
+name patterns.
+
+Partition floorplan
+-------------------
+
+The partition is a rectangle of 84.132 x 146.34 um (core 81.972 x 144.18 um,
+1.08 um margin) routed on M1 to M6. Data enters on the south edge, runs north
+through the gradient RAM read, the plane evaluation and the reciprocal, and
+comes back south through the final multiplies to the result buffer, whose
+outputs leave again on the south edge.
+
+We sized the outline from a synthesis of the full RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after synthesis
+     - 30,812 (3,720 flops, 22 clock gates)
+   * - Standard cell area after synthesis
+     - 3,885 um2
+   * - Scan flop swap (3,720 x 0.073 um2)
+     - +271 um2
+   * - ``fakeram7_64x256`` (33.25 x 46.80 um)
+     - 1,556 um2
+   * - Two ``fakeregfile_32x46`` (6.08 x 16.80 um)
+     - 204 um2
+   * - Core area at 50% starting utilization
+     - 11,832 um2
+
+The aspect ratio follows from the top level. Four partitions, three 12 um
+channels and a 40 um strip form a 2:1 top only if the partition height is
+``2 W - 22 um`` for a partition width ``W``. With the core area above this
+gives 84.132 um wide (1,558 sites) and 146.34 um high (542 rows), 1.74:1,
+and a core of 11,819 um2. The starting utilization measured after tapcells
+and tie cells is given under Status below. If the synthesized area moves by
+more than a few percent before the floorplan is frozen, the outline is
+derived again the same way, and the die and core areas in both
+``config.mk`` files change together.
+
+Macros are placed by ``flow/siu_lane/floorplan.tcl``:
+
+* The gradient RAM stands against the east edge at the top of the north
+  half, in R0, so its pins (all on its west edge, M4) face the logic.
+* The two result register files stand against the east edge, stacked, in
+  R0 with their pins facing west. The lower one starts 10.8 um above the
+  core edge, which leaves room for the result output registers next to the
+  ``res_`` pins.
+* Rows are cut 2.16 um around each macro in x and 1.08 um in y. These
+  keep-outs keep cells off the macro pins and give the router a clear M2 and
+  M3 approach to the M4 pins.
+* A 5.4 um band west of the RAM pin edge carries a partial blockage of 40%
+  during global placement. The RAM needs 50 ps of hold on every input at
+  every corner, about five hold buffers per input, and the band keeps room
+  for them next to the pins after the tree is built. The blockage is removed
+  before legalization (``flow/lib/pre_detail_place.tcl``), since the
+  legalizer treats it as hard and would strand the row-end cells inside it.
+  The check holds the placed band to at most 60% of its area.
+
+Partition pins
+--------------
+
+Every signal pin is on the south edge, on M5, in the order below from west
+to east. Each group takes a stretch of the edge in proportion to its pin
+count, and its pins are spread evenly over that stretch, one to an M5 track
+and in bit order. The control group is centred so that ``clk`` sits at the
+middle of the edge, and the ``grd_`` bus is split around it. The pins are
+placed by ``::siu::place_edge_groups`` in ``flow/lib/floorplan.tcl`` from the
+groups listed in ``flow/siu_lane/setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+   * - Issue
+     - ``iss_*``
+     - 125
+   * - Gradient, low half
+     - ``grd_valid``, ``grd_slot``, ``grd_data[95:0]``
+     - 103
+   * - Control
+     - ``rst_n``, ``cfg_round``, ``scan_in``, ``scan_en``, ``clk``, ``test_mode``, ``scan_out``
+     - 9
+   * - Gradient, high half
+     - ``grd_data[191:96]``
+     - 96
+   * - Results
+     - ``res_*`` (``res_pop`` included)
+     - 78
+
+Partition port budgets
+----------------------
+
+Every partition port is registered on both sides, so each budget covers one
+flop, one buffer and a short wire outside the partition. The port delays of
+``constraints/siu_lane_func.sdc`` count from the mean clock arrival at the
+partition registers, like those of the top. We derived them from the
+slow-corner LVT scan flop (``SDFHx2``) at 20 to 40 ps of clock slew and a few
+fF of load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Input (ps)
+     - Output (ps)
+   * - Top flop clock to output
+     - 80
+     -
+   * - Port buffer and wire across the channel (10 um)
+     - 30
+     - 30
+   * - Top flop setup
+     -
+     - 35
+   * - Residual skew between top and partition registers
+     - 30
+     - 30
+   * - Margin
+     - 20
+     - 65
+   * - Port delay in the SDC
+     - 160
+     - 160
+
+The rest of the period (941 - 160 - 28 ps of uncertainty) is left for the
+wire from the pin to the partition flop, which stands next to the pin. The
+test inputs and ``scan_out`` come straight from top ports and get 300 ps.
+``rst_n`` of the partition comes from a retiming flop of the top and is
+timed like any other registered input.
+
+Top floorplan
+-------------
+
+Synthesis of the top gave 25,289 instances: 25,280 standard cells (7,404
+flops and 60 clock gates), the five register files and the four partitions.
+Its own cell area is about 3,640 um2, 4,180 um2 after the scan swap, so the
+strip runs at about 30% and is sized by the partition row rather than by the
+top logic.
+
+The top is 375.84 x 187.92 um, exactly 2:1 with the long edge south, routed
+on M1 to M7. Its width is four partitions (4 x 84.132 um), three channels of
+11.988 um (222 sites, the widest whole number of sites under 12 um) and
+1.674 um at each side. Its height is the partition (146.34 um), the strip
+under it (39.42 um) and two 1.08 um margins.
+
+* The partitions stand in one row against the north edge of the core, R0
+  with pins facing south, ``u_lane0`` west to ``u_lane3`` east.
+* The rows above the strip are removed, so the channels and the slivers
+  beside the row stay plain and all top logic is placed in the strip.
+* The five ``fakeregfile_64x64`` stand in a row in the north part of the
+  strip at its west end, 10.8 um from the west edge for the AHB-Lite slave
+  and 4.32 um below the partitions for the transport registers of lane 0.
+  Orientations run MY, R0, MY, R0, MY from west to east, so files 0 and 1
+  share one 8.64 um pin channel, files 2 and 3 another, and file 4 faces the
+  logic. Back-to-back files stand 0.54 um apart.
+* The register files block M1 to M4, so no route crosses their row. Routes
+  to the partition pins above them use M5 and up.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order (west to east, or south to north)
+   * - South
+     - ``s_*``, ``q_*``, ``clk`` and ``rst_n``, ``o_valid`` and ``o_ready``,
+       then ``o_data`` lane 0 (bits 75 to 0) to lane 3 (bits 303 to 228)
+   * - West
+     - ``hclk`` and ``hresetn``, ``ahb_*``, ``scan_en`` and ``test_mode``,
+       ``scan_in``, ``scan_out``
+
+South pins share the whole edge in proportion to their counts, on M5, so the
+setup packets arrive under the register file row, the quads in the centre
+west and the output lanes under partitions 2 and 3. West pins lie within the
+strip's height, on M4.
+
+Top constraints
+---------------
+
+The top's port delays count from the mean clock arrival of their clock, with
+minimum delays of zero. The specification gives the budgets of the data
+ports. It gives none for the ready signals, so we took those of the opposite
+direction on the same spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+   * - ``q_valid``, ``q_data``
+     - ``clk``
+     - 425 in
+   * - ``s_valid``, ``s_data``
+     - ``clk``
+     - 375 in
+   * - ``o_valid``, ``o_data``
+     - ``clk``
+     - 515 out
+   * - ``q_ready``, ``s_ready`` (assumed)
+     - ``clk``
+     - 515 out
+   * - ``o_ready`` (assumed)
+     - ``clk``
+     - 425 in
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 940 in and out
+   * - ``scan_en``
+     - both
+     - 300 in
+   * - ``scan_in``, ``scan_out`` (chain 0 on ``hclk``)
+     - ``clk``
+     - 300 in and out
+
+``rst_n`` is bounded to 941 ps by ``set_max_delay -ignore_clock_latency``
+with no hold check, and so is every path between ``clk`` and ``hclk``. In
+functional mode ``test_mode`` is held low by case analysis. In shift mode
+both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are held high, and
+every port gets 2 ns.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - Rails, 0.018 um on the 0.54 um row pitch
+     - Rails in the strip
+   * - M5
+     - Straps 0.12 um, 5.4 um pitch
+     - Straps in the strip
+   * - M6
+     - Straps 0.288 um, 5.4 um pitch, block pins
+     - Straps in the strip
+   * - M7
+     -
+     - Straps 0.544 um, 10.8 um pitch, over everything, top pins
+   * - Macros
+     - M4 pins joined to the M5 straps
+     - Register files as in the partition, partitions joined M6 to M7
+
+The M6 to M7 connections use a cut pitch of 0.34 x 0.08 um, because pdngen's
+default V6 arrays space their cuts 34 nm apart where the rules ask for 45.
+The static drop is shared 2.0% for the partition and 1.0% for the top, and
+is judged at sign-off.
+
+Clock plan
+----------
+
+Each level builds its own tree with the stock tree builder, against M5 wire
+parasitics (``set_wire_rc -clock -layer M5``), since the platform's default
+clock estimate of 51 ohm/um is far above M5's 19. The clock pins of the RAM
+and register files are taken off the clock net before the tree is built and
+joined to the nearest register leaf afterwards, so the memories are clocked
+with their flops rather than on an early tree of their own. After the tree,
+``flow/lib/post_cts.tcl`` reads the SDC again with ``clock_tree_built`` set,
+so that the port delays count from the built tree, and then repairs timing.
+The top's tree is to reach the partition ``clk`` pins earlier by the
+insertion delay that the partition view gives.
+
+At this stage both levels stop after placement. One trial run of the
+partition's tree on the placed partition attached the five memory clock pins
+to register leaves, and after the second reading of the SDC the repair
+left -0.1 ps of setup slack and inserted 3,560 hold buffers (+4.1% area),
+most of them on the scan paths from one flop's output to the next one's
+scan input.
+
+Scan
+----
+
+Synthesis maps plain flops only (``DFFHQx4``, which has no scan twin, is
+excluded). ``flow/lib/scan_swap.tcl`` swaps every ``DFFHQN`` for the ``SDFH``
+of the same drive and Vt before the floorplan is sized, and ties every scan
+enable to ``scan_en``. ``flow/lib/scan_stitch.tcl`` stitches the chains after
+global placement. Each clock's flops are cut into stripes by x, one per
+chain, and each stripe is walked north along its west half and back south
+along its east half, one 2.16 um band at a time. A chain that would end on a
+synchronizer's first stage is reordered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+   * - Partition
+     - 0 and 1 (``scan_in[1:0]``, ``scan_out[1:0]``)
+     - ``clk``
+   * - Top
+     - 0
+     - ``hclk``
+   * - Top
+     - 1 to 3
+     - ``clk``
+   * - Top
+     - 4 to 11, through the partitions
+     - ``clk``
+
+``SDFH`` has only an inverted output, so each chain inverts at every flop.
+
+Flow settings
+-------------
+
+Synthesis
+   Flat at the partition, with the partition a black box at the top. The
+   top leaves ``rtl/siu_lane.sv`` out and takes the partition's ports from
+   its Liberty view, because the SystemVerilog front end otherwise turns the
+   partition's generate loops into parameters of the black box. It also
+   reads the partition's memory views, since the front end parses the
+   partition's other sources. Slow corner (``CORNER = WC``), no adder map and ``-noabc`` before the
+   final mapping, and Vt flavours LVT, RVT and SLVT, with LVT first so that
+   flops and clock buffers are LVT. The clock gates in the RTL are kept.
+
+Cells
+   ``DONT_USE_CELLS`` is given on make's command line, because the
+   platform's list bars the scan flops and clock gates. It keeps the
+   platform's bar on the ``x1p`` and ``xp`` cells and adds ``DFFHQx4``.
+
+Corners
+   Every OpenROAD step reads the slow and fast corners (``CORNERS = WC
+   BC``), with the memories' typical views in both.
+
+Floorplan
+   Fixed die and core areas from the derivation above, macros and pins from
+   the floorplan script, a timing repair at the floorplan with wire-load
+   estimates, and tapcells with the macro keep-outs.
+
+Placement
+   Timing- and routability-driven global placement at a target density of
+   0.62 in the partition and 0.55 at the top, port buffers on every
+   switching port, and the scan chains stitched after global placement.
+   After legalization one setup repair pass (``flow/lib/post_detail_place.tcl``)
+   rebuffers the scan enable, which reaches over 7,000 pins at the top, and
+   sizes the worst paths.
+
+Partition view
+   The top reads the partition's abstract LEF and a Liberty view per
+   corner, written from the placed partition, one corner per session.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``lane-synth``, ``lane-floorplan``, ``lane-place``
+     - ``build/siu_lane/synth.v``, ``build/siu_lane/placed.odb``
+   * - ``lane-check``
+     - floorplan check and SLVT share of the placed partition
+   * - ``lane-abstract``
+     - ``siu_lane.lef`` and ``siu_lane_WC.lib``, ``_BC`` and ``_TC``, in
+       ``build/flow/results/asap7/siu_lane/base``
+   * - ``ci-flow``
+     - ``lane-place`` and ``lane-check``
+   * - ``top-synth``, ``top-floorplan``, ``top-place``, ``top-check``
+     - the same for the top, in ``build/siu_top``
+   * - ``images``
+     - ``build/siu_lane/placed.png`` and ``build/siu_top/placed.png``
+
+Every stage leaves its database in ``build/flow/results/asap7/<level>/base``
+(``2_floorplan.odb``, ``3_3_place_gp.odb``, ``3_place.odb``), so a later
+stage restarts from it. The thread count is fixed at 6.
+
+Checks
+------
+
+``make lane-check`` and ``make top-check`` run ``scripts/check_floorplan.tcl``
+on the placed database and ``scripts/slvt_share.tcl`` on the same database.
+The floorplan check fails on any of these:
+
+* outline aspect, long edge, starting and placed utilization;
+* a macro that is not fixed, outside the core, off the site grid,
+  overlapping, in the wrong orientation, off its edge or out of its region;
+* a channel wider than 12 um or partitions out of order;
+* a cell inside a macro keep-out, or the hold buffer band beside the RAM
+  pins more than 60% full;
+* a pin on the wrong edge, out of group order, on a layer not allowed, or
+  ``clk`` away from the middle of the partition edge;
+* a routing layer setting other than the level's top layer, a supply wire
+  above it, or supply pins on another layer;
+* an unconnected supply pin, a grid that fails ``check_power_grid``, or an
+  illegal placement;
+* a scan flop off a chain, a chain that does not reach its port or ends on
+  a synchronizer's first stage;
+* an SDC name that matches nothing, or any finding of ``check_setup``
+  (unconstrained endpoints, unclocked registers, loops).
+
+Status at placement
+-------------------
+
+Both levels were run from synthesis through detailed placement on the full
+RTL, followed by the checks above and an early sign-off run on each placed
+database. Timing is at the slow corner with ideal clocks, placement
+parasitics, the SDC of functional mode, 5% derates and the setup
+uncertainty. The top's figures rest on the partition's views written from
+the placed partition, and the memories have typical views only, so every
+figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``siu_lane``
+     - ``siu_top``
+   * - Cells after synthesis
+     - 30,812
+     - 25,289
+   * - Cells placed (taps excluded)
+     - 31,782
+     - 26,507
+   * - Outline (um)
+     - 84.132 x 146.34
+     - 375.84 x 187.92
+   * - Starting utilization
+     - 50.5%
+     - 78.8% (partitions included)
+   * - Placed utilization
+     - 51.3%
+     - 78.9%
+   * - Worst setup slack
+     - -5.7 ps
+     - +9.3 ps
+   * - Total negative setup slack
+     - -11.9 ps
+     - 0
+   * - Worst hold slack, before the tree
+     - -8.7 ps
+     - -4.2 ps
+   * - SLVT share (limit 25%)
+     - 9.7%
+     - 4.0%
+   * - Scan chains
+     - 2 x 1,860 flops
+     - 304 (``hclk``), 3 x about 2,370 (``clk``)
+
+The partition runs from an empty build folder through placement and the
+checks in 8.2 minutes on 6 threads (``make ci-flow``), of which global
+placement takes 2.3 minutes and synthesis 1.3. The top takes about 11
+minutes from synthesis through its checks. Without the setup pass after
+legalization the top placed at -74.9 ps, all of it on the ``scan_en``
+tree; the pass brought it to +9.3 ps in 13 s.
+
+Not run yet: clock tree synthesis of the top (the partition's had one trial
+run), routing, the partition views from a routed partition, IR drop, and the
+full sign-off runs. The
+scan chains are stitched, but no shift simulation has been run through
+them.

@@ -1,0 +1,18 @@
+source $::env(BLOCK_FLOW)/setup.tcl
+source $::env(SIU_FLOW)/lib/clock.tcl
+
+# MEMORY CLOCK PINS
+::siu::attach_clock_pins
+
+# PORT BUDGETS ON THE BUILT TREE
+# The port delays count from the mean arrival at the registers, which exists
+# only now, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(SIU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

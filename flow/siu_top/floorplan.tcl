@@ -1,0 +1,62 @@
+source $::env(BLOCK_FLOW)/setup.tcl
+source $::env(SIU_FLOW)/lib/floorplan.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left   [::siu::microns [$core xMin]]
+set core_bottom [::siu::microns [$core yMin]]
+set core_right  [::siu::microns [$core xMax]]
+set core_top    [::siu::microns [$core yMax]]
+set site_width  0.054
+set row_height  0.270
+
+# PARTITIONS
+# One row against the north edge, lane 0 west, pins facing south, with equal
+# channels of whole sites no wider than the limit.
+set lanes {}
+foreach name $::siu::lane_instances { lappend lanes [$block findInst $name] }
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width  [::siu::microns [$lane_master getWidth]]
+set lane_height [::siu::microns [$lane_master getHeight]]
+set channel [::siu::snap $::siu::channel_max $site_width]
+set span [expr {[llength $lanes] * $lane_width + ([llength $lanes] - 1) * $channel}]
+set lane_x [::siu::snap [expr {($core_left + $core_right - $span) / 2}] $site_width $core_left]
+set lane_y [::siu::snap [expr {$core_top - $lane_height}] $row_height $core_bottom]
+foreach lane $lanes {
+  place_macro -macro_name [$lane getName] -location [list $lane_x $lane_y] -orientation R0 -exact
+  $lane setPlacementStatus FIRM
+  set lane_x [expr {$lane_x + $lane_width + $channel}]
+}
+
+# PLAIN CHANNELS
+# Rows above the strip are removed, so the channels beside and between the
+# partitions stay plain and all top logic is placed in the strip.
+set strip_top $lane_y
+foreach row [$block getRows] {
+  if {[::siu::microns [[$row getBBox] yMin]] >= $strip_top - 1e-3} { odb::dbRow_destroy $row }
+}
+
+# QUEUE REGISTER FILES
+# A row at the west end of the strip, in its north part. Files are mirrored in
+# pairs so that two pin edges share each channel, and the last one faces the logic.
+set files [::siu::instances_of fakeregfile_64x64]
+set file_master [[lindex $files 0] getMaster]
+set file_width  [::siu::microns [$file_master getWidth]]
+set file_height [::siu::microns [$file_master getHeight]]
+set file_y [::siu::snap [expr {$strip_top - $::siu::file_north_gap - $file_height}] $row_height $core_bottom]
+set file_x [::siu::snap [expr {$core_left + $::siu::file_west_gap}] $site_width $core_left]
+foreach file $files orientation $::siu::file_orientations {
+  place_macro -macro_name [$file getName] -location [list $file_x $file_y] -orientation $orientation -exact
+  $file setPlacementStatus FIRM
+  set gap [expr {$orientation eq "MY" ? $::siu::file_pin_channel : $::siu::file_back_gap}]
+  set file_x [::siu::snap [expr {$file_x + $file_width + $gap + $site_width - 1e-6}] $site_width $core_left]
+}
+
+# PINS
+# South pins on M5 along the whole edge, west pins on M4 within the strip.
+set die [$block getDieArea]
+set edge_margin 2.0
+::siu::place_edge_groups bottom [expr {[::siu::microns [$die xMin]] + $edge_margin}] \
+  [expr {[::siu::microns [$die xMax]] - $edge_margin}] $::siu::pin_sides M5
+::siu::place_edge_groups left [expr {$core_bottom + $edge_margin}] [expr {$strip_top - $edge_margin}] \
+  $::siu::pin_sides M4

@@ -1,0 +1,59 @@
+namespace eval ::siu {}
+
+# OUTLINE TARGETS
+# The partitions count as macros, so the utilization is that of the whole core.
+set ::siu::aspect_max             2.0
+set ::siu::aspect_min             2.0
+set ::siu::long_edge              south
+set ::siu::start_utilization      {0.70 0.85}
+set ::siu::placed_utilization_max 0.88
+set ::siu::signal_top_layer       M7
+set ::siu::power_pin_layer        M7
+
+# PARTITION ROW
+set ::siu::lane_instances  {u_lane0 u_lane1 u_lane2 u_lane3}
+set ::siu::channel_max     12.0   ;# um between partitions
+set ::siu::strip_top       40.5   ;# um, the partitions' south edge
+
+# REGISTER FILE ROW
+# At the west end of the strip, mirrored in pairs so that pin edges face a
+# shared channel: F0 > < F1 F2 > < F3 F4 > logic.
+set ::siu::file_orientations {MY R0 MY R0 MY}
+set ::siu::file_west_gap     10.8   ;# um kept for the AHB slave at the west edge
+set ::siu::file_pin_channel  8.64
+set ::siu::file_back_gap     0.54
+set ::siu::file_north_gap    4.32   ;# um kept under lane 0 for its transport registers
+
+set ::siu::macro_plan {
+  {siu_lane          R0              north row}
+  {fakeregfile_64x64 {MY R0 MY R0 MY} -    strip}
+}
+
+# PINS
+# South edge in the spine's order, west edge for the fabric port and test.
+set ::siu::pin_layers {M4 M5}
+set ::siu::pin_sides {
+  {bottom west {s_*}}
+  {bottom west {q_*}}
+  {bottom west {clk rst_n}}
+  {bottom west {o_valid o_ready}}
+  {bottom west {{o_data 0 75}}}
+  {bottom west {{o_data 76 151}}}
+  {bottom west {{o_data 152 227}}}
+  {bottom west {{o_data 228 303}}}
+  {left   west {hclk hresetn}}
+  {left   west {ahb_*}}
+  {left   west {scan_en test_mode}}
+  {left   west {scan_in*}}
+  {left   west {scan_out*}}
+}
+
+# SCAN
+# Chains 4 to 11 run through the partitions and need no top flops.
+set ::siu::scan_chains {
+  {scan_in[0] scan_out[0] hclk}
+  {scan_in[1] scan_out[1] clk}
+  {scan_in[2] scan_out[2] clk}
+  {scan_in[3] scan_out[3] clk}
+}
+set ::siu::sync_first_stage *first_stage*
