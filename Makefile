@@ -96,3 +96,21 @@ clean-lane:
 	$(LANE) clean_all
 clean-top:
 	$(TOP) clean_all
+
+# CHECKS
+.PHONY: ci test-model bench xcheck xcheck-fault
+
+ci:
+	scripts/ci.sh
+
+test-model:
+	python3 -m pytest -q model
+
+bench:
+	signoff run signoff/siu_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+xcheck:
+	FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh
+
+xcheck-fault:
+	FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh --fault
