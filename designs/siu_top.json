@@ -56,6 +56,7 @@
   "spec": "doc/interface.rst",
   "model": "model/siu_model.py",
   "macros": [
+    "siu_lane",
     "fakeregfile_64x64",
     "fakeram7_64x256",
     "fakeregfile_32x46"

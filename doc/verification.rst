@@ -53,6 +53,8 @@ Normal operation is checked on every output transfer:
   still high and the lane valid bits and valid lanes are unchanged;
 * in the workload run, and for the idle quads of the latency run, every
   beat holds four samples;
+* in the latency run, every fully covered quad accepted into an idle unit
+  delivers its first sample exactly 26 cycles after its acceptance edge;
 * ``ahb_hreadyout`` is high and ``ahb_hresp`` low at every ``hclk`` edge
   after the first reset, and read data is compared where the case gives it.
 
@@ -110,15 +112,16 @@ Each run is one entry of the bench's plusargs. The sign-off tool appends
        transfer to the last (cycles counted inclusively). It is also the
        activity run for power.
    * - ``+test=latency``
-     - Three fully covered quads into an idle unit, ``FIGURE
-       quad_latency_cycles`` as the largest number of ``clk`` edges from the
-       acceptance edge to the first output transfer. Then 240 quads of one
-       sample each, ``FIGURE sparse_samples_per_kcycle``.
+     - Three fully covered quads into an idle unit, each with a latency of
+       exactly 26 ``clk`` edges from the acceptance edge to the first output
+       transfer (``FIGURE quad_latency_cycles`` gives the largest). Then 240
+       quads of one sample each, ``FIGURE sparse_samples_per_kcycle``.
    * - ``+test=coverage +seed=1`` to ``+seed=4``
      - 316 quads of random coverage (zero, single samples, whole pixels,
        full), lone partial quads with idle gaps between them, frequent slot
        reuse and random input gaps. ``o_ready`` is random at 70%, in random
-       bursts, toggling every cycle and random at 20%.
+       bursts, toggling every cycle and random at 20%. Then the output stall
+       described below.
    * - ``+test=ordering +seed=4``
      - The setup ordering cases below, each after a leading quad of zero to
        three samples so that it starts at every lane position, first with
@@ -135,14 +138,16 @@ Each run is one entry of the bench's plusargs. The sign-off tool appends
        held low and toggling, and once more in test mode.
    * - ``+test=reset_fabric +seed=7``
      - ``hresetn`` alone in mid-traffic, both resets together in
-       mid-traffic, ``rst_n`` released 48 cycles before ``hresetn``, and
-       ``hresetn`` released about 120 cycles before ``rst_n``.
+       mid-traffic, ``rst_n`` released 48 cycles before ``hresetn``,
+       ``hresetn`` released about 120 cycles before ``rst_n``, and the
+       test-mode core reset of the ``reset_core`` run.
    * - ``+test=reset_sweep +seed=8``
      - A reset started at every ``clk`` cycle of one configuration
        transfer, for ``hresetn`` alone, ``rst_n`` alone and both together.
    * - ``+test=special +seed=9``
      - Special FP32 values under two sets of sample positions (one with
-       offsets 0, 15, 16 and 31).
+       offsets 0, 15, 16 and 31), then 768 quads whose planes cancel to a
+       small signed sum.
 
 The setup ordering cases are:
 
@@ -167,8 +172,18 @@ The configuration run also covers these register cases:
 * ``STATUS.PENDING`` read as one right after every commit, and ``MODE.ROUND``
   set without any effect on the results.
 
-Under full back-pressure the bench holds ``o_ready`` low until ``q_ready``
-has stayed low for 32 cycles (81 quads were accepted in the last run).
+In the output stall of the coverage runs, four setup packets are followed
+by 40 fully covered quads and 120 quads of random nonzero coverage, all of
+those four slots, so that the stalled output stops the quads and not the
+setup packets. The bench holds ``o_ready`` low until ``q_ready`` has stayed
+low for 32 cycles (80 quads were accepted in the last run), which is only
+possible once the quad queue, every lane's result buffer and every return
+FIFO are full. After another 100 cycles the output is released in the
+run's own ``o_ready`` pattern, and every sample is checked as usual.
+
+Under full back-pressure in the configuration run, the bench holds
+``o_ready`` low until ``q_ready`` has stayed low for 32 cycles (80 quads
+were accepted in the last run).
 It then writes new positions and ``MODE``, commits, checks that
 ``PENDING`` stays set for 40 ``hclk`` cycles, writes a second set and
 commits again while the first transfer is still waiting, and releases
@@ -204,13 +219,45 @@ overflow and underflow in the planes and in the final multiplies, exact and
 near cancellation, small exact values whose sums are powers of two, random
 bit patterns and random exponents over the whole range.
 
+Signed sums near zero
+~~~~~~~~~~~~~~~~~~~~~
+
+A plane whose terms nearly cancel leaves a sum ``R`` with its leading one
+at a low bit (``L`` mostly from 4 to 23 in these vectors), so every bit of
+``|R|`` reaches the mantissa. Then an error of one or two units in the signed sum,
+such as a wrong count of negative terms in the two's complement correction,
+changes the result. With large sums it only shows through a rare carry.
+
+The ``cancellation`` case builds such a sum for each plane of every quad,
+at sample ``s`` of some pixel. Every quad is fully covered, so that sample
+goes to lane ``s``, and each lane gets 192 quads. The sample positions are
+one mixed set whose offsets are never zero. For every sign pattern of
+origin, ``d_dx`` and ``d_dy`` and both signs of ``R``, a quad is built in
+each of these ways that the pattern allows:
+
+* all three terms live, with the origin chosen to leave ``R``;
+* two terms that cancel exactly, with a small third term whose full random
+  mantissa loses bits below the 5 guard bits when it is aligned;
+* one term zero or denormal with its sign bit set or clear, and the other two
+  nearly cancelling.
+
+That gives 48 combinations, each made four times in every lane and plane:
+twice with values near one, once near 2^-97 and once near 2^107. Near 2^-97
+the largest key ``K`` lies between 20 and 41, so the underflow limit of the
+normalization is reached from both sides. Near 2^107, 1/w is large but w
+stays a normal number, so it does not hide the other two planes. All values
+are exact in FP32, and each combination was checked against the model for
+the intended sign of ``R``.
+
 Test vectors
 ------------
 
 ``tests/gen_cases.py`` writes the case files with a fixed seed, so they only
 change with the generator or the model. Its note ``tests/cases/README.rst``
-says how to regenerate them. ``NAME.stim.hex`` holds one 256-bit word a line
-and ``NAME.exp.hex`` one 80-bit word a line, both in hexadecimal.
+says how to regenerate them. With ``--revision eco`` it writes the same
+stimulus with the expectations of the ECO revision to ``tests/cases_eco/``,
+which is not generated by default. ``NAME.stim.hex`` holds one 256-bit word
+a line and ``NAME.exp.hex`` one 80-bit word a line, both in hexadecimal.
 
 .. list-table:: Stimulus items (bits 255:248 give the command)
    :header-rows: 1
@@ -249,7 +296,12 @@ Results
 
 All twelve runs pass on the RTL of the current checkout with Verilator
 5.046 (``signoff run --only design,bench,coverage,mutants``). Together they
-take 0.69 s of simulation and reach 100% of the RTL lines and branches.
+take 1.0 s of simulation. They reach 100% of the RTL lines and 310 of 312
+branches (99.4%). The two branches missed are the ``else`` arms at lines 233
+and 243 of ``rtl/siu_compact.sv``, which cannot be reached with
+``WINDOW_QUADS`` at 1. The same runs also pass under the partition's own
+configuration (``signoff/siu_lane.toml``), which checks ``siu_lane``
+through its four instances in ``siu_top``.
 
 .. list-table::
    :header-rows: 1
@@ -269,30 +321,30 @@ take 0.69 s of simulation and reach 100% of the RTL lines and branches.
      - 575
      - 288
      - pass
-     - ``quad_latency_cycles`` 26 (goal at most 28), ``sparse_samples_per_kcycle`` 1000
+     - ``quad_latency_cycles`` 26 (exactly 26 required), ``sparse_samples_per_kcycle`` 1000
    * - ``test=coverage`` (four seeds)
-     - 1600 to 3742
-     - 1975 each
+     - 2436 to 6392
+     - 3463 each
      - pass
-     -
+     - input stopped after 80 quads with the output held
    * - ``test=ordering``
-     - 626
+     - 657
      - 964
      - pass
      -
    * - ``test=config``
-     - 2899
+     - 2931
      - 5140
      - pass
      -
    * - ``test=reset_core``
-     - 1399
-     - 1629
+     - 1355
+     - 1597
      - pass
      -
    * - ``test=reset_fabric``
-     - 1114
-     - 1532
+     - 1465
+     - 1930
      - pass
      -
    * - ``test=reset_sweep``
@@ -301,28 +353,53 @@ take 0.69 s of simulation and reach 100% of the RTL lines and branches.
      - pass
      - 90 resets over 30 cycles
    * - ``test=special``
-     - 4041
-     - 13152
+     - 7655
+     - 25440
      - pass
      -
 
-The bench fails a run when the latency is over 28 cycles, when the workload
-gives fewer than 4000 samples per 1000 cycles or when the sparse stream gives
-fewer than 1000, since the specification states all three.
+The bench fails a run when an idle quad's latency is not exactly 26 cycles,
+when the workload gives fewer than 4000 samples per 1000 cycles or when the
+sparse stream gives fewer than 1000, since the specification states all
+three.
 
-Of the 30 mutants drawn over all modules, 26 are caught (at least 85% is
+Mutants
+~~~~~~~
+
+Of the 30 mutants drawn over all modules, 28 are caught (at least 85% is
 required, three more were proved equivalent), and 20 of 20 in control logic
-(at least 70%). The test-mode reset and the near-cancellation values were added
-after a first draw left them as survivors. These four remain:
+(at least 70%, one more proved equivalent). Earlier draws left survivors
+that led to the test-mode reset, the near-cancellation values, the exact
+idle latency, the output stall and the signed sums near zero. These two
+remain:
 
-* the credit limit of the compaction (``credit[k] + result_return[k] < 2``
-  with the constant changed to zero), which no run turns into a lost or
-  corrupted sample;
-* the bypass of an empty quad queue, whose loss raises the latency to
-  exactly 28 cycles, still within the specification;
-* a clock-gate test enable stuck at one, which changes no output;
-* a sign term of the j-plane evaluation in lane 3, which no value set so
-  far exposes.
+* The credit check of lane 1 in the compaction
+  (``credit[k] + result_return[k] < 2`` with the constant changed to zero),
+  so that only lanes 0, 2 and 3 hold the issue back. Lanes are fed and
+  drained by rotation, so lane 1 never trails another lane by more than one
+  credit and can go at most one sample past its 32. Its result buffer holds
+  34 (32 entries, the read register and the head register), so no result is
+  lost, and the beat sizes that change are free in the specification. The
+  output stall of the coverage runs fills every buffer and passes with this
+  mutant. The per-lane limit cannot be seen at the ports of ``siu_top``.
+* A clock-gate test enable stuck at one, which changes no output while
+  ``scan_en`` is low. The tool sets such a mutant aside once
+  ``signoff/siu_top.toml`` holds ``scan_en`` at 0 under ``[[inserted]]``,
+  which it does not yet.
+
+A second draw (``--seed 2``), run before the last change to the stage 1
+logic of the plane evaluation, gives 28 of 30 and 20 of 20. Its two survivors
+are of the same kind. One updates a lane's credit count from the count of
+the lane two places away, which differs from its own by at most one sample
+and is equal again whenever the unit is idle, so the same margin absorbs
+it. The other holds the clock enable of a lane's result output register on,
+which only adds loads while ``res_valid`` is low.
+
+Some mutants are caught by one run only, because only that run has the
+stimulus: the loss of the empty-queue bypass (two more cycles of idle
+latency) by the latency run, and faults in the sign correction and the
+underflow limit of the plane evaluation by the special run. The test-mode
+reset is applied in both the ``reset_core`` and the ``reset_fabric`` run.
 
 Not covered
 -----------
@@ -333,6 +410,8 @@ Not covered
   compared with the model, apart from beats of four in the workload.
 * The cost of a setup packet with partial coverage (at most two beats) is
   not measured.
+* The limit of 32 samples in flight per lane is not visible at the ports,
+  so it is checked only through the absence of lost or corrupted samples.
 * ``PENDING`` is only checked to read one right after a commit and zero at
   the end. Its exact clearing point is not checked.
 * Unknown values can only show in a four-state simulator. Verilator is

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fractions
 import pathlib
 import random
 import struct
@@ -42,6 +43,38 @@ ONE = 0x3F800000
 
 def f32(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def exact_value(bits):
+    sign, exponent, mantissa = bits >> 31, bits >> 23 & 0xFF, bits & 0x7FFFFF
+    if exponent == 0:
+        return fractions.Fraction(0)
+    value = fractions.Fraction(1 << 23 | mantissa) * fractions.Fraction(2) ** (exponent - 150)
+    return -value if sign else value
+
+
+# Returns None when the value needs more than 24 significant bits or is not a normal number
+def exact_bits(value):
+    if value == 0:
+        return None
+    sign = int(value < 0)
+    magnitude = abs(value)
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if fractions.Fraction(2) ** exponent > magnitude:
+        exponent -= 1
+    significand = magnitude / fractions.Fraction(2) ** (exponent - 23)
+    biased = exponent + 127
+    if significand.denominator != 1 or not 1 <= biased <= 254:
+        return None
+    return sign << 31 | biased << 23 | (significand.numerator & 0x7FFFFF)
+
+
+# Returns None below the smallest or above the largest normal exponent
+def power_of_two(exponent, sign=0, fraction_bits=0, rng=None):
+    if not 1 <= exponent + 127 <= 254:
+        return None
+    mantissa = rng.getrandbits(fraction_bits) << (23 - fraction_bits) if fraction_bits else 0
+    return sign << 31 | (exponent + 127) << 23 | mantissa
 
 
 def quad_item(coverage, slot, tag, origins):
@@ -269,6 +302,15 @@ def ordering_hold(rng):
     return items
 
 
+def stall(rng):
+    # Few setup packets, so that a stalled output stops the quads and not the setups
+    primitives = [Primitive(rng, slot) for slot in (50, 51, 52, 53)]
+    items = [primitive.setup() for primitive in primitives]
+    items += [rng.choice(primitives).quad(rng, FULL, tag % 64) for tag in range(40)]
+    items += [rng.choice(primitives).quad(rng, nonzero_coverage(rng), (tag + 40) % 64) for tag in range(120)]
+    return items
+
+
 def config_regs(_rng):
     items = [
         siu.read_item(siu.MODE, 0),
@@ -483,17 +525,152 @@ def special(rng):
     return items
 
 
+# SIGNED SUMS NEAR ZERO
+
+# Each quad makes all three planes nearly cancel, every plane at sample s of
+# some pixel, so the sum R of the aligned terms is small and its low bits
+# reach the mantissa. Every quad is fully covered, which puts sample s in
+# lane s. Each sign pattern of (origin, d_dx, d_dy) is made with both signs
+# of R in every way that the pattern allows:
+#   close    all three terms live, the origin chosen to leave R
+#   pair_ox  origin and d_dx cancel exactly, a small d_dy term is left
+#   pair_oy  origin and d_dy cancel exactly, a small d_dx term is left
+#   pair_xy  d_dx and d_dy cancel exactly, a small origin is left
+#   dead_o   origin zero or denormal of either sign, d_dx and d_dy nearly cancel
+#   dead_x   d_dx zero or denormal, origin and d_dy nearly cancel
+#   dead_y   d_dy zero or denormal, origin and d_dx nearly cancel
+# The small term of a pair has a full random mantissa, so it loses bits below
+# the guard bits when it is aligned. Half of the quads have values near one.
+# The others have them near 2^-97, where the largest key K is 20 to 41 and the
+# underflow limit of the normalization is in play, or near 2^107, where 1/w
+# is large but w stays normal.
+
+STRUCTURES = ("close", "pair_ox", "pair_oy", "pair_xy", "dead_o", "dead_x", "dead_y")
+
+
+def feasible(structure, signs, result_sign):
+    sign_origin, sign_x, sign_y = signs
+    return {
+        "close": len(set(signs)) == 2,
+        "pair_ox": sign_origin != sign_x and sign_y == result_sign,
+        "pair_oy": sign_origin != sign_y and sign_x == result_sign,
+        "pair_xy": sign_x != sign_y and sign_origin == result_sign,
+        "dead_o": sign_x != sign_y,
+        "dead_x": sign_origin != sign_y,
+        "dead_y": sign_origin != sign_x,
+    }[structure]
+
+
+def term_value(bits, offset):
+    return exact_value(bits) * offset / 16
+
+
+def signed_zero(rng, sign):
+    return sign << 31 | rng.choice([0, 1, 0x400000, 0x7FFFFF])
+
+
+def short_value(rng, exponent, sign, bits=8):
+    return power_of_two(exponent, sign, bits, rng)
+
+
+# Returns (origin, d_dx, d_dy), or None when this draw gives no exact FP32 value
+def cancelling_terms(rng, structure, signs, result_sign, ox, oy, scale):
+    sign_origin, sign_x, sign_y = signs
+    depth = rng.randint(12, 26)                # |R| is about 2^-depth of the largest term
+
+    if structure == "close":
+        d_dx = short_value(rng, scale + rng.randint(-2, 2), sign_x, 3)
+        d_dy = short_value(rng, scale + rng.randint(-2, 2), sign_y, 3)
+        partial = term_value(d_dx, ox) + term_value(d_dy, oy)
+        size = max(abs(term_value(d_dx, ox)), abs(term_value(d_dy, oy)))
+        residual = fractions.Fraction(rng.choice([1, 3, 5, 7])) * size / 2 ** depth
+        origin = exact_bits((-residual if result_sign else residual) - partial)
+        if origin is None or origin >> 31 != sign_origin:
+            return None
+        return origin, d_dx, d_dy
+
+    if structure in ("pair_ox", "pair_oy"):
+        if structure == "pair_ox":
+            big_sign, big_offset, small_sign, small_offset = sign_x, ox, sign_y, oy
+        else:
+            big_sign, big_offset, small_sign, small_offset = sign_y, oy, sign_x, ox
+        big = short_value(rng, scale, big_sign)
+        origin = exact_bits(-term_value(big, big_offset))
+        small = power_of_two(scale + 4 - small_offset.bit_length() - depth, small_sign, 23, rng)
+        return (origin, big, small) if structure == "pair_ox" else (origin, small, big)
+
+    if structure == "pair_xy":
+        step = short_value(rng, scale, 0)
+        d_dx = exact_bits(exact_value(step) * oy * (-1 if sign_x else 1))
+        d_dy = exact_bits(exact_value(step) * ox * (-1 if sign_y else 1))
+        origin = power_of_two(scale + 5 - depth, sign_origin, 23, rng)
+        return origin, d_dx, d_dy
+
+    dead = STRUCTURES.index(structure) - STRUCTURES.index("dead_o")
+    values = [signed_zero(rng, signs[dead])] * 3
+
+    if dead == 0:
+        # d_dx * ox and d_dy * oy differ by a few units far below their size
+        unit = fractions.Fraction(2) ** (scale - 8)
+        step = rng.randrange(256, 512)
+        spread = rng.randint(0, 9)
+        difference = rng.choice([1, 3, 5, 7])
+        if sign_y == result_sign:
+            difference = -difference
+        magnitude_y = (step * ox * 2 ** spread - difference) * unit / 2 ** spread
+        values[1] = exact_bits(step * oy * unit * (-1 if sign_x else 1))
+        values[2] = exact_bits(magnitude_y * (-1 if sign_y else 1))
+        return tuple(values)
+
+    # The origin closes against the live gradient term
+    offset = ox if dead == 2 else oy
+    gradient = short_value(rng, scale, signs[3 - dead], 4)
+    target = -term_value(gradient, offset)
+    residual = fractions.Fraction(rng.choice([1, 3])) * abs(target) / 2 ** rng.randint(14, 24)
+    values[0] = exact_bits(target + (-residual if result_sign else residual))
+    values[3 - dead] = gradient
+    if values[0] is None or values[0] >> 31 != sign_origin:
+        return None
+    return tuple(values)
+
+
+def cancellation(rng):
+    positions = MIXED_POSITIONS
+    combinations = [(structure, (pattern >> 2 & 1, pattern >> 1 & 1, pattern & 1), result_sign)
+                    for structure in STRUCTURES for pattern in range(8) for result_sign in (0, 1)]
+    combinations = [combination for combination in combinations if feasible(*combination)]
+    items = position_items(positions) + [commit_item()]
+    tag = 0
+    for lane in range(4):
+        for scales in ((-6, 6), (-6, 6), (-107, -87), (100, 115)):
+            for structure, signs, result_sign in combinations:
+                origins = []
+                gradients = []
+                for _plane in range(3):
+                    terms = None
+                    while terms is None or None in terms:
+                        ox, oy = siu.sample_offset(positions, rng.randrange(4), lane)
+                        terms = cancelling_terms(rng, structure, signs, result_sign, ox, oy, rng.randint(*scales))
+                    origins.append(terms[0])
+                    gradients += terms[1:]
+                slot = 1 + tag % 62
+                items.append(setup_item(slot, gradients))
+                items.append(quad_item(FULL, slot, tag % 64, tuple(origins)))
+                tag += 1
+    return items
+
+
 # OUTPUT
 
 # Register-only cases have no expectation file
-def write_case(directory, name, items, configurations):
+def write_case(directory, name, items, configurations, revision):
     stimulus = items + [end_item()]
     siu.write_hex(directory / f"{name}.stim.hex", stimulus, "stim")
     if not configurations:
         print(f"{name}: {len(stimulus)} items")
-    for suffix, positions in configurations:
-        prefix = position_items(positions) + [commit_item()]
-        lanes = siu.run_stimulus(prefix + stimulus)
+    for suffix, positions, *mode in configurations:
+        prefix = position_items(positions, *mode) + [commit_item()]
+        lanes = siu.run_stimulus(prefix + stimulus, revision)
         siu.write_hex(directory / f"{name}{suffix}.exp.hex", lanes, "exp")
         print(f"{name}{suffix}: {len(stimulus)} items, {len(lanes)} samples")
 
@@ -501,8 +678,14 @@ def write_case(directory, name, items, configurations):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test vectors of the siu_top testbench")
     parser.add_argument("--seed", type=int, default=2026)
-    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--revision", choices=siu.REVISIONS, default="base",
+                        help="eco: expectations with MODE.ROUND selecting round-to-nearest-even")
+    parser.add_argument("--out", type=pathlib.Path,
+                        help="default tests/cases, or tests/cases_eco for the eco revision")
     arguments = parser.parse_args(argv)
+    if arguments.out is None:
+        folder = "cases" if arguments.revision == "base" else f"cases_{arguments.revision}"
+        arguments.out = ROOT / "tests" / folder
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     cases = [
@@ -513,7 +696,7 @@ def main(argv=None):
         ("ordering_hold", ordering_hold, None),
         ("config_regs", config_regs, None),
         ("config_commit", config_commit, None),
-        ("config_fill", config_fill, [("", DEFAULT_POSITIONS), ("_first", FILL_FIRST), ("_second", FILL_SECOND)]),
+        ("config_fill", config_fill, [("", DEFAULT_POSITIONS), ("_first", FILL_FIRST, 1), ("_second", FILL_SECOND)]),
         ("commit_race", commit_race, [("", FILL_SECOND), ("_new", RACE_POSITIONS)]),
         ("reset_pre", reset_pre, None),
         ("reset_post", reset_post, [("", RESET_WRITTEN)]),
@@ -529,12 +712,14 @@ def main(argv=None):
         ("config_set_race", lambda _: position_items(RACE_POSITIONS), []),
         ("special", special, None),
         ("sparse", sparse, None),
+        ("cancellation", cancellation, None),
+        ("stall", stall, None),
     ]
     for index, (name, build, configurations) in enumerate(cases):
         rng = random.Random(arguments.seed * 100 + index)
         if configurations is None:
             configurations = [("", DEFAULT_POSITIONS)]
-        write_case(arguments.out, name, build(rng), configurations)
+        write_case(arguments.out, name, build(rng), configurations, arguments.revision)
     return 0
 
 
