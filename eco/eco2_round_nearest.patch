@@ -9,85 +9,94 @@
    input  logic [31:0] operand_a,      // Booth recoded
    input  logic [31:0] operand_b,
    output logic [31:0] product
-@@ -71,9 +72,7 @@
+@@ -73,12 +74,11 @@
  
-   // STAGE 2 FINAL ADDER
- 
--  // The adder forms all 48 bits and truncation only follows it, so a rounding mode can reuse it.
-   logic [47:0] full_product;
+   // The adder is split at bit 24. The upper half is formed for both values of the low
+   // half's carry, and stage 3 selects one with the registered carry, so that the long
+-  // carry path ends here. All 48 product bits are formed, so a rounding mode can reuse them.
++  // carry path ends here.
+   logic [24:0] low_sum;             // carry out and product bits 23:0
+   logic [23:0] upper_sum;
+   logic [24:0] upper_sum_wide;      // bit 0 only holds the carry in
+   logic [23:0] upper_sum_carry;
 -  logic [22:0] unused_product_low;
+   logic        unused_carry_bit;
  
    siu_prefix_adder #(
-     .WIDTH (48)
-@@ -83,13 +82,18 @@
-     .sum (full_product)
+@@ -106,7 +106,11 @@
    );
  
--  assign unused_product_low = full_product[22:0];
-+  // The low product bits settle early in the adder, so the sticky OR is
-+  // taken here and only one bit of it is registered.
+   assign {upper_sum_carry, unused_carry_bit} = upper_sum_wide;
+-  assign unused_product_low = low_sum[22:0];
++
++  // The sticky OR of product bits 21:0 is taken here, so only one bit of it is registered.
 +  logic sticky_low;
 +
-+  assign sticky_low = |full_product[21:0];
++  assign sticky_low = |low_sum[21:0];
  
    logic [9:0] exponent_high;
  
-   assign exponent_high = exponent_s1 + 10'd1;
- 
--  logic [24:0] product_high_s2;
-+  logic [25:0] product_high_s2;   // product bits 47:22
-+  logic        sticky_s2;         // OR of product bits 21:0
+@@ -115,7 +119,8 @@
+   logic [23:0] upper_sum_s2;        // product bits 47:24 without the low carry
+   logic [23:0] upper_sum_carry_s2;  // product bits 47:24 with the low carry
+   logic        low_carry_s2;
+-  logic        low_top_s2;          // product bit 23
++  logic [1:0]  low_top_s2;          // product bits 23:22
++  logic        sticky_s2;           // OR of product bits 21:0
    logic        sign_s2;
    logic [1:0]  kind_s2;
    logic [7:0]  exponent_low_s2;
-@@ -100,7 +104,8 @@
-   logic        overflow_high_s2;
- 
-   always_ff @(posedge stage_clk[1]) begin
--    product_high_s2 <= full_product[47:23];
-+    product_high_s2 <= full_product[47:22];
+@@ -129,7 +134,8 @@
+     upper_sum_s2 <= upper_sum;
+     upper_sum_carry_s2 <= upper_sum_carry;
+     low_carry_s2 <= low_sum[24];
+-    low_top_s2 <= low_sum[23];
++    low_top_s2 <= low_sum[23:22];
 +    sticky_s2 <= sticky_low;
      sign_s2 <= sign_s1;
      kind_s2 <= kind_s1;
      exponent_low_s2 <= exponent_s1[7:0];
-@@ -111,20 +116,43 @@
+@@ -140,10 +146,17 @@
      overflow_high_s2 <= !exponent_high[9] && exponent_high >= 10'd255;
    end
  
--  // STAGE 3 NORMALIZE AND PACK
-+  // STAGE 3 NORMALIZE, ROUND AND PACK
+-  // STAGE 3 CARRY SELECT, NORMALIZE AND PACK
++  // STAGE 3 CARRY SELECT, NORMALIZE, ROUND AND PACK
  
+-  logic [24:0] product_high;        // product bits 47:23
++  logic [25:0] product_high;        // product bits 47:22
    logic high;
 +  logic [22:0] fraction;
 +  logic guard;
 +  logic sticky;
 +  logic round_up;
-+  logic ones_high;                // fraction bits all set, bit 47 set
-+  logic ones_low;                 // fraction bits all set, bit 47 clear
++  logic ones_high;                  // fraction bits all set, bit 47 set
++  logic ones_low;                   // fraction bits all set, bit 47 clear
 +  logic carry;
    logic [22:0] mantissa;
    logic [7:0] exponent;
    logic underflow;
-   logic overflow;
-   logic [31:0] packed_value;
+@@ -152,11 +165,27 @@
  
--  assign high = product_high_s2[24];
--  assign mantissa = high ? product_high_s2[23:1] : product_high_s2[22:0];
+   assign product_high = {low_carry_s2 ? upper_sum_carry_s2 : upper_sum_s2, low_top_s2};
+ 
+-  assign high = product_high[24];
+-  assign mantissa = high ? product_high[23:1] : product_high[22:0];
 -  assign exponent = high ? exponent_high_s2 : exponent_low_s2;
 -  assign underflow = high ? underflow_high_s2 : underflow_low_s2;
 -  assign overflow = high ? overflow_high_s2 : overflow_low_s2;
-+  assign high = product_high_s2[25];
-+  assign fraction = high ? product_high_s2[24:2] : product_high_s2[23:1];
-+  assign guard = high ? product_high_s2[1] : product_high_s2[0];
-+  assign sticky = sticky_s2 || (high && product_high_s2[0]);
++  assign high = product_high[25];
++  assign fraction = high ? product_high[24:2] : product_high[23:1];
++  assign guard = high ? product_high[1] : product_high[0];
++  assign sticky = sticky_s2 || (high && product_high[0]);
 +
 +  // Ties go to even
 +  assign round_up = round && guard && (sticky || fraction[0]);
 +
-+  // The carry out is taken straight from the register bits of both alignments,
++  // The carry out is taken from AND trees of the product bits of both alignments,
 +  // so the exponent select does not wait for the incremented fraction.
-+  assign ones_high = &product_high_s2[24:2];
-+  assign ones_low = &product_high_s2[23:1];
++  assign ones_high = &product_high[24:2];
++  assign ones_low = &product_high[23:1];
 +  assign carry = round_up && (high ? ones_high : ones_low);
 +  assign mantissa = fraction + 23'(round_up);
 +

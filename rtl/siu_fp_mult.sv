@@ -71,25 +71,51 @@ module siu_fp_mult (
 
   // STAGE 2 FINAL ADDER
 
-  // The adder forms all 48 bits and truncation only follows it, so a rounding mode can reuse it.
-  logic [47:0] full_product;
+  // The adder is split at bit 24. The upper half is formed for both values of the low
+  // half's carry, and stage 3 selects one with the registered carry, so that the long
+  // carry path ends here. All 48 product bits are formed, so a rounding mode can reuse them.
+  logic [24:0] low_sum;             // carry out and product bits 23:0
+  logic [23:0] upper_sum;
+  logic [24:0] upper_sum_wide;      // bit 0 only holds the carry in
+  logic [23:0] upper_sum_carry;
   logic [22:0] unused_product_low;
+  logic        unused_carry_bit;
 
   siu_prefix_adder #(
-    .WIDTH (48)
-  ) u_adder (
-    .a   (partial_sum_s1),
-    .b   (partial_carry_s1),
-    .sum (full_product)
+    .WIDTH (25)
+  ) u_low_adder (
+    .a   ({1'b0, partial_sum_s1[23:0]}),
+    .b   ({1'b0, partial_carry_s1[23:0]}),
+    .sum (low_sum)
   );
 
-  assign unused_product_low = full_product[22:0];
+  siu_prefix_adder #(
+    .WIDTH (24)
+  ) u_upper_adder (
+    .a   (partial_sum_s1[47:24]),
+    .b   (partial_carry_s1[47:24]),
+    .sum (upper_sum)
+  );
+
+  siu_prefix_adder #(
+    .WIDTH (25)
+  ) u_upper_carry_adder (
+    .a   ({partial_sum_s1[47:24], 1'b1}),
+    .b   ({partial_carry_s1[47:24], 1'b1}),
+    .sum (upper_sum_wide)
+  );
+
+  assign {upper_sum_carry, unused_carry_bit} = upper_sum_wide;
+  assign unused_product_low = low_sum[22:0];
 
   logic [9:0] exponent_high;
 
   assign exponent_high = exponent_s1 + 10'd1;
 
-  logic [24:0] product_high_s2;
+  logic [23:0] upper_sum_s2;        // product bits 47:24 without the low carry
+  logic [23:0] upper_sum_carry_s2;  // product bits 47:24 with the low carry
+  logic        low_carry_s2;
+  logic        low_top_s2;          // product bit 23
   logic        sign_s2;
   logic [1:0]  kind_s2;
   logic [7:0]  exponent_low_s2;
@@ -100,7 +126,10 @@ module siu_fp_mult (
   logic        overflow_high_s2;
 
   always_ff @(posedge stage_clk[1]) begin
-    product_high_s2 <= full_product[47:23];
+    upper_sum_s2 <= upper_sum;
+    upper_sum_carry_s2 <= upper_sum_carry;
+    low_carry_s2 <= low_sum[24];
+    low_top_s2 <= low_sum[23];
     sign_s2 <= sign_s1;
     kind_s2 <= kind_s1;
     exponent_low_s2 <= exponent_s1[7:0];
@@ -111,8 +140,9 @@ module siu_fp_mult (
     overflow_high_s2 <= !exponent_high[9] && exponent_high >= 10'd255;
   end
 
-  // STAGE 3 NORMALIZE AND PACK
+  // STAGE 3 CARRY SELECT, NORMALIZE AND PACK
 
+  logic [24:0] product_high;        // product bits 47:23
   logic high;
   logic [22:0] mantissa;
   logic [7:0] exponent;
@@ -120,8 +150,10 @@ module siu_fp_mult (
   logic overflow;
   logic [31:0] packed_value;
 
-  assign high = product_high_s2[24];
-  assign mantissa = high ? product_high_s2[23:1] : product_high_s2[22:0];
+  assign product_high = {low_carry_s2 ? upper_sum_carry_s2 : upper_sum_s2, low_top_s2};
+
+  assign high = product_high[24];
+  assign mantissa = high ? product_high[23:1] : product_high[22:0];
   assign exponent = high ? exponent_high_s2 : exponent_low_s2;
   assign underflow = high ? underflow_high_s2 : underflow_low_s2;
   assign overflow = high ? overflow_high_s2 : overflow_low_s2;

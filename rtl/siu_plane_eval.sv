@@ -11,7 +11,7 @@ module siu_plane_eval (
 
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
 
-  // STAGE 1 TERMS AND KEYS
+  // STAGE 1 TERMS AND SHIFT AMOUNTS
 
   logic [7:0] exponent_origin;
   logic [7:0] exponent_x;
@@ -19,9 +19,6 @@ module siu_plane_eval (
   logic live_origin;
   logic live_x;
   logic live_y;
-  logic [8:0] key_origin;
-  logic [8:0] key_x;
-  logic [8:0] key_y;
 
   assign exponent_origin = origin[30:23];
   assign exponent_x = gradient_x[30:23];
@@ -31,18 +28,82 @@ module siu_plane_eval (
   assign live_x = exponent_x != 8'd0 && offset_x != 5'd0;
   assign live_y = exponent_y != 8'd0 && offset_y != 5'd0;
 
-  // A dead term gets key 0, below every live key, and a shift that clears it.
-  assign key_origin = live_origin ? {1'b0, exponent_origin} : 9'd0;
-  assign key_x = live_x ? {1'b0, exponent_x} + 9'd1 : 9'd0;
-  assign key_y = live_y ? {1'b0, exponent_y} + 9'd1 : 9'd0;
+  // Every pairwise key distance is formed in parallel (a gradient key is its exponent plus
+  // one), and the comparisons are their signs, so the shift amounts can be registered here.
+  logic [9:0] distance_origin_x;    // Y(origin) - Y(x), its sign is the comparison
+  logic [9:0] distance_origin_y;
+  logic [9:0] distance_x_y;
+  logic [8:0] distance_x_origin;    // used only where it is positive
+  logic [8:0] distance_y_origin;
+  logic [8:0] distance_y_x;
 
-  logic origin_wins;
-  logic x_wins;
-  logic [8:0] key_max;
+  assign distance_origin_x = {2'd0, exponent_origin} - {2'd0, exponent_x} - 10'd1;
+  assign distance_origin_y = {2'd0, exponent_origin} - {2'd0, exponent_y} - 10'd1;
+  assign distance_x_y = {2'd0, exponent_x} - {2'd0, exponent_y};
+  assign distance_x_origin = {1'b0, exponent_x} + 9'd1 - {1'b0, exponent_origin};
+  assign distance_y_origin = {1'b0, exponent_y} + 9'd1 - {1'b0, exponent_origin};
+  assign distance_y_x = {1'b0, exponent_y} - {1'b0, exponent_x};
 
-  assign origin_wins = key_origin >= key_x && key_origin >= key_y;
-  assign x_wins = !origin_wins && key_x >= key_y;
-  assign key_max = origin_wins ? key_origin : (x_wins ? key_x : key_y);
+  // A dead term has key 0, below every live key, so it never leads a live one.
+  logic origin_over_x;
+  logic origin_over_y;
+  logic x_over_y;
+  logic origin_leads;
+  logic x_leads;
+  logic y_leads;
+
+  assign origin_over_x = !live_x || (live_origin && !distance_origin_x[9]);
+  assign origin_over_y = !live_y || (live_origin && !distance_origin_y[9]);
+  assign x_over_y = !live_y || (live_x && !distance_x_y[9]);
+
+  assign origin_leads = origin_over_x && origin_over_y;
+  assign x_leads = !origin_leads && x_over_y;
+  assign y_leads = !origin_leads && !x_leads;
+
+  // Right shifts of 34 or more clear a term, so distances saturate at 63, as do dead terms.
+  function automatic logic [5:0] saturate(input logic [8:0] distance);
+    saturate = distance[8:6] != 3'd0 ? 6'd63 : distance[5:0];
+  endfunction
+
+  logic [5:0] shift_origin;
+  logic [5:0] shift_x;
+  logic [5:0] shift_y;
+
+  always_comb begin
+    if (!live_origin) begin
+      shift_origin = 6'd63;
+    end else if (origin_leads) begin
+      shift_origin = 6'd0;
+    end else if (x_leads) begin
+      shift_origin = saturate(distance_x_origin);
+    end else begin
+      shift_origin = saturate(distance_y_origin);
+    end
+  end
+
+  always_comb begin
+    if (!live_x) begin
+      shift_x = 6'd63;
+    end else if (x_leads) begin
+      shift_x = 6'd0;
+    end else if (origin_leads) begin
+      shift_x = saturate(distance_origin_x[8:0]);
+    end else begin
+      shift_x = saturate(distance_y_x);
+    end
+  end
+
+  always_comb begin
+    if (!live_y) begin
+      shift_y = 6'd63;
+    end else if (y_leads) begin
+      shift_y = 6'd0;
+    end else if (origin_leads) begin
+      shift_y = saturate(distance_origin_y[8:0]);
+    end else begin
+      shift_y = saturate(distance_x_y[8:0]);
+    end
+  end
 
   logic [28:0] term_x_sum;
   logic [28:0] term_x_carry;
@@ -77,11 +138,13 @@ module siu_plane_eval (
   logic [28:0] term_x_carry_s1;
   logic [28:0] term_y_sum_s1;
   logic [28:0] term_y_carry_s1;
-  logic [8:0]  key_origin_s1;
-  logic [8:0]  key_x_s1;
-  logic [8:0]  key_y_s1;
-  logic [8:0]  key_max_s1;
-  logic [2:0]  live_s1;         // origin, x, y
+  logic [5:0]  shift_origin_s1;
+  logic [5:0]  shift_x_s1;
+  logic [5:0]  shift_y_s1;
+  logic [7:0]  exponent_origin_s1;
+  logic [7:0]  exponent_x_s1;
+  logic [7:0]  exponent_y_s1;
+  logic [1:0]  leader_s1;       // origin, x; y when neither
   logic [2:0]  sign_s1;
   logic        nan_s1;
 
@@ -91,11 +154,13 @@ module siu_plane_eval (
     term_x_carry_s1 <= term_x_carry;
     term_y_sum_s1 <= term_y_sum;
     term_y_carry_s1 <= term_y_carry;
-    key_origin_s1 <= key_origin;
-    key_x_s1 <= key_x;
-    key_y_s1 <= key_y;
-    key_max_s1 <= key_max;
-    live_s1 <= {live_origin, live_x, live_y};
+    shift_origin_s1 <= shift_origin;
+    shift_x_s1 <= shift_x;
+    shift_y_s1 <= shift_y;
+    exponent_origin_s1 <= exponent_origin;
+    exponent_x_s1 <= exponent_x;
+    exponent_y_s1 <= exponent_y;
+    leader_s1 <= {origin_leads, x_leads};
     sign_s1 <= {origin[31], gradient_x[31], gradient_y[31]};
     nan_s1 <= exponent_origin == 8'hFF || exponent_x == 8'hFF || exponent_y == 8'hFF;
   end
@@ -121,18 +186,18 @@ module siu_plane_eval (
     .sum (term_y)
   );
 
-  // Right shifts of 34 or more clear a term, so distances saturate at 63, as do dead terms.
-  function automatic logic [5:0] saturate(input logic [8:0] distance, input logic live);
-    saturate = (!live || distance[8:6] != 3'd0) ? 6'd63 : distance[5:0];
-  endfunction
+  // With every term dead the origin leads with key 0.
+  logic [7:0] key_max;
 
-  logic [5:0] shift_origin;
-  logic [5:0] shift_x;
-  logic [5:0] shift_y;
-
-  assign shift_origin = saturate(key_max_s1 - key_origin_s1, live_s1[2]);
-  assign shift_x = saturate(key_max_s1 - key_x_s1, live_s1[1]);
-  assign shift_y = saturate(key_max_s1 - key_y_s1, live_s1[0]);
+  always_comb begin
+    if (leader_s1[1]) begin
+      key_max = exponent_origin_s1;
+    end else if (leader_s1[0]) begin
+      key_max = exponent_x_s1 + 8'd1;
+    end else begin
+      key_max = exponent_y_s1 + 8'd1;
+    end
+  end
 
   logic [33:0] aligned_origin_s2;
   logic [33:0] aligned_x_s2;
@@ -142,11 +207,11 @@ module siu_plane_eval (
   logic        nan_s2;
 
   always_ff @(posedge stage_clk[1]) begin
-    aligned_origin_s2 <= {1'b1, mantissa_origin_s1, 10'd0} >> shift_origin;
-    aligned_x_s2 <= {term_x, 5'd0} >> shift_x;
-    aligned_y_s2 <= {term_y, 5'd0} >> shift_y;
+    aligned_origin_s2 <= {1'b1, mantissa_origin_s1, 10'd0} >> shift_origin_s1;
+    aligned_x_s2 <= {term_x, 5'd0} >> shift_x_s1;
+    aligned_y_s2 <= {term_y, 5'd0} >> shift_y_s1;
     sign_s2 <= sign_s1;
-    key_s2 <= key_max_s1[7:0];
+    key_s2 <= key_max;
     nan_s2 <= nan_s1;
   end
 
