@@ -25,8 +25,8 @@ or run has shown so far.
      - ``q_ready`` and ``s_ready`` come from flops with a skid register
        behind each input. ``o_ready`` selects between the output register
        and a one-beat skid register.
-     - bench runs ``workload`` and ``backpressure``
-     - open
+     - bench runs ``workload`` and ``coverage``
+     - passes (4000 samples per kcycle)
    * - R2
      - Quad A (slot 3), a setup for slot 7, then quad B (slot 7) issue in
        one beat, so B reads the old gradients. Slot reuse and a six-sample
@@ -35,8 +35,8 @@ or run has shown so far.
      - Quads are fenced by a count of setups accepted before them (see S1)
        and issue only after those writes. A setup and a quad accepted
        together are ordered setup first.
-     - bench run ``setup_order``
-     - open
+     - bench run ``ordering``
+     - passes
    * - R3
      - A configuration write lands while the window is two beats into a
        quad, so its pixels get two sample patterns.
@@ -45,29 +45,29 @@ or run has shown so far.
        holds ``q_ready`` low and loads the shadow only when the input side
        is empty and every credit is back (see S2).
      - bench run ``config``
-     - open
+     - passes
    * - R4
      - A lone quad with three covered samples never leaves if an output
        beat must hold four.
      - minor
      - An output beat carries one issue beat, one to four samples.
-     - bench run ``partial``
-     - open
+     - bench run ``coverage``
+     - passes
    * - R5
      - Counted from acceptance, start-up latency keeps the throughput
        figure below 4000.
      - minor
      - Count from the first output transfer to the last.
      - bench run ``workload``
-     - open
+     - passes
    * - R6
      - One bubble beat per setup gives 3200 samples per kcycle with
        one-quad primitives.
      - serious
      - A row register per lane; the memory is read only when the slot
        changes, and a setup write rides a beat with no read.
-     - bench runs ``workload`` and ``setup_order``
-     - open
+     - bench runs ``workload`` and ``ordering``
+     - passes
    * - R7
      - The register-file row placed between ingress and window leaves about
        640 usable tracks for 674 to 750 signals.
@@ -75,7 +75,7 @@ or run has shown so far.
      - The row moves to the west end of the strip, mirrored in pairs, above
        the setup ingress.
      - top placement and global route; cut recount on the placed design
-     - open
+     - placed; global route and cut recount not run yet
    * - R8
      - 140 ps at the pick's D pins leaves under 40 ps at a buffered clock
        gate enable.
@@ -83,37 +83,37 @@ or run has shown so far.
      - Window and crossbar registers are gated by registered enables, so
        the pick ends only at D pins.
      - placed and routed timing of the compaction endpoints
-     - open
+     - trial synthesis 237 ps; placed and routed reports not read yet
    * - R9
      - The top's IR share passes with no partition current.
      - minor
      - Each partition draws its own sign-off power at its M6 pins, and the
        top's IR report must show it.
      - top sign-off run (``ir``)
-     - open
+     - not run yet
    * - R10
      - With ``hresetn`` synchronized, an AHB write in the first cycle after
        reset is ignored yet completes with OKAY.
      - serious
      - ``hresetn`` resets the fabric domain directly as a synchronous reset.
-     - bench run ``reset_fabric``
-     - open
+     - bench runs ``reset_fabric`` and ``reset_sweep``
+     - passes
    * - R11
      - After a core reset alone, the core cannot start a transfer, so
        ``q_ready`` stays low.
      - minor
      - A third synchronized level, set by a core reset, asks the fabric for
        a transfer.
-     - bench run ``reset_core``
-     - open
+     - bench runs ``reset_core`` and ``reset_sweep``
+     - passes
    * - R12
      - A drain that packs any four samples splits pixels across output
        cycles after the whole-pixel ECO.
      - serious
      - Every sample carries an end-of-beat bit, and an output beat carries
        exactly one issue beat.
-     - bench run ``backpressure`` (beat structure), ECO revision bench
-     - open
+     - bench runs ``coverage`` (beat structure); ECO revision bench not run yet
+     - base passes
    * - R13
      - In the base, ``cfg_round`` and the low product bits have no load, so
        the rounding ECO must rebuild about 330 cells.
@@ -121,8 +121,8 @@ or run has shown so far.
      - Both ECOs are tried on the RTL before the freeze, with added cells
        and stage slack measured, and the base is restructured if either
        does not fit.
-     - ECO trial synthesis, recorded in ``runs/``
-     - open
+     - ECO trial synthesis, ``runs/eco_trials.rst``
+     - whole-pixel issue +139 cells, 216 ps; rounding about +312 cells, stage 3 192 ps, stage 2 136 ps (4.5 ps short, trial synthesis)
    * - S1
      - With quad A stalled, then S1, B1, B2, S2, C: one fence bit makes B2
        wait for S2 (a hang) or lets C issue before S2 is written.
@@ -130,8 +130,8 @@ or run has shown so far.
      - Each quad carries the count of setups accepted before it, modulo 4,
        and waits until that many writes have issued. At most three setups
        can be pending.
-     - bench run ``setup_order``
-     - open
+     - bench run ``ordering``
+     - passes
    * - S2
      - A quad still in ingress or in the skid register when the request
        arrives takes no credit yet, so the shadow loads under it.
@@ -139,7 +139,7 @@ or run has shown so far.
      - The shadow loads only with ``q_ready`` low for a cycle, the skid,
        ingress, queue, prefetch and window empty, and all credits back.
      - bench run ``config``
-     - open
+     - passes
    * - S3
      - A fabric reset while the core waits for the drain changes the
        snapshot under a pending load.
@@ -147,8 +147,8 @@ or run has shown so far.
      - Snapshot flops are not reset, the core abandons a waiting load when
        the synchronized request falls, and ``hresetn`` lasts at least four
        ``hclk`` cycles.
-     - bench run ``reset_fabric``
-     - open
+     - bench runs ``reset_fabric`` and ``reset_sweep``
+     - passes
    * - S4
      - A setup rewriting the slot of the quad in flight reloads the row
        register one beat too early, so that quad's last samples use the
@@ -156,8 +156,8 @@ or run has shown so far.
      - serious
      - A write takes effect after the beat that carries it; the row
        register reload is delayed one stage.
-     - bench run ``setup_order``
-     - open
+     - bench run ``ordering``
+     - passes
    * - S5
      - Settings in several registers cannot change together, so quads see
        a half-updated sample pattern.
@@ -165,4 +165,4 @@ or run has shown so far.
      - A ``COMMIT`` register takes the snapshot, and ``STATUS.PENDING``
        stays set until the core has loaded it.
      - bench run ``config``
-     - open
+     - passes
