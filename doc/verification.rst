@@ -74,6 +74,15 @@ two configurations and the switch happens once, in order. A quad accepted
 after the bench has read ``STATUS.PENDING`` as zero must use the last
 configuration, and each of these cases must end on it.
 
+Where the bench writes the commit itself, it also bounds the switch from
+below. The commit edge is the last ``clk`` edge strictly before the rising
+edge of ``hclk`` that ends the data phase of the ``COMMIT`` write. No request
+for the new set exists before that edge, and the core loads only after
+``q_ready`` has been low for a cycle. Every quad accepted up to the last edge
+before the first edge after the commit with ``q_ready`` low must therefore
+use the first configuration. Quads between that bound and the ``PENDING``
+read may use either.
+
 Resets
 ~~~~~~
 
@@ -131,16 +140,19 @@ Each run is one entry of the bench's plusargs. The sign-off tool appends
    * - ``+test=config +seed=5``
      - Register reset values in the first cycle after ``hresetn`` rises,
        write and read-back of every register, ignored transfers, commits
-       with quads between them, two commits under full back-pressure and
-       quads offered while a commit lands.
+       with quads between them, two commits under full back-pressure,
+       quads offered while a commit lands, and a commit at eight offsets
+       into a stream of one quad a cycle.
    * - ``+test=reset_core +seed=6``
      - ``rst_n`` alone in mid-traffic, three times, with ``o_ready`` random,
        held low and toggling, and once more in test mode.
    * - ``+test=reset_fabric +seed=7``
      - ``hresetn`` alone in mid-traffic, both resets together in
        mid-traffic, ``rst_n`` released 48 cycles before ``hresetn``,
-       ``hresetn`` released about 120 cycles before ``rst_n``, and the
-       test-mode core reset of the ``reset_core`` run.
+       ``hresetn`` released about 120 cycles before ``rst_n``, the
+       test-mode core reset of the ``reset_core`` run, and ``hresetn``
+       at three offsets while the core waits for a drain that the held
+       output blocks.
    * - ``+test=reset_sweep +seed=8``
      - A reset started at every ``clk`` cycle of one configuration
        transfer, for ``hresetn`` alone, ``rst_n`` alone and both together.
@@ -188,6 +200,40 @@ It then writes new positions and ``MODE``, commits, checks that
 ``PENDING`` stays set for 40 ``hclk`` cycles, writes a second set and
 commits again while the first transfer is still waiting, and releases
 ``o_ready``. The quads use three configurations in order.
+
+The commit sweep at the end of the configuration run targets the quads
+that are still in the skid register, the ingress register, the queue bypass
+and the window when the request reaches the core. Its 96 quads have one to
+four samples each, so the queue stays empty and a quad is accepted every
+cycle with ``o_ready`` high. The new positions are written first. The
+``COMMIT`` write then goes out 12 ``hclk`` cycles after an ``hclk`` edge,
+and the stream starts 0 to 7 ``clk`` cycles after that same edge. The two
+position sets alternate and differ in every nibble, so every sample tells
+them apart. In the last run the commit edge fell 16 to 25 edges after the
+first quad and the last quad before ``q_ready`` fell was accepted 6 edges
+after the commit edge. At every offset the first quad with the new set was
+the first one accepted after ``q_ready`` fell.
+
+The abandoned load at the end of the fabric reset run is repeated three
+times. Each time the bench commits a first set with the unit idle and offers
+140 fully covered quads with ``o_ready`` held low until ``q_ready`` has
+stayed low for 32 cycles. It writes and commits a second set, waits 20
+``clk`` cycles so that the request has reached the core, waits 0, 3 or 10
+``hclk`` cycles more and pulses ``hresetn`` for exactly 4 ``hclk`` cycles.
+The core can load nothing yet, because the held output blocks the drain.
+``STATUS.PENDING`` must read one and the ``SAMPLE_POS`` registers their
+reset values before ``o_ready`` is released. The expectation files hold the
+first set and the reset values only, so a quad that used the abandoned set
+fails. The commit bound above keeps the 80 quads of the fill on the first
+set, and quads accepted after ``PENDING`` reads zero must use the reset
+values. In the last run the first quad after the fill was the first with
+the reset values, at all three offsets.
+
+We made both new checks fail on purpose in a copy of the bench. With the
+second expectation of the abandoned load pointed at the committed set, the
+run fails at the first quad after the release (tag 16). With the
+``q_ready`` bound moved 40 edges late, the sweep fails at the first quad
+with the new set.
 
 The reset runs check these cases:
 
@@ -295,8 +341,8 @@ Results
 -------
 
 All twelve runs pass on the RTL of the current checkout with Verilator
-5.046 (``signoff run --only design,bench,coverage,mutants``). Together they
-take 1.0 s of simulation. They reach 100% of the RTL lines and 310 of 312
+5.046 (``signoff run --only design,bench,coverage``). Together they take
+1.8 s of simulation. They reach 100% of the RTL lines and 310 of 312
 branches (99.4%). The two branches missed are the ``else`` arms at lines 233
 and 243 of ``rtl/siu_compact.sv``, which cannot be reached with
 ``WINDOW_QUADS`` at 1. The same runs also pass under the partition's own
@@ -333,8 +379,8 @@ through its four instances in ``siu_top``.
      - pass
      -
    * - ``test=config``
-     - 2931
-     - 5140
+     - 4389
+     - 6716
      - pass
      -
    * - ``test=reset_core``
@@ -343,8 +389,8 @@ through its four instances in ``siu_top``.
      - pass
      -
    * - ``test=reset_fabric``
-     - 1465
-     - 1930
+     - 3945
+     - 8650
      - pass
      -
    * - ``test=reset_sweep``
@@ -368,10 +414,11 @@ Mutants
 
 Of the 30 mutants drawn over all modules, 28 are caught (at least 85% is
 required, three more were proved equivalent), and 20 of 20 in control logic
-(at least 70%, one more proved equivalent). Earlier draws left survivors
-that led to the test-mode reset, the near-cancellation values, the exact
-idle latency, the output stall and the signed sums near zero. These two
-remain:
+(at least 70%, one more proved equivalent). These figures were taken before
+the commit sweep and the abandoned load were added, and the mutant run has
+not been repeated since. Earlier draws left survivors that led to the
+test-mode reset, the near-cancellation values, the exact idle latency, the
+output stall and the signed sums near zero. These two remain:
 
 * The credit check of lane 1 in the compaction
   (``credit[k] + result_return[k] < 2`` with the constant changed to zero),
@@ -412,8 +459,8 @@ Not covered
   not measured.
 * The limit of 32 samples in flight per lane is not visible at the ports,
   so it is checked only through the absence of lost or corrupted samples.
-* ``PENDING`` is only checked to read one right after a commit and zero at
-  the end. Its exact clearing point is not checked.
+* ``PENDING`` is only checked to read one right after a commit or a fabric
+  reset and zero at the end. Its exact clearing point is not checked.
 * Unknown values can only show in a four-state simulator. Verilator is
   two-state, so the checks for unknown bits have no effect there.
 * The bench has not yet been run on the synthesized or the final netlist.

@@ -27,6 +27,9 @@ RESET_COMMITTED = [0x5E3A16D2, 0xA2D6E31B, 0x6C28F4B0, 0x3F9D517A]
 RESET_WRITTEN = [0xB1D5793F, 0xB1D5793F, 0x2A6E4C08, 0xE0C48A26]
 SWEEP_X = [siu.SAMPLE_POS_RESET, 0x1D5B93F7, siu.SAMPLE_POS_RESET, siu.SAMPLE_POS_RESET]
 SWEEP_Y = [siu.SAMPLE_POS_RESET, 0xF7391B5D, siu.SAMPLE_POS_RESET, siu.SAMPLE_POS_RESET]
+INGRESS_X = [0x2C6A4E08, 0xD1937B5F, 0x68E0C24A, 0xB5F7193D]
+INGRESS_Y = [0xA5E3D791, 0x3B0C96E2, 0xF3571DB8, 0x0A4E8C61]   # every nibble differs from INGRESS_X
+ABANDONED = [0x93C57B48, 0x4F1B8C95, 0x15D3A76C, 0xC4717D89]   # every nibble differs from RESET_COMMITTED and the reset value
 
 # FP32 PATTERNS
 
@@ -380,6 +383,25 @@ def commit_race(rng):
     return stream(rng, 160, nonzero_coverage, slots=range(24, 40), tag_start=3)
 
 
+def commit_ingress(rng):
+    # One to four samples a quad keeps the queue empty at one quad a cycle
+    primitives = [Primitive(rng, slot) for slot in (41, 42)]
+    items = [primitive.setup() for primitive in primitives]
+    for tag in range(96):
+        coverage = 0
+        while not 1 <= bin(coverage).count("1") <= 4:
+            coverage = rng.getrandbits(16) & rng.getrandbits(16) & rng.getrandbits(16)
+        items.append(primitives[tag % 2].quad(rng, coverage, tag % 64))
+    return items
+
+
+def abandon(rng):
+    primitives = [Primitive(rng, slot) for slot in (16, 17, 18, 19)]
+    items = [primitive.setup() for primitive in primitives]
+    items += [rng.choice(primitives).quad(rng, FULL, tag % 64) for tag in range(140)]
+    return items
+
+
 def reset_pre(rng):
     items = position_items(RESET_COMMITTED) + [commit_item()]
     items += position_items(RESET_WRITTEN)
@@ -714,6 +736,12 @@ def main(argv=None):
         ("sparse", sparse, None),
         ("cancellation", cancellation, None),
         ("stall", stall, None),
+        ("commit_ingress", commit_ingress, [("", INGRESS_X), ("_y", INGRESS_Y)]),
+        ("ingress_set_x", lambda _: position_items(INGRESS_X), []),
+        ("ingress_set_y", lambda _: position_items(INGRESS_Y), []),
+        ("abandon", abandon, [("", RESET_COMMITTED), ("_default", DEFAULT_POSITIONS)]),
+        ("abandon_set_old", lambda _: position_items(RESET_COMMITTED), []),
+        ("abandon_set_new", lambda _: position_items(ABANDONED), []),
     ]
     for index, (name, build, configurations) in enumerate(cases):
         rng = random.Random(arguments.seed * 100 + index)
