@@ -138,7 +138,7 @@ or run has shown so far.
      - serious
      - The shadow loads only with ``q_ready`` low for a cycle, the skid,
        ingress, queue, prefetch and window empty, and all credits back.
-     - bench run ``config``
+     - bench run ``config`` (commit swept over the stream)
      - passes
    * - S3
      - A fabric reset while the core waits for the drain changes the
@@ -147,7 +147,7 @@ or run has shown so far.
      - Snapshot flops are not reset, the core abandons a waiting load when
        the synchronized request falls, and ``hresetn`` lasts at least four
        ``hclk`` cycles.
-     - bench runs ``reset_fabric`` and ``reset_sweep``
+     - bench run ``reset_fabric`` (hresetn during the drain wait)
      - passes
    * - S4
      - A setup rewriting the slot of the quad in flight reloads the row
