@@ -414,9 +414,9 @@ Mutants
 
 Of the 30 mutants drawn over all modules, 28 are caught (at least 85% is
 required, three more were proved equivalent), and 20 of 20 in control logic
-(at least 70%, one more proved equivalent). These figures were taken before
-the commit sweep and the abandoned load were added, and the mutant run has
-not been repeated since. Earlier draws left survivors that led to the
+(at least 70%, one more proved equivalent). The run was repeated after the
+commit sweep and the abandoned load were added, with the same result.
+Earlier draws left survivors that led to the
 test-mode reset, the near-cancellation values, the exact idle latency, the
 output stall and the signed sums near zero. These two remain:
 
@@ -430,9 +430,10 @@ output stall and the signed sums near zero. These two remain:
   output stall of the coverage runs fills every buffer and passes with this
   mutant. The per-lane limit cannot be seen at the ports of ``siu_top``.
 * A clock-gate test enable stuck at one, which changes no output while
-  ``scan_en`` is low. The tool sets such a mutant aside once
-  ``signoff/siu_top.toml`` holds ``scan_en`` at 0 under ``[[inserted]]``,
-  which it does not yet.
+  ``scan_en`` is low. ``signoff/siu_top.toml`` holds ``scan_en`` at 0
+  under ``[[inserted]]``, yet the tool still reports it as a survivor
+  rather than setting it aside, which its documentation allows when its
+  analysis does not finish on a large design.
 
 A second draw (``--seed 2``), run before the last change to the stage 1
 logic of the plane evaluation, gives 28 of 30 and 20 of 20. Its two survivors
