@@ -12,8 +12,9 @@ and AHB-Lite configuration over four instances of the hardened partition
 ![siu_top placed](runs/siu_top_placed.png)
 
 The design is **not signed off**. Both levels are placed on their designed
-floorplans; clock trees, routing and the full sign-off runs are the next
-work (see Status).
+floorplans, and the partition is being taken through its clock tree and
+routing; routed databases, GDS and the full sign-off runs are the next work
+(see Status).
 
 ## Targets and measured results
 
@@ -37,7 +38,9 @@ typical-only SRAM models, so they are estimates. Bench figures come from
 | Cells as placed | plan 27,000 / 18,000 | 31,782 | 26,507 | placement |
 | Static IR drop | 2.0% / 1.0% | not measured yet | not measured yet | |
 | RTL line / branch coverage | >= 90% | 100% / 100% | | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (top bench) | | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (top bench) | | `signoff --only mutants` |
+| Scan shift through every chain | all chains | 2 chains of 1,894, pass | 12 chains, pass | `make scan-shift` on placed databases |
+| Flat timing, func SS setup | >= 0 ps | | -133.7 ps (estimate, placed) | `make flat-timing` |
 
 The top's own logic is above its planned 18,000 cells with the smallest
 window (`WINDOW_QUADS = 1`, chosen as nearest the plan); the largest blocks
@@ -55,15 +58,23 @@ Closed so far:
   designed floorplans with scan flops and stitched chains, floorplan checks
   and early sign-off (`signoff run --early`: PARTIAL, no failure);
 - the four-state reset check in Icarus and its fault run;
-- ECO trial patches of both functional ECOs (`runs/eco_trials.rst`).
+- ECO trial patches of both functional ECOs (`runs/eco_trials.rst`);
+- scan shift simulation through every chain of both levels, and the target
+  and flat timing scripts with their fault runs.
 
 Open:
 - clock trees, routing, GDS and the whole sign-off run of each level;
 - hold at FF, IR drop, DRC and LVS, power;
 - scan shift simulation, flat timing across the hierarchy;
-- mutant survivors that still need better tests (`doc/verification.rst`);
-- the final-adder stage of the partition keeps 95 ps in trial synthesis
-  against the 140 ps reserved for the rounding ECO;
+- flat timing on the placed databases misses by 134 ps at SS in func mode
+  on `scan_en`: the top's and the partition's buffer trees each fit their own
+  level's 300 ps budget but not their sum (`doc/integration.rst`);
+- two mutant survivors that no test at the ports reaches
+  (`doc/verification.rst`);
+- with the rounding ECO applied, the final adder stage keeps 135.5 ps in
+  trial synthesis against its 140 ps reserve (`runs/eco_trials.rst`);
+- the partition's detailed routing: the register files and the RAM needed
+  their pins on the M4 tracks (`runs/02_lane_route.rst`);
 - the RTL freeze, which follows these.
 
 ## Layout of the repository
@@ -105,4 +116,6 @@ checks, the top's synthesis, and `signoff run --early` on both levels. It
 ends with one line, `ci: N passed, N failed`.
 
 Other targets: `make lane` and `make top` (flow through placement and
-checks), `make images`, `make xcheck`, `make bench`.
+checks), `make images`, `make xcheck`, `make bench`, `make scan-shift`,
+`make flat-timing`, `make targets` (each own check with a `-fault` twin
+that must catch a deliberate fault).
