@@ -9,8 +9,12 @@ export TMPDIR   := /tmp
 # The platform bars scan flops and clock gates, and DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
+# A long run can be pinned to a copy of the RTL (RTL_DIR=build/...), so that
+# edits in rtl/ during the run wait for the next one instead of restarting it.
+RTL_DIR ?= $(CURDIR)/rtl
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
-       DONT_USE_CELLS="$(DONT_USE)"
+       DONT_USE_CELLS="$(DONT_USE)" SIU_RTL_FILES="$(sort $(wildcard $(abspath $(RTL_DIR))/*.sv))"
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/siu_lane/config.mk
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/siu_top/config.mk
 
@@ -19,10 +23,11 @@ TOP_RESULTS  := $(WORK)/results/asap7/siu_top/base
 OPENROAD     := openroad -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: all ci-flow lane lane-synth lane-floorplan lane-place lane-check lane-abstract \
-        top top-synth top-floorplan top-place top-check images lane-image top-image \
-        clean-lane clean-top
+        lane-cts lane-grt lane-route lane-final lane-timing lane-views \
+        top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-timing \
+        images lane-image top-image clean-lane clean-top
 
-all: lane top images
+all: lane-final top-final
 
 # PARTITION
 lane: lane-place lane-check lane-abstract
@@ -53,8 +58,57 @@ lane-abstract:
 # CI: the partition through placement, then the floorplan checks
 ci-flow: lane-place lane-check
 
+# PARTITION BACK END
+# ORFS skips a stage whose database is newer than its inputs, so each target
+# restarts from the last database that is still current.
+LANE_REPORTS := $(WORK)/reports/asap7/siu_lane/base
+
+lane-cts: lane-place
+	$(LANE) cts
+
+# Global routing stops on overflow, and its congestion report and timing are
+# read before detailed routing is started.
+lane-grt: lane-cts
+	$(LANE) grt
+
+lane-route: lane-grt
+	$(LANE) route
+
+lane-final: lane-route
+	$(LANE) finish
+	$(MAKE) --no-print-directory $(BUILD)/siu_lane/final.odb $(BUILD)/siu_lane/final.png
+	$(LANE) elapsed
+
+# Reports, views and copies follow a new final database only, so that the
+# top's stages do not run again on views that have not changed.
+$(BUILD)/siu_lane/final.odb: $(LANE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory lane-timing lane-views
+	cp $(LANE_RESULTS)/1_2_yosys.v $(BUILD)/siu_lane/synth.v
+	cp $(LANE_RESULTS)/6_final.gds $(BUILD)/siu_lane/final.gds
+	cp $(LANE_RESULTS)/6_final.def $(BUILD)/siu_lane/final.def
+	cp $(LANE_RESULTS)/siu_lane.lef $(LANE_RESULTS)/siu_lane_WC.lib $(LANE_RESULTS)/siu_lane_TC.lib \
+	  $(LANE_RESULTS)/siu_lane_BC.lib $(BUILD)/siu_lane/
+	cp $< $@
+
+# One session for each mode and corner, each on the extracted parasitics
+lane-timing:
+	for mode in func shift; do for corner in WC BC; do \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	    SIU_MODE=$$mode CORNERS=$$corner || exit 1; \
+	done; done
+	head -qn1 $(LANE_REPORTS)/6_timing_*.rpt
+
+# Views of the routed partition for the top, one corner a session
+lane-views:
+	for corner in WC BC TC; do \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    SIU_VIEW_STAGE=6_final CORNERS=$$corner || exit 1; \
+	done
+
 # TOP
-# The top reads the partition as a black box with the abstract of the placed partition.
+# The top reads the partition as a black box, through the views last written
+# to the partition's results: those of the placed partition for CI, and
+# those of the routed partition once lane-final has run.
 top: top-place top-check
 
 $(LANE_RESULTS)/siu_lane_BC.lib:
@@ -76,6 +130,38 @@ top-check:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share
 
+# TOP BACK END
+# The routed partition comes first, so that every stage of the top reads its views.
+TOP_REPORTS := $(WORK)/reports/asap7/siu_top/base
+
+top-cts: top-place
+	$(TOP) cts
+
+top-grt: top-cts
+	$(TOP) grt
+
+top-route: top-grt
+	$(TOP) route
+
+top-final: lane-final top-route
+	$(TOP) finish
+	$(MAKE) --no-print-directory $(BUILD)/siu_top/final.odb $(BUILD)/siu_top/final.png
+	$(TOP) elapsed
+
+$(BUILD)/siu_top/final.odb: $(TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory top-timing
+	cp $(TOP_RESULTS)/1_2_yosys.v $(BUILD)/siu_top/synth.v
+	cp $(TOP_RESULTS)/6_final.gds $(BUILD)/siu_top/final.gds
+	cp $(TOP_RESULTS)/6_final.def $(BUILD)/siu_top/final.def
+	cp $< $@
+
+top-timing:
+	for mode in func shift; do for corner in WC BC; do \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	    SIU_MODE=$$mode CORNERS=$$corner || exit 1; \
+	done; done
+	head -qn1 $(TOP_REPORTS)/6_timing_*.rpt
+
 # LAYOUT PICTURES
 KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -85,6 +171,10 @@ TOP_LEFS  := $(CELL_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef $(LANE_RESULTS)/siu_l
 images: lane-image top-image
 lane-image: $(BUILD)/siu_lane/placed.png
 top-image: $(BUILD)/siu_top/placed.png
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.def
+	QT_QPA_PLATFORM=offscreen klayout -z -r $(CURDIR)/flow/lib/image.py -rd def_file=$< \
+	  -rd lef_files="$(if $(filter siu_lane,$*),$(LANE_LEFS),$(TOP_LEFS))" -rd image_file=$@
 
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb
 	echo "read_db $<; write_def $(BUILD)/$*/placed.def" > $(BUILD)/$*/write_def.tcl
@@ -114,3 +204,24 @@ xcheck:
 
 xcheck-fault:
 	FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh --fault
+
+# OWN SIGN-OFF SCRIPTS
+.PHONY: scan-shift scan-shift-fault flat-timing flat-timing-fault targets targets-fault
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run.sh
+
+scan-shift-fault:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run.sh --fault swap
+
+flat-timing:
+	FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh
+
+flat-timing-fault:
+	FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh --fault
+
+targets:
+	scripts/targets.sh
+
+targets-fault:
+	scripts/targets.sh --fault

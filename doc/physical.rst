@@ -52,11 +52,20 @@ derived again the same way, and the die and core areas in both
 Macros are placed by ``flow/siu_lane/floorplan.tcl``:
 
 * The gradient RAM stands against the east edge at the top of the north
-  half, in R0, so its pins (all on its west edge, M4) face the logic.
+  half, so its pins (all on its west edge, M4) face the logic. It is
+  mirrored in y (MX), because on that row R0 would leave every pin halfway
+  between two M4 tracks.
 * The two result register files stand against the east edge, stacked, in
-  R0 with their pins facing west. The lower one starts 10.8 um above the
-  core edge, which leaves room for the result output registers next to the
-  ``res_`` pins.
+  R0 with their pins facing west. The lower one starts at least 10.8 um
+  above the core edge, which leaves room for the result output registers
+  next to the ``res_`` pins.
+* Every memory's pins lie on the M4 tracks. The pins are 24 nm squares, 48
+  or 96 nm apart, and an off-track pin needs a stub that also takes the
+  track beside it, so that along these pin edges the router runs out of
+  tracks. Rows that put the pins on the tracks repeat every 2.16 um (eight
+  rows), and each register file stands on the lowest such row above its
+  planned place (``::siu::on_track_row``): y = 12.96 and 32.40 um. The
+  routing runs that found this are in ``runs/02_lane_route.rst``.
 * Rows are cut 2.16 um around each macro in x and 1.08 um in y. These
   keep-outs keep cells off the macro pins and give the router a clear M2 and
   M3 approach to the M4 pins.
@@ -265,6 +274,16 @@ default V6 arrays space their cuts 34 nm apart where the rules ask for 45.
 The static drop is shared 2.0% for the partition and 1.0% for the top, and
 is judged at sign-off.
 
+The M5 straps keep clear of the macro pin edges. The memories' signal pins
+are 24 nm squares off the routing grid, and where a strap lies over a row of
+them the router has no via up from those pins. With the first offset
+(0.3 um) a VSS strap covered the pin edge of both result register files,
+and detailed routing stopped on four of their nets (``runs/02_lane_route.rst``).
+``::siu::strap_offset`` in ``flow/lib/pdn.tcl`` now picks the offset, on the
+M5 track step, that keeps each VSS and VDD pair farthest from every macro
+pin edge. It gives 2.784 um in the partition (pairs 2.45 um from the pins)
+and is used the same way for the top's register files.
+
 Clock plan
 ----------
 
@@ -275,16 +294,35 @@ and register files are taken off the clock net before the tree is built and
 joined to the nearest register leaf afterwards, so the memories are clocked
 with their flops rather than on an early tree of their own. After the tree,
 ``flow/lib/post_cts.tcl`` reads the SDC again with ``clock_tree_built`` set,
-so that the port delays count from the built tree, and then repairs timing.
-The top's tree is to reach the partition ``clk`` pins earlier by the
-insertion delay that the partition view gives.
+so that the port delays count from the built tree, and then repairs setup
+and hold with a hold margin of 10 ps. The margin covers the 4 to 6 ps by
+which hold inside a partition reads worse in flat timing than alone.
 
-At this stage both levels stop after placement. One trial run of the
-partition's tree on the placed partition attached the five memory clock pins
-to register leaves, and after the second reading of the SDC the repair
-left -0.1 ps of setup slack and inserted 3,560 hold buffers (+4.1% area),
-most of them on the scan paths from one flop's output to the next one's
-scan input.
+Most hold buffers of the partition sit on the scan paths from one flop's
+output to the next flop's scan input. Those paths are timed in functional
+mode too, since ``scan_en`` is left free there.
+
+The partitions' clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's registers sit behind its ``clk`` pin by the partition's own
+insertion delay, which its slow view states as ``max_clock_tree_path``. The
+top's tree must reach each partition pin earlier by that amount, so that
+top and partition registers are balanced and the 30 ps of residual skew in
+the partition port budgets holds. The stock tree builder puts the partition
+pins on one tree with the clock gates and balances them only roughly, so
+``::siu::balance_partitions`` (``flow/lib/clock.tcl``) corrects each pin
+after the tree is built:
+
+* the target arrival at the pin is the mean arrival at the top's own
+  registers, less the insertion delay of the view, at the slow corner;
+* the pin moves to the net upstream of it, through the tree's buffers, whose
+  arrival lies nearest the target;
+* while the pin is still early, a ``BUFx4`` is put in front of it, as long as
+  each buffer brings the arrival nearer the target.
+
+The step and the residual skew of each pin are printed in the tree log
+(``FLW-0933`` and ``FLW-0934``).
 
 Scan
 ----
@@ -354,9 +392,41 @@ Placement
    rebuffers the scan enable, which reaches over 7,000 pins at the top, and
    sizes the worst paths.
 
+Clock tree
+   Stock tree builder with sink clustering, repair after the tree in
+   ``POST_CTS_TCL`` (``SKIP_CTS_REPAIR_TIMING = 1``), setup margin 0 and
+   hold margin 10 ps, as described under Clock plan.
+
+Global routing
+   Stock layer adjustment of the platform (0.25 on every layer), clock nets
+   on M4 and up. The stage repairs slew, capacitance, setup and hold again on
+   global-route parasitics. It stops on any overflow, and its congestion
+   report and timing are read before detailed routing starts.
+
+Detailed routing and finishing
+   Stock detailed routing with up to 64 iterations, then the antenna passes,
+   which find nothing because the ASAP7 technology LEF has no antenna rules.
+   Filler and decap cells of the three Vt flavours fill every row. The
+   final report writes the database and the DEF before it extracts the
+   parasitics, and the GDS merge allows the memories, which ship no layout
+   (``GDS_ALLOW_EMPTY = fake.*``).
+
+Timing after routing
+   ``flow/lib/corner_timing.tcl`` times the routed database in one session
+   for each mode and corner, on the extracted SPEF, with the committed SDC of
+   the mode read after the SPEF. The first line of each report
+   (``6_timing_<mode>_<corner>.rpt``) gives setup and hold slack, the counts
+   of slew, capacitance and fanout violations, and the mean clock latency.
+
 Partition view
    The top reads the partition's abstract LEF and a Liberty view per
-   corner, written from the placed partition, one corner per session.
+   corner, one corner per session (``flow/lib/abstract.tcl``). The views are
+   written from an SDC without its ``set_driving_cell`` lines, because
+   ``write_timing_model`` counts an input's driving cell into every arc and
+   the top would read hold from the partition too kindly. CI writes them
+   from the placed partition with ideal clocks. ``lane-final`` writes them
+   again from the routed partition with its extracted parasitics and built
+   tree, and those are the views that the routed top uses.
 
 Make targets
 ------------
@@ -377,12 +447,34 @@ Make targets
      - ``lane-place`` and ``lane-check``
    * - ``top-synth``, ``top-floorplan``, ``top-place``, ``top-check``
      - the same for the top, in ``build/siu_top``
+   * - ``lane-cts``, ``lane-grt``, ``lane-route``
+     - ``4_cts.odb``, ``5_1_grt.odb`` and ``5_route.odb`` of the partition
+   * - ``lane-final``
+     - the routed partition: ``build/siu_lane/final.odb``, ``final.gds``,
+       ``final.def``, ``final.png``, ``synth.v``, and the views
+       ``siu_lane.lef`` and ``siu_lane_WC.lib``, ``_TC`` and ``_BC``
+   * - ``lane-timing``, ``lane-views``
+     - the corner timing reports and the routed views alone
+   * - ``top-cts``, ``top-grt``, ``top-route``, ``top-final``, ``top-timing``
+     - the same for the top; ``top-final`` runs ``lane-final`` first
+   * - ``all``
+     - ``lane-final`` and ``top-final``
    * - ``images``
      - ``build/siu_lane/placed.png`` and ``build/siu_top/placed.png``
 
 Every stage leaves its database in ``build/flow/results/asap7/<level>/base``
-(``2_floorplan.odb``, ``3_3_place_gp.odb``, ``3_place.odb``), so a later
-stage restarts from it. The thread count is fixed at 6.
+(``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``,
+``5_route.odb``, ``6_final.odb``), and ORFS skips a stage whose database is
+newer than its inputs, so each target restarts from the last current
+database. A change of the RTL, a library view or a stage's script makes
+the stages after it run again. The thread count is fixed at 6. When a
+sign-off run shares the machine, both are given 4 (``NUM_CORES=4`` on
+make's command line, ``-j 4`` for ``signoff``).
+
+A long run can be pinned to a copy of the RTL with ``RTL_DIR``, for example
+``make lane-final RTL_DIR=build/flow/rtl_run2``. Edits in ``rtl/`` during
+the run then wait for the next run instead of restarting this one from
+synthesis.
 
 Checks
 ------

@@ -33,3 +33,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SIU_FLOW)/lib/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# FINISHING
+# The register files ship no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# VIEWS AND CORNER REPORTS
+export SIU_VIEW_STAGE ?= 3_place
+export SIU_MODE       ?= func

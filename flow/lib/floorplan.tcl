@@ -125,3 +125,33 @@ proc ::siu::nearest_track {tracks value} {
   }
   return [expr {abs([lindex $tracks $low] - $value) <= abs([lindex $tracks $high] - $value) ? $low : $high}]
 }
+
+# Whether a master placed at y, in um, with the given orientation has the
+# first of its signal pins on a track of the pin's layer. R0 and MY keep the
+# pin heights, MX and R180 mirror them.
+proc ::siu::pins_on_track {master y orientation} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pin_box ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+  set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$orientation in {MX R180}} { set centre [expr {[$master getHeight] - $centre}] }
+  set tracks [[$block findTrackGrid [$pin_box getTechLayer]] getGridY]
+  return [expr {[lsearch -exact -integer -sorted $tracks [expr {round($y * $units) + $centre}]] >= 0}]
+}
+
+# The nearest row from y, in um, upwards or downwards (direction 1 or -1), that
+# puts the pins of a master on the tracks of their layer. An off-track macro
+# pin needs a stub that also takes the neighbouring track, and along a dense
+# pin edge the router then runs out of ways in (DRT-0255).
+proc ::siu::on_track_row {master y row_height {direction 1} {orientation R0}} {
+  for {set step 0} {$step < 64} {incr step} {
+    set candidate [expr {$y + $direction * $step * $row_height}]
+    if {[::siu::pins_on_track $master $candidate $orientation]} { return $candidate }
+  }
+  utl::error FLW 921 "No row puts the pins of [$master getName] on their tracks."
+}

@@ -12,6 +12,13 @@ read_sdc $::env(SIU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PARTITION CLOCK PINS
+# Balanced at the slow corner against the partition's slow view.
+if {[info exists ::siu::lane_instances]} {
+  set view [lsearch -inline $::env(WC_LIB_FILES) *siu_lane_WC.lib]
+  ::siu::balance_partitions $::siu::lane_instances $view clk WC $::siu::partition_delay_cell
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement

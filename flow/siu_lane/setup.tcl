@@ -26,7 +26,7 @@ set ::siu::centre_tolerance  3.0   ;# um from the middle of the edge
 # MACROS
 # master, orientation, edge it stands against, and where along that edge
 set ::siu::macro_plan {
-  {fakeram7_64x256   R0 east north}
+  {fakeram7_64x256   MX east north}
   {fakeregfile_32x46 R0 east south}
 }
 set ::siu::macro_south_gap   10.8  ;# um kept for the result output registers

@@ -22,6 +22,9 @@ export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfi
                          $(LANE_VIEWS)/siu_lane_WC.lib
 export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(LANE_VIEWS)/siu_lane_BC.lib
+export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(LANE_VIEWS)/siu_lane_TC.lib
+export ADDITIONAL_GDS  = $(LANE_VIEWS)/6_final.gds
 
 # CONSTRAINTS
 export SDC_FILE        = $(SIU_ROOT)/constraints/siu_top_func.sdc

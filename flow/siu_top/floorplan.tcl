@@ -37,13 +37,15 @@ foreach row [$block getRows] {
 }
 
 # QUEUE REGISTER FILES
-# A row at the west end of the strip, in its north part. Files are mirrored in
-# pairs so that two pin edges share each channel, and the last one faces the logic.
+# A row at the west end of the strip, in its north part, on the nearest row
+# below that puts the pins on the M4 tracks. Files are mirrored in pairs so
+# that two pin edges share each channel, and the last one faces the logic.
 set files [::siu::instances_of fakeregfile_64x64]
 set file_master [[lindex $files 0] getMaster]
 set file_width  [::siu::microns [$file_master getWidth]]
 set file_height [::siu::microns [$file_master getHeight]]
 set file_y [::siu::snap [expr {$strip_top - $::siu::file_north_gap - $file_height}] $row_height $core_bottom]
+set file_y [::siu::on_track_row $file_master $file_y $row_height -1]
 set file_x [::siu::snap [expr {$core_left + $::siu::file_west_gap}] $site_width $core_left]
 foreach file $files orientation $::siu::file_orientations {
   place_macro -macro_name [$file getName] -location [list $file_x $file_y] -orientation $orientation -exact

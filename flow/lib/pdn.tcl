@@ -1,0 +1,37 @@
+# GRID HELPERS
+
+# Offset of a VSS and VDD strap pair, on the given grid step, that keeps the
+# pair farthest from the pin edge of every instance of the masters. The offset
+# is the centre of the first strap. A strap
+# over a row of off-grid macro pins leaves the router no via up from them.
+proc ::siu::strap_offset {masters pitch width spacing step} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core_left [expr {double([[$block getCoreArea] xMin]) / $units}]
+  set phases {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} { continue }
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+    lappend phases [expr {fmod(double($edge) / $units - $core_left, $pitch)}]
+  }
+
+  set best 0.0
+  set best_clearance -1.0
+  for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + $step}]} {
+    set centre [expr {$offset + ($width + $spacing) / 2.0}]
+    set clearance $pitch
+    foreach phase $phases {
+      set distance [expr {abs(fmod($centre - $phase + $pitch, $pitch))}]
+      set distance [expr {min($distance, $pitch - $distance)}]
+      set clearance [expr {min($clearance, $distance)}]
+    }
+    if {$clearance > $best_clearance + 1e-9} {
+      set best $offset
+      set best_clearance $clearance
+    }
+  }
+  utl::info FLW 950 [format "Strap offset %.3f um keeps the pairs %.2f um from the macro pin edges." \
+    $best [expr {$best_clearance - $width - $spacing / 2.0}]]
+  return [format %.3f $best]
+}

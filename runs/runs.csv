@@ -1,0 +1,3 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,notes
+01_placement,2026-12-24,siu_lane,place,-5.7,-11.9,-8.7,,,6060,31782,6a1481a,SS ideal clocks; hold before the tree
+01_placement,2026-12-24,siu_top,place,9.3,0,-4.2,,,54764,26507,6a1481a,SS ideal clocks on the placed partition views; after the setup pass at legalization
