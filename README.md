@@ -12,9 +12,10 @@ and AHB-Lite configuration over four instances of the hardened partition
 ![siu_top placed](runs/siu_top_placed.png)
 
 The design is **not signed off**. Both levels are placed on their designed
-floorplans, and the partition is being taken through its clock tree and
-routing; routed databases, GDS and the full sign-off runs are the next work
-(see Status).
+floorplans, and the partition is routed with no router marker and a GDS,
+missing setup by 14.2 ps at SS in the flow's own timing. The top's tree and
+route and the full sign-off runs of both levels are the next work (see
+Status).
 
 ## Targets and measured results
 
@@ -26,8 +27,9 @@ typical-only SRAM models, so they are estimates. Bench figures come from
 
 | Target | Limit | siu_lane | siu_top | Run |
 |---|---|---|---|---|
-| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | -5.7 ps (placed) | +9.3 ps (placed) | placement, `doc/physical.rst` |
-| Hold at FF | >= 0 ps | not measured yet | not measured yet | |
+| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | -5.7 ps (placed); -14.2 ps (routed, flow parasitics) | +9.3 ps (placed) | `runs/01_placement.rst`, `runs/03_lane_routed.rst` |
+| Hold at FF | >= 0 ps | +5.7 ps (routed, flow parasitics) | not measured yet | `runs/03_lane_routed.rst` |
+| Router markers | 0 | 0 | not routed yet | `runs/03_lane_routed.rst` |
 | Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | bench `+test=workload` |
 | Latency, acceptance to first sample | <= 28 cycles | | 26 | bench `+test=latency` |
 | SLVT share of cells | <= 25% | 9.7% | 4.0% | placement, `scripts/slvt_share.tcl` |
