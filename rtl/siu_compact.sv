@@ -394,13 +394,23 @@ module siu_compact #(
   end
 
   // CHECKS
+  // Armed by the first reset, because the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       for (int k = 0; k < 4; k++) begin
         assert (!(lane_valid[k] && credit[k] == 6'd0));
         assert (credit[k] <= 6'(Credits));
       end
     end
   end
+`endif
 
 endmodule

@@ -322,10 +322,20 @@ module siu_lane (
   );
 
   // CHECKS
+  // Armed by the first reset, because the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(read && write_valid));
     end
   end
+`endif
 
 endmodule

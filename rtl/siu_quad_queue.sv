@@ -191,12 +191,22 @@ module siu_quad_queue (
   end
 
   // CHECKS
+  // Armed by the first reset, because the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (count <= 7'(Depth));
       assert (!(queue_read && count == 7'd0));
       assert (!(output_move && bypass));
     end
   end
+`endif
 
 endmodule

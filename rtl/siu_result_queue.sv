@@ -126,11 +126,21 @@ module siu_result_queue (
   end
 
   // CHECKS
+  // Armed by the first reset, because the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(write && stored == 6'd32));
       assert (!(pop && !send && pending == 6'd32));
     end
   end
+`endif
 
 endmodule

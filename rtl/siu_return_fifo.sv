@@ -134,13 +134,23 @@ module siu_return_fifo (
   assign head_sample = entry[read_pointer][74:0];
 
   // CHECKS
+  // Armed by the first reset, because the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (reserved <= CountWidth'(Depth));
       assert (count <= CountWidth'(Depth));
       assert (!(head_pop && count == '0));
       assert (!(res_valid && outstanding == '0));
     end
   end
+`endif
 
 endmodule

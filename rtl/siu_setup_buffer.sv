@@ -102,11 +102,21 @@ module siu_setup_buffer (
   assign head_data = head[EntryWidth-1:6];
 
   // CHECKS
+  // Armed by the first reset, because the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(head_pop && count == 2'd0));
       assert (!(setup_accept && count == 2'(Entries)));
     end
   end
+`endif
 
 endmodule
