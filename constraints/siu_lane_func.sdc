@@ -31,6 +31,9 @@ set_output_delay {*}$outside -max 160 $results
 set_output_delay {*}$outside -min 0 $results
 
 # TEST PORTS
+# Scan enable is held low in functional operation and changes only between
+# shift and capture, with the test clocks at 10 ns, so it is not timed at speed.
+set_case_analysis 0 [get_ports scan_en]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max 300 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs

@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 # FUNCTIONAL MODE
 # Test mode only bypasses the core reset synchronizer, so it is held low here.
 set_case_analysis 0 [get_ports test_mode]
+# Scan enable is held low in functional operation and changes only between
+# shift and capture, with the test clocks at 10 ns, so it is not timed at speed.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95
