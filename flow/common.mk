@@ -28,11 +28,20 @@ export PRE_DETAIL_PLACE_TCL   = $(SIU_FLOW)/lib/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(SIU_FLOW)/lib/post_detail_place.tcl
 export SKIP_REPORT_METRICS    = 0
 
+# Slew and capacitance are repaired well inside their limits, because the
+# routed partition's extracted slews read up to 36% above the global-route
+# estimate that repair had brought 20% inside the limit (scan enable nets).
+export SLEW_MARGIN            = 35
+export CAP_MARGIN             = 20
+
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SIU_FLOW)/lib/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+
+# Setup is repaired to 10 ps, because extracted timing after detailed routing
+# read up to 14 ps worse than global routing's estimate on the partition.
+export SETUP_SLACK_MARGIN     = 10
 
 # FINISHING
 # The register files ship no layout.

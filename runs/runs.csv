@@ -2,3 +2,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 01_placement,2026-12-24,siu_lane,place,-5.7,-11.9,-8.7,,,6060,31782,6a1481a,SS ideal clocks; hold before the tree
 01_placement,2026-12-24,siu_top,place,9.3,0,-4.2,,,54764,26507,6a1481a,SS ideal clocks on the placed partition views; after the setup pass at legalization
 03_lane_routed,2026-12-24,siu_lane,route,-14.2,-58.4,5.7,0,0,6597,37797,5ed23b3,flow figures after detailed route; hold worst of SS +26.5 and FF +5.7; shift mode met; sign-off run not finished
+02_lane_route,2026-12-24,siu_lane,detailed route (stopped),0.4,0,10.0,0,DRT-0255,6607,36253,569d18f,figures at global route; detailed route stopped in iteration 0 on 4 register file pins
+02_lane_route,2026-12-24,siu_lane,detailed route (stopped),0.0,0,10.0,0,DRT-0255,,,569d18f,M5 straps moved off the pin edges; same stop on 4 register file pins
+02_lane_route,2026-12-24,siu_lane,detailed route (stopped),0.1,0,10.0,0,7417,,,569d18f,register files on M4 tracks; stopped after 5 iterations with 7415 markers on the RAM pin edge
+04_lane_signoff,2026-12-24,siu_lane,sign-off,-14.2,-58.4,5.7,0,0,6597,36168,5ed23b3,sign-off of 03_lane_routed: FAIL slack electrical ir structure gatesim record; drop 2.26%
+04_lane_signoff,2026-12-24,siu_lane,route,11.0,0,5.9,0,0,6629,36587,8f374d2,run 5 with repair margins and file straps; flow figures (setup at SS, hold at FF)
+04_lane_signoff,2026-12-24,siu_lane,sign-off,11.0,0,5.9,0,0,6629,36587,8f374d2,sign-off of run 5: FAIL grid ir electrical clocks gatesim; slew 26 pins on scan enable; port skew 54 ps
+04_lane_signoff,2026-12-24,siu_lane,sign-off,23.0,0,3.8,0,0,6629,,(this commit),run 6: SIGNOFF PASS; drop 0.95%; port skew 26.6 ps

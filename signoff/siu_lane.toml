@@ -64,3 +64,14 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_round"]
+reason = "MODE.ROUND is reserved for round-to-nearest-even and has no effect in this revision (interface specification, Final multiplies); its register has no load, so synthesis removes it"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset from a retiming flop of the top and has no synchronizer for test mode to bypass; the port keeps the partition's test ports those of the interface specification"

@@ -21,9 +21,11 @@ set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns  [worst_slack -min]
 set hold_tns  [total_negative_slack -min]
-set summary [format "%s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f slew %d cap %d fanout %d" \
+# The fanout count is left out because OpenSTA's fanout check crashes on this
+# database (signal 11 in CheckFanouts). Sign-off counts fanout itself.
+set summary [format "%s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f slew %d cap %d" \
   $::env(DESIGN_NAME) $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   append summary [format " %s_latency %.1f" $name [mean_clock_arrival $name]]
@@ -39,4 +41,4 @@ puts $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report

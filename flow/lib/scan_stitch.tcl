@@ -85,7 +85,10 @@ proc ::siu::scan_input_net {block port} {
   return $net
 }
 
-# Hang an output port, or the port buffer in front of it, on the chain's last net.
+# Hang the port buffer of an output port on the chain's last net, and keep the
+# port's own net from timing repair. The last flop's output also feeds its own
+# logic, and repair otherwise removes the buffer and drives the port from that
+# net. A port without a buffer, driven by a tie, gets one in the tie's place.
 proc ::siu::connect_scan_output {block port net} {
   set port_net [[$block findBTerm $port] getNet]
   set driver [::siu::driver_of $port_net]
@@ -94,13 +97,30 @@ proc ::siu::connect_scan_output {block port net} {
     set old [$input getNet]
     $input disconnect
     $input connect $net
-  } else {
-    set old $port_net
-    set bterm [$block findBTerm $port]
-    $bterm disconnect
-    $bterm connect $net
+    $port_net setDoNotTouch 1
+    ::siu::remove_orphan_ties $old
+    return
   }
-  ::siu::remove_orphan_ties $old
+
+  if {$driver ne "NULL"} {
+    set tie [$driver getInst]
+    $driver disconnect
+    if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+  }
+  set master [[ord::get_db] findMaster $::siu::scan_out_buffer]
+  regsub -all {[^A-Za-z0-9]} $port _ label
+  set buffer [odb::dbInst_create $block $master "scan_port_buffer_$label"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+
+  # Beside the port, inside the core; legalization finds the row.
+  set core [$block getCoreArea]
+  set pin [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $port_net setDoNotTouch 1
 }
 
 proc ::siu::remove_orphan_ties {net} {
@@ -129,6 +149,7 @@ proc ::siu::output_net {block inst} {
 }
 
 set block [ord::get_db_block]
+set ::siu::scan_out_buffer BUFx4_ASAP7_75t_L
 
 # FLOPS BY CLOCK
 set domains {}

@@ -22,5 +22,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MACRO GRIDS
 # The RAM and the register files bring their supplies on M4, under the M5 straps.
 set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_32x46} -halo $halo
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_64x256 -halo $halo
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# A register file is 6.08 um wide, so the core pitch leaves one M5 pair over
+# it, and the static drop at its supply pins read 2.26% against the
+# partition's 2.0%. Each file gets M5 pairs of its own every 1.35 um, the
+# first 0.64 um clear of its pin edge.
+define_pdn_grid -name files -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo $halo
+add_pdn_stripe -grid files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.7
+add_pdn_connect -grid files -layers {M4 M5}
+add_pdn_connect -grid files -layers {M5 M6}
