@@ -225,3 +225,20 @@ targets:
 
 targets-fault:
 	scripts/targets.sh --fault
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, then the own checks. The
+# script runs every item after a failure, prints one line for each and fails
+# if any item did. SIGNOFF_JOBS is the sign-off command's -j.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff eco-revisions
+
+signoff:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) FLOW_HOME=$(FLOW_HOME) scripts/signoff.sh
+
+# No flow stage applies eco/ to the base databases yet, so the revision that
+# ships with both ECOs cannot be built or signed off.
+eco-revisions:
+	@echo "eco-revisions: FAIL, not built: no flow stage applies the two ECOs (eco/) to the base databases, and the ECO revision has no sign-off configuration"
+	@exit 1

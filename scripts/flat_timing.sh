@@ -7,78 +7,51 @@ export TMPDIR=/tmp
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_HOME=$flow_home
-library_dir=$flow_home/platforms/asap7/lib/NLDM
-signoff_out=$root/build/signoff
 out=$root/build/checks/timing
 jobs=${FLAT_JOBS:-3}
+source scripts/levels.sh
 
 usage() {
   echo "usage: scripts/flat_timing.sh [--fault]" >&2
   exit 2
 }
 
-# Liberty of one corner: every Vt flavour, and the memories' typical views.
-liberty_of() {
-  local corner=$1
-  local files=""
-  for vt in L R SL; do
-    files="$files $library_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz"
-    files="$files $library_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz"
-    files="$files $library_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz"
-    files="$files $library_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz"
-    files="$files $library_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib"
-  done
-  for memory in fakeregfile_64x64 fakeram7_64x256 fakeregfile_32x46; do
-    files="$files $library_dir/$memory.lib"
-  done
-  echo "$files"
-}
-
-newest_database() {
-  local level=$1
-  local final=build/$level/final.odb
-  local placed=build/$level/placed.odb
-  if [ -f "$final" ] && { [ ! -f "$placed" ] || [ "$final" -nt "$placed" ]; }; then
-    echo "$final"
-  elif [ -f "$placed" ]; then
-    echo "$placed"
-  fi
-}
-
 # SOURCES
-# The sign-off run's netlists and extracted parasitics are used once both
-# levels have them. Until then each level's newest database is written out
-# with parasitics estimated from placement.
+# Each level is read from its sign-off run's netlist and extracted
+# parasitics when that run read the level's final database. Otherwise its
+# newest database is written out with parasitics estimated from placement,
+# which can show the figures but never passes.
+declare -A netlist_of
+declare -A kind_of
+estimated=()
+
 choose_sources() {
-  local complete=1
-  for level in siu_lane siu_top; do
-    for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do
-      [ -f "$signoff_out/$level/$file" ] || complete=0
-    done
-  done
-
-  if [ "$complete" -eq 1 ]; then
-    source_kind=signoff
-    lane_netlist=$signoff_out/siu_lane/layout/final.v
-    top_netlist=$signoff_out/siu_top/layout/final.v
-    tree_built=1
-    echo "sources: sign-off netlists and extracted parasitics under build/signoff"
-    return 0
-  fi
-
-  source_kind=estimate
   local estimate=$out/estimate
-  mkdir -p "$estimate"
+  local level
   tree_built=1
+  estimated=()
   for level in siu_lane siu_top; do
-    local database
-    database=$(newest_database $level)
+    if signoff_current $level; then
+      kind_of[$level]=signoff
+      netlist_of[$level]=$root/build/signoff/$level/layout/final.v
+      echo "sources: $level from its sign-off run (build/signoff/$level), extracted parasitics"
+      continue
+    fi
+
+    database_of $level
     if [ -z "$database" ]; then
       echo "flat timing: FAIL, no database of $level"
       return 1
     fi
-    echo "sources: $database ($(date -r "$database" '+%F %T')), parasitics estimated from placement"
-    [[ "$database" == */final.odb ]] || tree_built=0
+    kind_of[$level]=estimate
+    if [ "$database_stage" = final ]; then
+      estimated+=("$level: $database has no sign-off run, so its parasitics are estimated")
+    else
+      estimated+=("$level: no final database, so the placed one is timed with estimated parasitics")
+      tree_built=0
+    fi
+    echo "sources: $level from $database ($(date -r "$database" '+%F %T')), no sign-off run of it, parasitics estimated from placement"
+    mkdir -p "$estimate"
     cp "$database" "$estimate/$level.odb"
 
     local libraries
@@ -92,16 +65,21 @@ choose_sources() {
       echo "flat timing: FAIL, writing the $level netlist failed (log in $estimate/$level.log)"
       return 1
     fi
+    netlist_of[$level]=$estimate/$level.v
   done
-  lane_netlist=$estimate/siu_lane.v
-  top_netlist=$estimate/siu_top.v
+  if [ ${#estimated[@]} -eq 0 ]; then
+    session_dir=$out/signoff
+  else
+    session_dir=$out/estimate
+  fi
+  mkdir -p "$session_dir"
 }
 
 spef_of() {
   local level=$1
   local corner=$2
-  if [ "$source_kind" = signoff ]; then
-    echo "$signoff_out/$level/parasitics/$corner.spef"
+  if [ "${kind_of[$level]}" = signoff ]; then
+    echo "$root/build/signoff/$level/parasitics/$corner.spef"
   else
     echo "$out/estimate/$level.spef"
   fi
@@ -114,7 +92,7 @@ run_session() {
   local sdc=$3
   local log=$4
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY="$(liberty_of "$corner")" \
-    FLAT_LANE_NETLIST="$lane_netlist" FLAT_TOP_NETLIST="$top_netlist" \
+    FLAT_LANE_NETLIST="${netlist_of[siu_lane]}" FLAT_TOP_NETLIST="${netlist_of[siu_top]}" \
     FLAT_LANE_SPEF="$(spef_of siu_lane "$corner")" FLAT_TOP_SPEF="$(spef_of siu_top "$corner")" \
     FLAT_SDC="$sdc" FLAT_TREE_BUILT=$tree_built \
     timeout 900 sta -no_splash -exit -threads 1 scripts/flat_timing.tcl > "$log" 2>&1
@@ -140,7 +118,7 @@ check_design() {
   local running=0
   for mode in func shift; do
     for corner in SS FF; do
-      local log=$out/$source_kind/${mode}_$corner.log
+      local log=$session_dir/${mode}_$corner.log
       run_session $mode $corner constraints/siu_top_$mode.sdc "$log" &
       logs+=("$log")
       running=$((running + 1))
@@ -162,9 +140,11 @@ check_design() {
     [[ "$verdict" == *": PASS" ]] || failed=1
   done
 
-  if [ "$source_kind" = estimate ]; then
-    echo "note: parasitics estimated from placement, not extracted; figures are estimates"
-  fi
+  local reason
+  for reason in "${estimated[@]}"; do
+    echo "FAIL  $reason, and the figures above are estimates"
+    failed=1
+  done
   if [ "$failed" -ne 0 ]; then
     echo "flat timing: FAIL"
     return 1

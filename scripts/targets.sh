@@ -4,32 +4,128 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 export TMPDIR=/tmp
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out=$root/build/checks/targets
 mkdir -p "$out"
+source scripts/levels.sh
 
 usage() {
   echo "usage: scripts/targets.sh [--fault]" >&2
   exit 2
 }
 
-check_design() {
+# DATABASE TARGETS
+check_databases() {
   openroad -no_splash -exit -threads 1 scripts/targets.tcl 2>&1 | tee "$out/targets.log"
   return "${PIPESTATUS[0]}"
+}
+
+# CLOCK TARGETS
+# One sta session for each level, mode and corner that has something to
+# measure: the balance of the top's and the partitions' registers in func
+# mode, and the slew on clock paths wherever an SDC limits it.
+slew_limited() {
+  local sdc=$1
+  grep -v '^[[:space:]]*#' "$sdc" | grep -q 'set_max_transition.*-clock_path'
+}
+
+clock_session() {
+  local level=$1
+  local mode=$2
+  local corner=$3
+  local checks=$4
+  local log=$out/clocks_${level}_${mode}_$corner.log
+  local top_netlist=""
+  local top_spef=""
+  if [ "$level" = siu_top ]; then
+    top_netlist=$root/build/signoff/siu_top/layout/final.v
+    top_spef=$root/build/signoff/siu_top/parasitics/$corner.spef
+  fi
+  CLOCK_CHECKS="$checks" FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY="$(liberty_of "$corner")" \
+    FLAT_LANE_NETLIST=$root/build/signoff/siu_lane/layout/final.v \
+    FLAT_LANE_SPEF=$root/build/signoff/siu_lane/parasitics/$corner.spef \
+    FLAT_TOP_NETLIST="$top_netlist" FLAT_TOP_SPEF="$top_spef" \
+    FLAT_SDC=constraints/${level}_$mode.sdc FLAT_TREE_BUILT=1 \
+    timeout 1800 sta -no_splash -exit -threads 1 scripts/clock_targets.tcl > "$log" 2>&1
+  local status=$?
+  grep -E "^(pass|FAIL|figure|        )" "$log"
+  if ! grep -qE "^clock targets .*: (PASS|FAIL)$" "$log"; then
+    echo "FAIL    $level $mode $corner clock session ended without a result (log in $log)"
+    return 1
+  fi
+  return $status
+}
+
+check_clocks() {
+  local failed=0
+  local limited=()
+  local sdc
+  for sdc in constraints/siu_*_*.sdc; do
+    slew_limited "$sdc" && limited+=("$sdc")
+  done
+  echo ""
+  if [ ${#limited[@]} -eq 0 ]; then
+    echo "note    clock-pin slew not measured: no SDC in constraints/ sets set_max_transition -clock_path"
+  fi
+
+  local level mode corner checks run
+  for level in siu_lane siu_top; do
+    for mode in func shift; do
+      checks=""
+      [ "$level" = siu_top ] && [ "$mode" = func ] && checks="balance"
+      slew_limited constraints/${level}_$mode.sdc && checks="$checks slew"
+      [ -n "$checks" ] || continue
+
+      # The partition's own run is needed in every session, the top's in its own.
+      local needed=siu_lane
+      local missing=""
+      [ "$level" = siu_top ] && needed="siu_lane siu_top"
+      for run in $needed; do
+        if [ ! -f "build/$run/final.odb" ]; then
+          missing="$missing, $run is not routed (no build/$run/final.odb)"
+        elif ! signoff_current "$run"; then
+          missing="$missing, build/$run/final.odb has no sign-off run"
+        fi
+      done
+      if [ -n "$missing" ]; then
+        echo "FAIL    $level $mode clocks ($checks) not measured$missing"
+        failed=1
+        continue
+      fi
+
+      for corner in SS FF; do
+        echo "== clocks $level $mode $corner:$checks"
+        clock_session "$level" "$mode" "$corner" "$checks" || failed=1
+      done
+    done
+  done
+  return $failed
+}
+
+check_design() {
+  local failed=0
+  check_databases || failed=1
+  check_clocks || failed=1
+  echo ""
+  if [ "$failed" -ne 0 ]; then
+    echo "targets: FAIL"
+    return 1
+  fi
+  echo "targets: PASS"
 }
 
 # FAULT RUN
 # A scratch copy of the top with one partition moved must fail on its channel.
 check_fault() {
   local fault_dir=$out/fault
-  local source
   rm -rf "$fault_dir"
   mkdir -p "$fault_dir"
-  source=$(ls -t build/siu_top/final.odb build/siu_top/placed.odb 2>/dev/null | head -n 1)
-  if [ -z "$source" ]; then
+  database_of siu_top
+  if [ -z "$database" ]; then
     echo "targets-fault: FAIL, no database of siu_top"
     return 1
   fi
-  if ! FAULT_SOURCE_ODB=$source FAULT_ODB=$fault_dir/siu_top.odb openroad -no_splash -exit -threads 1 \
+  if ! FAULT_SOURCE_ODB=$database FAULT_ODB=$fault_dir/siu_top.odb openroad -no_splash -exit -threads 1 \
       tests/faults/targets_wide_channel.tcl > "$fault_dir/move.log" 2>&1; then
     echo "targets-fault: FAIL, the partition could not be moved (log in $fault_dir/move.log)"
     return 1
@@ -38,9 +134,9 @@ check_fault() {
   TARGETS_TOP_ODB=$fault_dir/siu_top.odb openroad -no_splash -exit -threads 1 scripts/targets.tcl \
     > "$fault_dir/targets.log" 2>&1
   local status=$?
-  grep -E "^(FAIL|pass) +channel|^targets:" "$fault_dir/targets.log"
-  if [ "$status" -ne 0 ] && grep -qE "^FAIL +channel u_lane2 to u_lane3 12\.5[0-9]* um" "$fault_dir/targets.log"; then
-    echo "targets-fault: PASS, the check caught the widened channel (moved from $source)"
+  grep -E "^(FAIL|pass) +channel|^database targets:" "$fault_dir/targets.log"
+  if [ "$status" -ne 0 ] && grep -qE "^FAIL +channel u_lane2 to u_lane3 12\.[0-9]+ um" "$fault_dir/targets.log"; then
+    echo "targets-fault: PASS, the check caught the widened channel (moved from $database)"
     return 0
   fi
   echo "targets-fault: FAIL, the check did not report the widened channel"

@@ -28,15 +28,14 @@ proc ::targets::physical_only {master} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
 }
 
-# A level's database from the environment, or the newer of its final and placed ones.
+# A level's database from the environment, or its final one. The placed
+# database stands in before routing, and the level fails for it.
 proc ::targets::database_of {level variable} {
   if {[info exists ::env($variable)]} { return $::env($variable) }
   set final [file join $::targets::root build $level final.odb]
-  set placed [file join $::targets::root build $level placed.odb]
-  if {[file exists $final] && (![file exists $placed] || [file mtime $final] >= [file mtime $placed])} {
-    return $final
-  }
-  return $placed
+  if {[file exists $final]} { return $final }
+  ::targets::fail "$level: no final database, so the figures below are those of the placed one"
+  return [file join $::targets::root build $level placed.odb]
 }
 
 proc ::targets::open_block {file} {
@@ -104,8 +103,8 @@ proc ::targets::check_level {level file planned_cells layer_limit} {
     if {[$master isBlock] || [::targets::physical_only $master]} { continue }
     incr cells
   }
-  ::targets::report [format "cells as placed %d, planned %d (%+.1f%%)" $cells $planned_cells \
-    [expr {100.0 * ($cells - $planned_cells) / $planned_cells}]]
+  ::targets::expect {$cells <= $planned_cells} [format "cells as placed %d, at most the planned %d (%+.1f%%)" \
+    $cells $planned_cells [expr {100.0 * ($cells - $planned_cells) / $planned_cells}]]
 
   # Outline
   set die [$block getDieArea]
@@ -158,7 +157,10 @@ lassign [::targets::check_level siu_lane $lane_file 27000 M6] block width height
 set floorplan_file [file join $::targets::root build flow results asap7 siu_lane base 2_floorplan.odb]
 if {[file exists $floorplan_file]} {
   set start [::targets::utilization [::targets::open_block $floorplan_file]]
-  ::targets::report [format "starting utilization %.1f%%, planned 50%% (%s)" [expr {100 * $start}] $floorplan_file]
+  ::targets::expect {abs($start - 0.50) <= 0.05} \
+    [format "starting utilization %.1f%%, planned 50%% within 5 points (%s)" [expr {100 * $start}] $floorplan_file]
+} else {
+  ::targets::fail "starting utilization: no floorplan database at $floorplan_file"
 }
 ::targets::expect {$aspect <= 2.0 + 1e-3} [format "outline %.3f x %.3f um, aspect 1:%.3f, at most 1:2" $width $height $aspect]
 
@@ -216,7 +218,7 @@ foreach {level file} [list siu_lane $lane_file siu_top $top_file] {
 # RESULT
 puts ""
 if {[llength $::targets::failures]} {
-  puts "targets: FAIL, [llength $::targets::failures] limits missed"
+  puts "database targets: FAIL, [llength $::targets::failures] limits missed"
   exit 1
 }
-puts "targets: PASS"
+puts "database targets: PASS"

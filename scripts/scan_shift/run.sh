@@ -15,27 +15,19 @@ usage() {
   exit 2
 }
 
-newest_database() {
-  local level=$1
-  local final=build/$level/final.odb
-  local placed=build/$level/placed.odb
-  if [ -f "$final" ] && { [ ! -f "$placed" ] || [ "$final" -nt "$placed" ]; }; then
-    echo "$final"
-  elif [ -f "$placed" ]; then
-    echo "$placed"
-  fi
-}
+source scripts/levels.sh
+placed_only=()
 
 # The database is copied first, because the flow may rewrite it during the run.
 write_netlist() {
   local level=$1
   local work=$2
-  local database
-  database=$(newest_database "$level")
+  database_of "$level"
   if [ -z "$database" ]; then
     echo "$level: no database under build/$level"
     return 1
   fi
+  [ "$database_stage" = final ] || placed_only+=("$level")
   rm -rf "$work"
   mkdir -p "$work"
   cp "$database" "$work/$level.odb"
@@ -95,6 +87,14 @@ check_design() {
   wait $lane_job || failed=1
   wait $top_job || failed=1
   cat "$out/siu_lane/check.log" "$out/siu_top/check.log"
+
+  # A placed database is checked so that its chains are seen, but it does not
+  # sign off the level.
+  local level
+  for level in "${placed_only[@]}"; do
+    echo "FAIL  $level has no final database, so its chains were checked on build/$level/placed.odb only"
+    failed=1
+  done
 
   if [ "$failed" -ne 0 ]; then
     echo "scan-shift: FAIL"

@@ -1,5 +1,6 @@
 # Deliberate test fault: u_lane3 moves 0.54 um east, which widens the channel
-# from u_lane2 to 12.528 um. The targets check must report that channel.
+# from u_lane2 past 12 um (11.772 um becomes 12.312 um). The targets check
+# must report that channel.
 read_db $::env(FAULT_SOURCE_ODB)
 set block [ord::get_db_block]
 set lane [$block findInst u_lane3]

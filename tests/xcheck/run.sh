@@ -7,7 +7,7 @@ export TMPDIR=/tmp
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_models=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-out=$root/build/xcheck
+out=$root/build/checks/xcheck
 verdict=""
 
 usage() {
