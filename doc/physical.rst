@@ -161,10 +161,19 @@ strip runs at about 30% and is sized by the partition row rather than by the
 top logic.
 
 The top is 375.84 x 187.92 um, exactly 2:1 with the long edge south, routed
-on M1 to M7. Its width is four partitions (4 x 84.132 um), three channels of
-11.988 um (222 sites, the widest whole number of sites under 12 um) and
-1.674 um at each side. Its height is the partition (146.34 um), the strip
-under it (39.42 um) and two 1.08 um margins.
+on M1 to M7. Its width was derived from four partitions (4 x 84.132 um),
+three channels of 11.988 um (222 sites, the widest whole number of sites
+under 12 um) and 1.674 um at each side. Its height is the partition
+(146.34 um), the strip under it (39.42 um) and two 1.08 um margins.
+
+The partitions now stand on multiples of 0.432 um, the common step of the
+0.054 um sites and the 0.048 um M5 tracks, so that every partition pin lies
+on an M5 track of the top. Equal channels then come to 11.772 um (218
+sites), and the row starts 1.728 um from the die's west edge. With the
+first positions, every pin lay 6 or 18 nm off the tracks, and pin access
+found no access point for ``cfg_round`` on any partition (DRT-0073), which
+stopped global routing. The same positions with the partitions on the
+tracks gave every pin its access points.
 
 * The partitions stand in one row against the north edge of the core, R0
   with pins facing south, ``u_lane0`` west to ``u_lane3`` east.
@@ -172,7 +181,9 @@ under it (39.42 um) and two 1.08 um margins.
   beside the row stay plain and all top logic is placed in the strip.
 * The five ``fakeregfile_64x64`` stand in a row in the north part of the
   strip at its west end, 10.8 um from the west edge for the AHB-Lite slave
-  and 4.32 um below the partitions for the transport registers of lane 0.
+  and at least 4.32 um below the partitions for the transport registers of
+  lane 0. The row stands on the nearest row below that puts their pins on
+  the M4 tracks (y = 6.48 um, 6.0 um below the partitions).
   Orientations run MY, R0, MY, R0, MY from west to east, so files 0 and 1
   share one 8.64 um pin channel, files 2 and 3 another, and file 4 faces the
   logic. Back-to-back files stand 0.54 um apart.
@@ -306,22 +317,29 @@ The partitions' clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A partition's registers sit behind its ``clk`` pin by the partition's own
-insertion delay, which its slow view states as ``max_clock_tree_path``. The
-top's tree must reach each partition pin earlier by that amount, so that
-top and partition registers are balanced and the 30 ps of residual skew in
-the partition port budgets holds. The stock tree builder puts the partition
-pins on one tree with the clock gates and balances them only roughly, so
-``::siu::balance_partitions`` (``flow/lib/clock.tcl``) corrects each pin
-after the tree is built:
+insertion delay, which its slow view states as ``max_clock_tree_path``
+(282.5 ps for the routed partition). The top's tree must reach each
+partition pin earlier by that amount, so that top and partition registers
+are balanced and the 30 ps of residual skew in the partition port budgets
+holds. ``::siu::balance_partitions`` (``flow/lib/clock.tcl``) does this at
+the slow corner:
 
-* the target arrival at the pin is the mean arrival at the top's own
-  registers, less the insertion delay of the view, at the slow corner;
-* the pin moves to the net upstream of it, through the tree's buffers, whose
-  arrival lies nearest the target;
-* while the pin is still early, a ``BUFx4`` is put in front of it, as long as
-  each buffer brings the arrival nearer the target.
+* The four partition pins come off the clock net before the tree is built,
+  like the memories. Left on it, the tree builder hung all four on one macro
+  leaf about 300 um long, with arrivals of 118 to 243 ps at the pins.
+* After the tree, each pin gets a chain of ``BUFx12`` of its own from the
+  clock's root net, one buffer every 50 um, up from the ``clk`` port and
+  along a corridor 2 um below the partitions.
+* The target arrival at a pin is the mean arrival at the top's own
+  registers less the insertion delay. Where a partition still lands late,
+  buffers at the root of the top's own tree delay every top register alike.
+  Those buffers lie on the common path of every top register pair, so they
+  cost no slack inside the top, and the port budgets follow the mean
+  arrival.
+* A partition that is then early takes ``BUFx4`` delay buffers in front of
+  its pin while each brings it nearer the target.
 
-The step and the residual skew of each pin are printed in the tree log
+Each step and the residual skew of each pin are printed in the tree log
 (``FLW-0933`` and ``FLW-0934``).
 
 Scan

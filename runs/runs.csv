@@ -9,3 +9,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 04_lane_signoff,2026-12-24,siu_lane,route,11.0,0,5.9,0,0,6629,36587,8f374d2,run 5 with repair margins and file straps; flow figures (setup at SS, hold at FF)
 04_lane_signoff,2026-12-24,siu_lane,sign-off,11.0,0,5.9,0,0,6629,36587,8f374d2,sign-off of run 5: FAIL grid ir electrical clocks gatesim; slew 26 pins on scan enable; port skew 54 ps
 04_lane_signoff,2026-12-24,siu_lane,sign-off,23.0,0,3.8,0,0,6629,,(this commit),run 6: SIGNOFF PASS; drop 0.95%; port skew 26.6 ps
+06_top_leaf_balance,2026-12-24,siu_top,cts (stopped),,,-126,,,,,(this commit),hold repair stopped at about 6000 failing endpoints; registers spread 250 ps at SS

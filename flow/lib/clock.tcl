@@ -18,9 +18,15 @@ proc ::siu::detach_clock_pins {master_pins} {
 }
 
 # Each detached pin joins the leaf buffer of its old clock nearest to it.
+# Where the block names a memory clock buffer, a memory instead gets a buffer
+# of its own on the leaf buffer's input net, midway between the two, so that
+# it arrives with the leaf's registers. Hung on the leaf itself, the top's
+# register files arrived 270 ps after the leaf buffer, which also drives the
+# leaf's flops, and missed hold by 213 ps.
 proc ::siu::attach_clock_pins {} {
   if {![info exists ::siu::detached]} { return }
   set block [ord::get_db_block]
+  set shared {}
   foreach entry $::siu::detached {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -34,14 +40,164 @@ proc ::siu::attach_clock_pins {} {
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
-        set best [$output getNet]
+        set best $inst
         set best_distance $distance
       }
     }
-    if {$best eq ""} { set best [$block findNet $root_name] }
-    $iterm connect $best
-    utl::info FLW 931 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]."
+    set name [[$iterm getInst] getName]
+    set partition [expr {[info exists ::siu::lane_instances] && $name in $::siu::lane_instances}]
+    if {$best eq ""} {
+      $iterm connect [$block findNet $root_name]
+    } elseif {[info exists ::siu::memory_clock_buffer] && !$partition} {
+      $iterm connect [[$best findITerm A] getNet]
+      dict lappend shared $name [list $iterm $best]
+      continue
+    } else {
+      $iterm connect [[$best findITerm Y] getNet]
+    }
+    utl::info FLW 931 "$name/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]."
   }
+
+  # Own buffers of the memories
+  if {![dict size $shared]} { return }
+  estimate_parasitics -placement
+  set units [$block getDbUnitsPerMicron]
+  dict for {name entries} $shared {
+    lassign [lindex $entries 0] iterm leaf
+    set pins {}
+    foreach entry $entries { lappend pins [get_pins $name/[[[lindex $entry 0] getMTerm] getName]] }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set location [list [expr {($pin_x + $leaf_x) / 2.0 / $units}] [expr {($pin_y + $leaf_y) / 2.0 / $units}]]
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    insert_buffer -buffer_cell $::siu::memory_clock_buffer -net [[$iterm getNet] getName] -load_pins $pins \
+      -location $location -buffer_name clkmem_$label -net_name clkmem_${label}_net
+    utl::info FLW 931 "$name on its own buffer from the input of [$leaf getName]."
+  }
+}
+
+# LEAF BALANCE
+# The tree builder leaves the leaves behind clock gates up to 100 ps apart,
+# and some ungated leaves up to 250 ps early. Every leaf whose registers
+# arrive more than the window before the latest registers takes delay buffers
+# in front of its driver. A first pass adds 60% of the count that the step of
+# one buffer predicts, since the step grows with the driver's input load, and
+# later passes add one at a time while a leaf is still early.
+proc ::siu::balance_leaves {clock corner window delay_cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} { continue }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
+    dict lappend leaves [[$clock_pin getNet] getName] [$inst getName]/CLK
+  }
+
+  # The registers of a net that also drives further tree cells move to a
+  # buffer of their own, so that a delay there does not move the leaves below.
+  set split 0
+  dict for {net pins} $leaves {
+    set loads 0
+    foreach iterm [[$block findNet $net] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { incr loads }
+    }
+    if {$loads == [llength $pins]} { continue }
+    insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_pins $pins] \
+      -buffer_name clkleaf_split_$split -net_name clkleaf_split_${split}_net
+    dict unset leaves $net
+    set first [$block findInst [file dirname [lindex $pins 0]]]
+    dict set leaves [[[$first findITerm CLK] getNet] getName] $pins
+    incr split
+  }
+  estimate_parasitics -placement
+
+  sta::worst_slack_cmd max
+  set means {}
+  set all {}
+  dict for {net pins} $leaves {
+    set times {}
+    foreach pin $pins {
+      set vertex [lindex [[get_pins $pin] vertices] 0]
+      set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+      if {![dict exists $arrivals $clock $corner]} { break }
+      lappend times [expr {[dict get $arrivals $clock $corner] * 1e12}]
+    }
+    if {[llength $times] != [llength $pins]} { continue }
+    dict set means $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend all {*}$times
+  }
+  set all [lsort -real $all]
+  set target [lindex $all [expr {int(0.95 * ([llength $all] - 1))}]]
+  utl::info FLW 935 [format "%d leaves of %s, registers from %.1f to %.1f ps, target %.1f ps." \
+    [dict size $means] $clock [lindex $all 0] [lindex $all end] $target]
+
+  set step 0.0
+  set added 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set early {}
+    dict for {net mean} $means {
+      if {$mean < $target - $window} { dict set early $net $mean }
+    }
+    if {![dict size $early]} { break }
+    dict for {net mean} $early {
+      set driver ""
+      foreach iterm [[$block findNet $net] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { continue }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set input [$driver getName]/A
+      } elseif {[string match ICG* $master]} {
+        set input [$driver getName]/CLK
+      } else {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      set count 1
+      if {$pass == 0 && $step > 0.0} {
+        set count [expr {max(1, int(0.6 * ($target - $window / 2.0 - $mean) / $step))}]
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $input] -location $location \
+          -buffer_name clkleaf_delay_${added} -net_name clkleaf_delay_${added}_net
+        incr added
+      }
+      if {$step <= 0.0} {
+        estimate_parasitics -placement
+        set step [expr {[::siu::leaf_mean [dict get $leaves $net] $clock $corner] - $mean}]
+        utl::info FLW 935 [format "One %s delays a leaf by %.1f ps." $delay_cell $step]
+      }
+    }
+    estimate_parasitics -placement
+    dict for {net mean} $means {
+      dict set means $net [::siu::leaf_mean [dict get $leaves $net] $clock $corner]
+    }
+    set values [lsort -real [dict values $means]]
+    utl::info FLW 937 [format "Pass %d: %d early leaves, %d buffers so far, leaf means %.1f to %.1f ps." \
+      $pass [dict size $early] $added [lindex $values 0] [lindex $values end]]
+  }
+
+  set low 1e9
+  set high -1e9
+  dict for {net mean} $means {
+    set low [expr {min($low, $mean)}]
+    set high [expr {max($high, $mean)}]
+  }
+  utl::info FLW 936 [format "%d delay buffers on the leaves of %s, leaf means now %.1f to %.1f ps." \
+    $added $clock $low $high]
+}
+
+proc ::siu::leaf_mean {pins clock corner} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    set sum [expr {$sum + [dict get $arrivals $clock $corner] * 1e12}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 # The net at the root of a clock tree net, through buffers and inverters.
@@ -75,8 +231,10 @@ proc ::siu::view_insertion_delay {view pin} {
   return $delay
 }
 
-# Clock arrival in ps at one corner, midway between early and late.
+# Clock arrival in ps at one corner, midway between early and late. The
+# worst slack query brings the arrivals up to date after an edit.
 proc ::siu::arrival {pin_name clock corner} {
+  sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [expr {[dict get $times $clock $corner] * 1e12}]
@@ -99,55 +257,111 @@ proc ::siu::remove_dead_buffers {net} {
   }
 }
 
-# Each partition clk pin moves to the tree net upstream of it whose arrival
-# is nearest its target, then takes delay buffers while each brings it nearer.
-proc ::siu::balance_partitions {instances view clock corner delay_cell} {
-  set insertion [::siu::view_insertion_delay $view clk]
-  lassign [::clock_arrival::measure $clock] name pins means
-  set registers [expr {[dict get $means $corner] * 1e12}]
-  set target [expr {$registers - $insertion}]
-  utl::info FLW 933 [format "Top registers at %.1f ps, partition insertion %.1f ps, clk pin target %.1f ps." \
-    $registers $insertion $target]
-
+# A chain of clock buffers from the clock's root net to a partition clk pin,
+# one every spacing um along the way: up from the port to the corridor, then
+# along it to the pin. The last buffer stands under the pin.
+proc ::siu::feed_partition {iterm clock cell spacing corridor} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set root [$block findNet $clock]
+  set port [[lindex [$root getBTerms] 0] getBBox]
+  set start_x [expr {([$port xMin] + [$port xMax]) / 2}]
+  set start_y [[$block getCoreArea] yMin]
+  set corridor_y [expr {round($corridor * $units)}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set rise [expr {$corridor_y - $start_y}]
+  set length [expr {$rise + abs($pin_x - $start_x)}]
+  set count [expr {max(1, int(ceil(double($length) / ($spacing * $units))))}]
+
+  set label [[$iterm getInst] getName]
+  set net $root
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    if {$along <= $rise} {
+      set x $start_x
+      set y [expr {$start_y + $along}]
+    } else {
+      set x [expr {$start_x + ($pin_x > $start_x ? 1 : -1) * ($along - $rise)}]
+      set y $corridor_y
+    }
+    set buffer [odb::dbInst_create $block $master "clkfeed_${label}_$index"]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clkfeed_${label}_${index}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return $count
+}
+
+# The partition clk pins come off the net before the tree is built, like the
+# memories, since the tree builder would hang them on long macro leaves. Each
+# gets a buffer chain of its own from the root net. Where a partition still
+# lands late, the top's own tree is delayed as a whole by buffers at its root,
+# which moves every top register alike and costs no slack inside the top.
+# Partitions that are then early take delay buffers at their pins.
+proc ::siu::balance_partitions {instances view clock corner feed_cell spacing corridor delay_cell} {
+  set insertion [::siu::view_insertion_delay $view clk]
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # Feeds
+  set feeds {}
+  foreach name $instances {
+    set iterm [[$block findInst $name] findITerm clk]
+    set old [$iterm getNet]
+    dict set feeds $name [::siu::feed_partition $iterm $clock $feed_cell $spacing $corridor]
+    ::siu::remove_dead_buffers $old
+  }
+  estimate_parasitics -placement
+
+  # Root delay of the top's own tree
+  set root [$block findNet $clock]
+  set registers [::siu::register_arrival $clock $corner]
+  set late 0.0
+  foreach name $instances {
+    set late [expr {max($late, [::siu::arrival $name/clk $clock $corner] + $insertion - $registers)}]
+  }
+  set start $registers
+  set root_buffers 0
+  while {$root_buffers < 8 && $registers - $start < $late} {
+    set loads {}
+    foreach iterm [[$block findNet [::siu::top_tree_net $root]] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![string match clkfeed_* [[$iterm getInst] getName]]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell $feed_cell -net [::siu::top_tree_net $root] -load_pins $loads \
+      -buffer_name clkroot_delay_$root_buffers -net_name clkroot_delay_${root_buffers}_net
+    estimate_parasitics -placement
+    set registers [::siu::register_arrival $clock $corner]
+    incr root_buffers
+  }
+  set target [expr {$registers - $insertion}]
+  utl::info FLW 933 [format "Top registers at %.1f ps after %d root buffers, partition insertion %.1f ps, clk pin target %.1f ps." \
+    $registers $root_buffers $insertion $target]
+
+  # Delay at the partition pins
   foreach name $instances {
     set iterm [[$block findInst $name] findITerm clk]
     set pin_name $name/clk
-    set net [$iterm getNet]
-    set best $net
-    set best_error [expr {abs([::siu::arrival $pin_name $clock $corner] - $target)}]
-    for {set depth 0} {$depth < 16} {incr depth} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate }
-      }
-      if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} { break }
-      set input [[$driver getInst] findITerm A]
-      set net [$input getNet]
-      set error [expr {abs([::siu::arrival [[$driver getInst] getName]/A $clock $corner] - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    set old [$iterm getNet]
-    if {$best ne $old} {
-      $iterm disconnect
-      $iterm connect $best
-      ::siu::remove_dead_buffers $old
-      estimate_parasitics -placement
-    }
-
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set location [list [::siu::microns $pin_x] [expr {[::siu::microns $pin_y] - 2.0}]]
+    set location [list [expr {double($pin_x) / $units}] $corridor]
     set early [expr {$target - [::siu::arrival $pin_name $clock $corner]}]
+    set delays 0
     for {set count 0} {$count < 8 && $early > 0} {incr count} {
       set feed [$iterm getNet]
-      insert_buffer -buffer_cell $delay_cell -net $feed -load_pins [get_pins $pin_name] -location $location
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin_name] -location $location \
+        -buffer_name clkdelay_${name}_$count -net_name clkdelay_${name}_${count}_net
       estimate_parasitics -placement
       set after [expr {$target - [::siu::arrival $pin_name $clock $corner]}]
       if {abs($after) < abs($early)} {
         set early $after
+        incr delays
         continue
       }
 
@@ -159,8 +373,28 @@ proc ::siu::balance_partitions {instances view clock corner delay_cell} {
       estimate_parasitics -placement
       break
     }
-    utl::info FLW 934 [format "%s at %.1f ps on %s, partition registers %+.1f ps from the top's." \
-      $pin_name [::siu::arrival $pin_name $clock $corner] [[$iterm getNet] getName] \
+    utl::info FLW 934 [format "%s at %.1f ps after %d feed and %d delay buffers, partition registers %+.1f ps from the top's." \
+      $pin_name [::siu::arrival $pin_name $clock $corner] [dict get $feeds $name] $delays \
       [expr {[::siu::arrival $pin_name $clock $corner] - $target}]]
+  }
+}
+
+proc ::siu::register_arrival {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means $corner] * 1e12}]
+}
+
+# The net below the root delay buffers, where the top's own tree begins.
+proc ::siu::top_tree_net {root} {
+  set net $root
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[string match clkroot_delay_* [[$iterm getInst] getName]] && [$iterm getIoType] eq "INPUT"} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} { return [$net getName] }
+    set net $next
   }
 }

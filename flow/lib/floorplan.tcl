@@ -155,3 +155,34 @@ proc ::siu::on_track_row {master y row_height {direction 1} {orientation R0}} {
   }
   utl::error FLW 921 "No row puts the pins of [$master getName] on their tracks."
 }
+
+proc ::siu::track_pitch_x {layer} {
+  set block [ord::get_db_block]
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridX]
+  return [::siu::microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+}
+
+# The smallest length, in um, that is a whole number of both steps.
+proc ::siu::common_step {first second} {
+  set a [expr {round($first * 1000)}]
+  set b [expr {round($second * 1000)}]
+  set x $a
+  set y $b
+  while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+  return [expr {$a * $b / $x / 1000.0}]
+}
+
+# Whether the first signal pin of a placed, unmirrored block lies on a track
+# of its layer across the x axis.
+proc ::siu::pins_on_track_x {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+    set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    lassign [$inst getLocation] x y
+    set centre [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set tracks [[$block findTrackGrid [$box getTechLayer]] getGridX]
+    return [expr {[lsearch -exact -integer -sorted $tracks $centre] >= 0}]
+  }
+  return 0
+}

@@ -1,9 +1,6 @@
 source $::env(BLOCK_FLOW)/setup.tcl
 source $::env(SIU_FLOW)/lib/clock.tcl
 
-# MEMORY CLOCK PINS
-::siu::attach_clock_pins
-
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again before timing repair.
@@ -12,11 +9,23 @@ read_sdc $::env(SIU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF BALANCE
+if {[info exists ::siu::leaf_window]} {
+  foreach clock [all_clocks] {
+    ::siu::balance_leaves [get_name $clock] WC $::siu::leaf_window $::siu::leaf_delay_cell
+  }
+}
+
+# MEMORY CLOCK PINS
+::siu::attach_clock_pins
+estimate_parasitics -placement
+
 # PARTITION CLOCK PINS
 # Balanced at the slow corner against the partition's slow view.
 if {[info exists ::siu::lane_instances]} {
   set view [lsearch -inline $::env(WC_LIB_FILES) *siu_lane_WC.lib]
-  ::siu::balance_partitions $::siu::lane_instances $view clk WC $::siu::partition_delay_cell
+  ::siu::balance_partitions $::siu::lane_instances $view clk WC $::siu::partition_feed_cell \
+    $::siu::partition_feed_spacing [expr {$::siu::strip_top - 2.0}] $::siu::partition_delay_cell
 }
 
 # REPAIR

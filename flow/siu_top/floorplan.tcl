@@ -12,20 +12,27 @@ set row_height  0.270
 
 # PARTITIONS
 # One row against the north edge, lane 0 west, pins facing south, with equal
-# channels of whole sites no wider than the limit.
+# channels no wider than the limit. Each partition stands on the common step
+# of the sites and the M5 tracks, so that its pins lie on the top's M5 tracks.
+# Off the tracks the router found no access point for one of them (DRT-0073).
 set lanes {}
 foreach name $::siu::lane_instances { lappend lanes [$block findInst $name] }
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width  [::siu::microns [$lane_master getWidth]]
 set lane_height [::siu::microns [$lane_master getHeight]]
-set channel [::siu::snap $::siu::channel_max $site_width]
+set track_pitch [::siu::track_pitch_x M5]
+set step [::siu::common_step $site_width $track_pitch]
+set channel [expr {floor(($::siu::channel_max + $lane_width) / $step + 1e-6) * $step - $lane_width}]
 set span [expr {[llength $lanes] * $lane_width + ([llength $lanes] - 1) * $channel}]
-set lane_x [::siu::snap [expr {($core_left + $core_right - $span) / 2}] $site_width $core_left]
+set lane_x [::siu::snap [expr {($core_left + $core_right - $span) / 2}] $step]
 set lane_y [::siu::snap [expr {$core_top - $lane_height}] $row_height $core_bottom]
 foreach lane $lanes {
   place_macro -macro_name [$lane getName] -location [list $lane_x $lane_y] -orientation R0 -exact
   $lane setPlacementStatus FIRM
-  set lane_x [expr {$lane_x + $lane_width + $channel}]
+  if {![::siu::pins_on_track_x $lane]} {
+    utl::error FLW 923 "The pins of [$lane getName] are off the M5 tracks at x = $lane_x um."
+  }
+  set lane_x [::siu::snap [expr {$lane_x + $lane_width + $channel + $step / 2}] $step]
 }
 
 # PLAIN CHANNELS

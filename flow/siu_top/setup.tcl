@@ -14,7 +14,14 @@ set ::siu::power_pin_layer        M7
 set ::siu::lane_instances  {u_lane0 u_lane1 u_lane2 u_lane3}
 set ::siu::channel_max     12.0   ;# um between partitions
 set ::siu::strip_top       40.5   ;# um, the partitions' south edge
-set ::siu::partition_delay_cell BUFx4_ASAP7_75t_L
+set ::siu::partition_feed_cell    BUFx12_ASAP7_75t_L
+set ::siu::partition_feed_spacing 50.0   ;# um between buffers of a partition's clock feed
+set ::siu::partition_delay_cell   BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+set ::siu::leaf_window       20.0   ;# ps below the latest registers that a leaf may arrive
+set ::siu::leaf_delay_cell   BUFx2_ASAP7_75t_L
+set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
 
 # REGISTER FILE ROW
 # At the west end of the strip, mirrored in pairs so that pin edges face a
