@@ -9,7 +9,7 @@ finish, so the top has no routed database yet.
 Skew of the stock tree
 ----------------------
 
-Measured after the tree, before any repair, at SS::
+Measured after the tree and the six root delay buffers, before any repair, at SS::
 
    ungated leaves   55 registers  387 to 551 ps
    gated leaves   6,801 registers  567 to 668 ps

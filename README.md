@@ -11,11 +11,12 @@ and AHB-Lite configuration over four instances of the hardened partition
 
 ![siu_top placed](runs/siu_top_placed.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans, and the partition is routed with no router marker and a GDS,
-missing setup by 14.2 ps at SS in the flow's own timing. The top's tree and
-route and the full sign-off runs of both levels are the next work (see
-Status).
+The design is **not signed off**. The partition `siu_lane` is routed with a
+GDS and gives SIGNOFF PASS from the sign-off command (`runs/04_lane_signoff.rst`,
+run 6). The top `siu_top` is placed, but its clock tree stage does not close
+yet (`runs/06_top_leaf_balance.rst`), so it has no routed database, no GDS and
+no sign-off run. The ECO revision is not built. Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -27,22 +28,24 @@ typical-only SRAM models, so they are estimates. Bench figures come from
 
 | Target | Limit | siu_lane | siu_top | Run |
 |---|---|---|---|---|
-| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | -5.7 ps (placed); -14.2 ps (routed, flow parasitics) | +9.3 ps (placed) | `runs/01_placement.rst`, `runs/03_lane_routed.rst` |
-| Hold at FF | >= 0 ps | +5.7 ps (routed, flow parasitics) | not measured yet | `runs/03_lane_routed.rst` |
-| Router markers | 0 | 0 | not routed yet | `runs/03_lane_routed.rst` |
+| Sign-off command | SIGNOFF PASS | PASS (27 checks) | not run (no routed database) | `runs/04_lane_signoff.rst` |
+| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +23.0 ps (sign-off) | +9.3 ps (placed) | `runs/04_lane_signoff.rst`, `runs/01_placement.rst` |
+| Hold at SS / FF | >= 0 ps | +18.0 / +3.8 ps (sign-off) | not measured | `runs/04_lane_signoff.rst` |
+| Port skew at SS | <= 47.05 ps | 26.6 ps | not measured | `runs/04_lane_signoff.rst` |
+| Router markers | 0 | 0 | not routed | `runs/04_lane_signoff.rst` |
+| Static IR drop, VDD | 2.0% / 1.0% | 0.95% (estimate, macro power from the specification) | not measured | `runs/04_lane_signoff.rst` |
 | Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | bench `+test=workload` |
 | Latency, acceptance to first sample | <= 28 cycles | | 26 | bench `+test=latency` |
-| SLVT share of cells | <= 25% | 9.7% | 4.0% | placement, `scripts/slvt_share.tcl` |
-| Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 375.84 x 187.92 um (2:1) | placement |
-| Starting utilization | partition 50% | 50.5% | | placement |
-| Top channels | <= 12 um | | 11.988 um | placement |
-| Routing layers | M1-M6 / M1-M7 | M6 top layer set | M7 top layer set | flow settings |
-| Cells as placed | plan 27,000 / 18,000 | 31,782 | 26,507 | placement |
-| Static IR drop | 2.0% / 1.0% | not measured yet | not measured yet | |
-| RTL line / branch coverage | >= 90% | 100% / 100% | | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (top bench) | | `signoff --only mutants` |
-| Scan shift through every chain | all chains | 2 chains of 1,894, pass | 12 chains, pass | `make scan-shift` on placed databases |
-| Flat timing, func SS setup | >= 0 ps | | -133.7 ps (estimate, placed) | `make flat-timing` |
+| SLVT share of cells | <= 25% | 10.0% (routed) | 4.0% (placed) | `make targets` |
+| Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 375.84 x 187.92 um (2:1) | `make targets` |
+| Starting utilization | partition 50% | 51.1% | | `make targets` |
+| Top channels | <= 12 um | | 11.772 um | `make targets` |
+| Routing layers | M1-M6 / M1-M7 | M6 (routed) | not routed | `make targets` |
+| Cells as placed | plan 27,000 / 18,000 | 36,444 (routed database) | 26,364 (placed) | `make targets`, fails |
+| RTL line / branch coverage | >= 90% | pass (sign-off) | | `runs/04_lane_signoff.rst` |
+| Scan shift through every chain | all chains | 2 chains of 1,894, pass (final netlist) | 12 chains, pass (placed only) | `make scan-shift` |
+| Four-state check after reset | no unknown control output | pass | pass | `make xcheck` |
+| Flat timing | >= 0 ps | | func SS -12.2 ps, FF hold -9.0 ps (top placed, estimate) | `make flat-timing` |
 
 The top's own logic is above its planned 18,000 cells with the smallest
 window (`WINDOW_QUADS = 1`, chosen as nearest the plan); the largest blocks
@@ -53,31 +56,26 @@ with its full function.
 ## Status
 
 Closed so far:
-- specification, reference model and bit-exact RTL of both levels;
-- the self-checking testbench (twelve runs) passing on the RTL at both
-  levels, with 100% line and branch coverage;
-- constraints of both levels in both modes, placement of both levels on
-  designed floorplans with scan flops and stitched chains, floorplan checks
-  and early sign-off (`signoff run --early`: PARTIAL, no failure);
-- the four-state reset check in Icarus and its fault run;
-- ECO trial patches of both functional ECOs (`runs/eco_trials.rst`);
-- scan shift simulation through every chain of both levels, and the target
-  and flat timing scripts with their fault runs.
+- specification, reference model and bit-exact RTL of both levels, and the
+  self-checking testbench at both levels;
+- the partition through the whole flow to GDS, signed off by the command in
+  both modes and at every corner (`runs/04_lane_signoff.rst`);
+- placement of the top on its designed floorplan, with the partitions on the
+  top's M5 tracks (`runs/05_top_clock_and_pins.rst`);
+- `make signoff`, which rebuilds both levels and runs the command and the
+  own checks (scan shift, four-state, flat timing, targets), one line per item;
+- ECO trial patches of both functional ECOs (`runs/eco_trials.rst`).
 
-Open:
-- clock trees, routing, GDS and the whole sign-off run of each level;
-- hold at FF, IR drop, DRC and LVS, power;
-- scan shift simulation, flat timing across the hierarchy;
-- flat timing on the placed databases misses by 134 ps at SS in func mode
-  on `scan_en`: the top's and the partition's buffer trees each fit their own
-  level's 300 ps budget but not their sum (`doc/integration.rst`);
-- two mutant survivors that no test at the ports reaches
-  (`doc/verification.rst`);
-- with the rounding ECO applied, the final adder stage keeps 135.5 ps in
-  trial synthesis against its 140 ps reserve (`runs/eco_trials.rst`);
-- the partition's detailed routing: the register files and the RAM needed
-  their pins on the M4 tracks (`runs/02_lane_route.rst`);
-- the RTL freeze, which follows these.
+Open (each with its figure in `signoff/pending`):
+- the top's clock tree: its registers spread over 250 ps at SS and hold
+  repair fails, so the top is not routed (`runs/06_top_leaf_balance.rst`);
+- the top's routing, GDS and sign-off run, flat timing on extracted
+  parasitics, and the top's scan shift on its final netlist;
+- cells as placed above the plan at both levels;
+- the ECO revision, which has no flow stage yet;
+- with the rounding ECO, the final adder stage keeps 135.5 ps in trial
+  synthesis against its 140 ps reserve (`runs/eco_trials.rst`);
+- the RTL freeze, which is not declared.
 
 ## Layout of the repository
 
@@ -116,6 +114,10 @@ run, `signoff run --only lock,design,bench` on both levels, the mutant check
 of the top bench, the partition's flow through placement with its floorplan
 checks, the top's synthesis, and `signoff run --early` on both levels. It
 ends with one line, `ci: N passed, N failed`.
+
+`make signoff` rebuilds both levels to GDS from a clean checkout, runs
+`signoff run` on each and then the own checks, and prints one summary line
+per item. It takes hours and runs outside CI.
 
 Other targets: `make lane` and `make top` (flow through placement and
 checks), `make images`, `make xcheck`, `make bench`, `make scan-shift`,
