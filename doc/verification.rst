@@ -364,8 +364,8 @@ through its four instances in ``siu_top``.
      - pass
      - ``samples_per_kcycle`` 4000 (goal at least 4000)
    * - ``test=latency``
-     - 575
-     - 288
+     - 1829
+     - 288 before the held releases (total not recounted)
      - pass
      - ``quad_latency_cycles`` 26 (exactly 26 required), ``sparse_samples_per_kcycle`` 1000
    * - ``test=coverage`` (four seeds)
@@ -412,13 +412,44 @@ three.
 Mutants
 ~~~~~~~
 
-Of the 30 mutants drawn over all modules, 28 are caught (at least 85% is
-required, three more were proved equivalent), and 20 of 20 in control logic
-(at least 70%, one more proved equivalent). The run was repeated after the
-commit sweep and the abandoned load were added, with the same result.
-Earlier draws left survivors that led to the
+Both levels run the same bench. The top's draw covers every module of
+``siu_top``, and the partition's draw (``signoff/siu_lane.toml``) puts its
+mutants in ``u_lane0``. These are the figures of
+``signoff run --only lock,design,bench,mutants`` before and after the held
+release described below was added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Configuration
+     - Draw
+     - Before
+     - After
+   * - ``siu_lane``
+     - all
+     - 29 of 30 (survivor 31)
+     - 30 of 30
+   * - ``siu_lane``
+     - control
+     - 19 of 20 (survivor 103)
+     - 20 of 20
+   * - ``siu_top``
+     - all
+     - 28 of 30
+     - 28 of 30
+   * - ``siu_top``
+     - control
+     - 20 of 20
+     - 20 of 20
+
+At least 85% of all and 70% of control mutants must be caught. Besides
+these, the partition's draw over all modules has one more mutant proved
+equivalent and one set aside as a scan-only change. The top's has three
+more proved equivalent, and its control draw one. Earlier draws left survivors that led to the
 test-mode reset, the near-cancellation values, the exact idle latency, the
-output stall and the signed sums near zero. These two remain:
+output stall, the signed sums near zero and the held release. These two
+survivors of the top remain:
 
 * The credit check of lane 1 in the compaction
   (``credit[k] + result_return[k] < 2`` with the constant changed to zero),
@@ -443,11 +474,60 @@ and is equal again whenever the unit is idle, so the same margin absorbs
 it. The other holds the clock enable of a lane's result output register on,
 which only adds loads while ``res_valid`` is low.
 
+Held release
+^^^^^^^^^^^^
+
+The two survivors of the partition make one change. The head register of
+the result buffer never takes an input (``take_input`` at line 49 of
+``rtl/siu_result_queue.sv`` held at zero, once through its first three
+terms and once through ``!fetched``). A result that the design puts in the
+head register then goes through the RAM and its read register, which takes
+two cycles more. Nothing is lost or reordered. A result that finds the
+buffer empty with a request outstanding still goes straight to the output
+register, so the idle latency and both throughput figures are unchanged.
+
+At the ports of ``siu_top`` the change needs a result that reaches the
+empty buffer with no request outstanding. That happens only when the lane's
+return FIFO and the output registers are full, which means the output is
+held. The mutant then sends that result up to two cycles late. The next
+result, which arrives with its request already outstanding and which the
+design passes straight on, now finds the buffer busy and also goes through
+the RAM. The output shows this only when the drain asks for these results
+within those two cycles. Random ``o_ready`` patterns and long stalls almost
+never line this up, so no earlier run saw it.
+
+The latency run therefore ends with a held release. The cases
+``release_3`` and ``release_4`` hold one setup packet, an early group of
+three or four fully covered quads, a gap of 11 or 14 cycles and four more
+fully covered quads, all of slot 12. The bench holds ``o_ready`` low from
+the first acceptance for 24 to 32 cycles, each case at each length, and then
+high. The early group waits complete at the output and in the result
+buffers while the later group is still in the lanes. In this stream a quad
+can only wait for its idle latency and for the beats ahead of it. From the
+release on, every beat must therefore leave exactly one cycle after the
+previous one, except that the first beat of a quad leaves exactly 26 cycles
+after its acceptance edge when that is later.
+
+We found the pattern by comparing the design and the mutant cycle by cycle
+in a scratch copy, and then swept group sizes of two to four quads, gaps of
+4 to 17 cycles and hold lengths of 0 to 44 cycles at the ports (1,764
+runs). The design kept the rule in every run. The mutant broke it in six,
+each time with the first quad of the later group one or two cycles late.
+The two cases at nine hold lengths give the bench 18 releases around the
+two worst gaps, and the design passes all of them. With the mutant in
+``u_lane0`` four of them fail, with lines such as::
+
+   ERROR 1085.419 ns cycle 1152: beat 0 of quad 3 leaves at cycle 1152, expected 1150 (accepted at edge 1124, o_ready high from 1138)
+
+In the sign-off run both mutants are caught by ``test=latency``. The held
+release adds 1,254 cycles to the latency run, which now takes 1,829.
+
 Some mutants are caught by one run only, because only that run has the
 stimulus: the loss of the empty-queue bypass (two more cycles of idle
-latency) by the latency run, and faults in the sign correction and the
-underflow limit of the plane evaluation by the special run. The test-mode
-reset is applied in both the ``reset_core`` and the ``reset_fabric`` run.
+latency) and the head register of the result buffer by the latency run,
+and faults in the sign correction and the underflow limit of the plane
+evaluation by the special run. The test-mode reset is applied in both the
+``reset_core`` and the ``reset_fabric`` run.
 
 Not covered
 -----------

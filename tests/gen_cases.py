@@ -221,6 +221,18 @@ def sparse(rng):
     return items
 
 
+# An early group waits at the held output while a later group is in the lanes
+def release(early, gap):
+    def build(rng):
+        primitive = Primitive(rng, 12)
+        items = [primitive.setup(), idle_item(8)]
+        items += [primitive.quad(rng, FULL, tag) for tag in range(early)]
+        items.append(idle_item(gap))
+        items += [primitive.quad(rng, FULL, tag) for tag in range(early, early + 4)]
+        return items
+    return build
+
+
 def coverage(rng):
     items = []
     items += stream(rng, 120, random_coverage, slots=range(0, 64, 3))
@@ -742,6 +754,8 @@ def main(argv=None):
         ("abandon", abandon, [("", RESET_COMMITTED), ("_default", DEFAULT_POSITIONS)]),
         ("abandon_set_old", lambda _: position_items(RESET_COMMITTED), []),
         ("abandon_set_new", lambda _: position_items(ABANDONED), []),
+        ("release_3", release(3, 11), None),
+        ("release_4", release(4, 14), None),
     ]
     for index, (name, build, configurations) in enumerate(cases):
         rng = random.Random(arguments.seed * 100 + index)
