@@ -125,6 +125,7 @@ Each run is one entry of the bench's plusargs. The sign-off tool appends
        exactly 26 ``clk`` edges from the acceptance edge to the first output
        transfer (``FIGURE quad_latency_cycles`` gives the largest). Then 240
        quads of one sample each, ``FIGURE sparse_samples_per_kcycle``.
+       Last, 18 held releases of ``o_ready`` (see Held release).
    * - ``+test=coverage +seed=1`` to ``+seed=4``
      - 316 quads of random coverage (zero, single samples, whole pixels,
        full), lone partial quads with idle gaps between them, frequent slot
