@@ -326,15 +326,24 @@ foreach chain $::siu::scan_chains {
     set net [[$next findITerm QN] getNet]
     if {$net eq "NULL"} { break }
   }
+  # The last flop's output can also feed logic and repair buffers, so every
+  # buffer branch is followed to the port.
   set reaches 0
-  for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
-    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $scan_out} { set reaches 1; break }
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+  set nets [list $net]
+  for {set depth 0} {[llength $nets] && $depth < 4 && !$reaches} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      if {$net eq "NULL"} { continue }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $scan_out} { set reaches 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          lappend next_nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
     }
-    if {$buffer eq ""} { break }
-    set net [[$buffer findITerm Y] getNet]
+    set nets $next_nets
   }
   ::siu::expect {$length > 0 && $reaches} "chain $scan_in to $scan_out on $clock: $length flops"
   if {$last ne ""} {
