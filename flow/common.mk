@@ -15,6 +15,7 @@ export VERILOG_FILES      = $(SIU_RTL_FILES)
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL  = $(SIU_FLOW)/lib/scan_swap.tcl

@@ -13,7 +13,7 @@ export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # CONSTRAINTS
-export SDC_FILE        = $(SIU_ROOT)/constraints/siu_lane_func.sdc
+export SDC_FILE        = $(SIU_ROOT)/constraints/siu_lane_flow.sdc
 export SIU_SDC         = $(SDC_FILE)
 
 # FLOORPLAN

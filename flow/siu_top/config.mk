@@ -27,7 +27,7 @@ export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfi
 export ADDITIONAL_GDS  = $(LANE_VIEWS)/6_final.gds
 
 # CONSTRAINTS
-export SDC_FILE        = $(SIU_ROOT)/constraints/siu_top_func.sdc
+export SDC_FILE        = $(SIU_ROOT)/constraints/siu_top_flow.sdc
 export SIU_SDC         = $(SDC_FILE)
 
 # FLOORPLAN
