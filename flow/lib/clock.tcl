@@ -79,68 +79,93 @@ proc ::siu::attach_clock_pins {} {
 # LEAF BALANCE
 # The tree builder leaves the leaves behind clock gates up to 100 ps apart,
 # and some ungated leaves up to 250 ps early. Every leaf whose registers
-# arrive more than the window before the latest registers takes delay buffers
-# in front of its driver. A first pass adds 60% of the count that the step of
-# one buffer predicts, since the step grows with the driver's input load, and
-# later passes add one at a time while a leaf is still early.
-proc ::siu::balance_leaves {clock corner window delay_cell} {
+# arrive more than the window before the target takes delay buffers in front
+# of its driver. Buffers are made and connected in the database, since the
+# flat names of the tree's cells carry escaped brackets that get_pins reads
+# as patterns.
+
+proc ::siu::clock_buffer {cell location loads name} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} { continue }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
-    dict lappend leaves [[$clock_pin getNet] getName] [$inst getName]/CLK
+  set net [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $buffer setLocation [expr {round([lindex $location 0] * $units)}] [expr {round([lindex $location 1] * $units)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
   }
+  return $buffer
+}
+
+# {net {register clock iterms}} and {net mean arrival in ps} of one clock at one corner.
+proc ::siu::leaf_arrivals {clock corner} {
+  set leaves {}
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [[$iterm getNet] getName]
+    dict lappend leaves $net $iterm
+    dict lappend sums $net [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set means [dict map {net times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+  return [list $leaves $means]
+}
+
+proc ::siu::balance_leaves {clock corner window delay_cells split_cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [::siu::leaf_arrivals $clock $corner] leaves means
 
   # The registers of a net that also drives further tree cells move to a
   # buffer of their own, so that a delay there does not move the leaves below.
+  # The tree builder's dummy loads (clkload) drive nothing and stay.
   set split 0
-  dict for {net pins} $leaves {
-    set loads 0
+  dict for {net iterms} $leaves {
+    set registers [lmap iterm $iterms { [$iterm getInst] getName }]
+    set tree_loads 0
     foreach iterm [[$block findNet $net] getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} { incr loads }
+      set name [[$iterm getInst] getName]
+      if {[$iterm getIoType] ne "INPUT" || $name in $registers || [string match clkload* $name]} { continue }
+      incr tree_loads
     }
-    if {$loads == [llength $pins]} { continue }
-    insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_pins $pins] \
-      -buffer_name clkleaf_split_$split -net_name clkleaf_split_${split}_net
-    dict unset leaves $net
-    set first [$block findInst [file dirname [lindex $pins 0]]]
-    dict set leaves [[[$first findITerm CLK] getNet] getName] $pins
+    if {!$tree_loads} { continue }
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $iterms]
+    set location [list [expr {double($x) / $count / $units}] [expr {double($y) / $count / $units}]]
+    ::siu::clock_buffer $split_cell $location $iterms clkleaf_${clock}_split_$split
     incr split
   }
   estimate_parasitics -placement
+  lassign [::siu::leaf_arrivals $clock $corner] leaves means
+  set values [lsort -real [dict values $means]]
+  set target [lindex $values [expr {int(0.95 * ([llength $values] - 1))}]]
+  utl::info FLW 935 [format "%d leaves of %s after %d splits, leaf means %.1f to %.1f ps, target %.1f ps." \
+    [dict size $means] $clock $split [lindex $values 0] [lindex $values end] $target]
 
-  sta::worst_slack_cmd max
-  set means {}
-  set all {}
-  dict for {net pins} $leaves {
-    set times {}
-    foreach pin $pins {
-      set vertex [lindex [[get_pins $pin] vertices] 0]
-      set arrivals [::clock_arrival::at_vertex $vertex rise 1]
-      if {![dict exists $arrivals $clock $corner]} { break }
-      lappend times [expr {[dict get $arrivals $clock $corner] * 1e12}]
-    }
-    if {[llength $times] != [llength $pins]} { continue }
-    dict set means $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend all {*}$times
-  }
-  set all [lsort -real $all]
-  set target [lindex $all [expr {int(0.95 * ([llength $all] - 1))}]]
-  utl::info FLW 935 [format "%d leaves of %s, registers from %.1f to %.1f ps, target %.1f ps." \
-    [dict size $means] $clock [lindex $all 0] [lindex $all end] $target]
-
-  set step 0.0
+  # Delay buffers
+  # Each pass puts one buffer in front of up to four early leaf drivers that
+  # share an input net, so siblings share their delay chain. The buffer grows
+  # with the drivers that it feeds, because one BUFx4 in front of four leaf
+  # drivers took 44 ps at once where one step should stay near 20 ps. Two
+  # drivers 60 um apart took 50 ps, so a chunk stays within the reach.
+  set group_size [llength $delay_cells]
+  set reach 15.0
   set added 0
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set early {}
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set groups {}
     dict for {net mean} $means {
-      if {$mean < $target - $window} { dict set early $net $mean }
-    }
-    if {![dict size $early]} { break }
-    dict for {net mean} $early {
+      if {$mean >= $target - $window} { continue }
       set driver ""
       foreach iterm [[$block findNet $net] getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
@@ -148,56 +173,57 @@ proc ::siu::balance_leaves {clock corner window delay_cell} {
       if {$driver eq ""} { continue }
       set master [[$driver getMaster] getName]
       if {[regexp {^(BUF|INV)} $master]} {
-        set input [$driver getName]/A
+        set input [$driver findITerm A]
       } elseif {[string match ICG* $master]} {
-        set input [$driver getName]/CLK
+        set input [$driver findITerm CLK]
       } else {
         continue
       }
-      lassign [$driver getLocation] x y
-      set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-      set count 1
-      if {$pass == 0 && $step > 0.0} {
-        set count [expr {max(1, int(0.6 * ($target - $window / 2.0 - $mean) / $step))}]
+      dict lappend groups [[$input getNet] getName] $input
+    }
+    if {![dict size $groups]} { break }
+    set early 0
+    set chunks {}
+    dict for {input_net inputs} $groups {
+      set left $inputs
+      while {[llength $left]} {
+        lassign [[[lindex $left 0] getInst] getLocation] first_x first_y
+        set chunk {}
+        set rest {}
+        foreach input $left {
+          lassign [[$input getInst] getLocation] x y
+          set distance [expr {double(abs($x - $first_x) + abs($y - $first_y)) / $units}]
+          if {[llength $chunk] < $group_size && $distance <= $reach} {
+            lappend chunk $input
+          } else {
+            lappend rest $input
+          }
+        }
+        lappend chunks $chunk
+        set left $rest
       }
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $input] -location $location \
-          -buffer_name clkleaf_delay_${added} -net_name clkleaf_delay_${added}_net
-        incr added
+    }
+    foreach inputs $chunks {
+      set x 0.0
+      set y 0.0
+      foreach input $inputs {
+        lassign [[$input getInst] getLocation] driver_x driver_y
+        set x [expr {$x + $driver_x}]
+        set y [expr {$y + $driver_y}]
       }
-      if {$step <= 0.0} {
-        estimate_parasitics -placement
-        set step [expr {[::siu::leaf_mean [dict get $leaves $net] $clock $corner] - $mean}]
-        utl::info FLW 935 [format "One %s delays a leaf by %.1f ps." $delay_cell $step]
-      }
+      set count [llength $inputs]
+      set location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]]
+      set cell [lindex $delay_cells [expr {$count - 1}]]
+      ::siu::clock_buffer $cell $location $inputs clkleaf_${clock}_delay_$added
+      incr added
+      incr early $count
     }
     estimate_parasitics -placement
-    dict for {net mean} $means {
-      dict set means $net [::siu::leaf_mean [dict get $leaves $net] $clock $corner]
-    }
+    lassign [::siu::leaf_arrivals $clock $corner] leaves means
     set values [lsort -real [dict values $means]]
     utl::info FLW 937 [format "Pass %d: %d early leaves, %d buffers so far, leaf means %.1f to %.1f ps." \
-      $pass [dict size $early] $added [lindex $values 0] [lindex $values end]]
+      $pass $early $added [lindex $values 0] [lindex $values end]]
   }
-
-  set low 1e9
-  set high -1e9
-  dict for {net mean} $means {
-    set low [expr {min($low, $mean)}]
-    set high [expr {max($high, $mean)}]
-  }
-  utl::info FLW 936 [format "%d delay buffers on the leaves of %s, leaf means now %.1f to %.1f ps." \
-    $added $clock $low $high]
-}
-
-proc ::siu::leaf_mean {pins clock corner} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach pin $pins {
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-    set sum [expr {$sum + [dict get $arrivals $clock $corner] * 1e12}]
-  }
-  return [expr {$sum / [llength $pins]}]
 }
 
 # The net at the root of a clock tree net, through buffers and inverters.

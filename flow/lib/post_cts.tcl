@@ -12,7 +12,8 @@ estimate_parasitics -placement
 # LEAF BALANCE
 if {[info exists ::siu::leaf_window]} {
   foreach clock [all_clocks] {
-    ::siu::balance_leaves [get_name $clock] WC $::siu::leaf_window $::siu::leaf_delay_cell
+    ::siu::balance_leaves [get_name $clock] WC $::siu::leaf_window $::siu::leaf_delay_cells \
+      $::siu::leaf_split_cell
   }
 }
 

@@ -20,7 +20,8 @@ set ::siu::partition_delay_cell   BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
 set ::siu::leaf_window       20.0   ;# ps below the latest registers that a leaf may arrive
-set ::siu::leaf_delay_cell   BUFx2_ASAP7_75t_L
+set ::siu::leaf_delay_cells  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set ::siu::leaf_split_cell   BUFx4_ASAP7_75t_L
 set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
 
 # REGISTER FILE ROW
