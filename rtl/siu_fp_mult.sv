@@ -81,8 +81,12 @@ module siu_fp_mult (
   logic [22:0] unused_product_low;
   logic        unused_carry_bit;
 
+  // The low half keeps its prefix tree through mapping. Mapped freely it was
+  // a ripple of majority gates that left the stage 85 ps in the routed
+  // partition, where the rounding mode needs 140 ps.
   siu_prefix_adder #(
-    .WIDTH (25)
+    .WIDTH     (25),
+    .KEEP_TREE (1'b1)
   ) u_low_adder (
     .a   ({1'b0, partial_sum_s1[23:0]}),
     .b   ({1'b0, partial_carry_s1[23:0]}),

@@ -1,6 +1,7 @@
 // Kogge-Stone adder of two vectors, carry out dropped.
 module siu_prefix_adder #(
-  parameter int WIDTH = 32          // 2 or more
+  parameter int WIDTH     = 32,     // 2 or more
+  parameter bit KEEP_TREE = 1'b0    // keep every level through logic mapping
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -34,6 +35,7 @@ module siu_prefix_adder #(
 
     logic [SPREAD-1:0]    generate_in;
     logic [SPREAD-1:SPAN] propagate_in;
+    logic [SPREAD-1:0]    merged;
     logic [SPREAD-1:0]    generate_out;
 
     if (level == 0) begin : g_first
@@ -46,10 +48,21 @@ module siu_prefix_adder #(
 
     for (genvar index = 0; index < SPREAD; index++) begin : g_bit
       if (index >= SPAN) begin : g_merge
-        assign generate_out[index] = generate_in[index] | (propagate_in[index] & generate_in[index-SPAN]);
+        assign merged[index] = generate_in[index] | (propagate_in[index] & generate_in[index-SPAN]);
       end else begin : g_pass
-        assign generate_out[index] = generate_in[index];
+        assign merged[index] = generate_in[index];
       end
+    end
+
+    // Logic mapping meets the clock with a ripple of majority gates where it
+    // can, which leaves a stage without the slack that it keeps for an ECO.
+    // A kept level cannot be folded into its neighbours.
+    if (KEEP_TREE) begin : g_kept
+      (* keep *) logic [SPREAD-1:0] kept;
+      assign kept = merged;
+      assign generate_out = kept;
+    end else begin : g_free
+      assign generate_out = merged;
     end
 
     if (level < LEVELS - 1) begin : g_propagate
