@@ -1,144 +1,8 @@
---- a/rtl/siu_fp_mult.sv
-+++ b/rtl/siu_fp_mult.sv
-@@ -1,6 +1,7 @@
--// Truncating FP32 multiply in three stages.
-+// FP32 multiply in three stages, truncating or rounding to nearest even.
- module siu_fp_mult (
-   input  logic [2:0]  stage_clk,      // gated clocks of the three register stages
-+  input  logic        round,          // static while samples are in flight
-   input  logic [31:0] operand_a,      // Booth recoded
-   input  logic [31:0] operand_b,
-   output logic [31:0] product
-@@ -73,12 +74,11 @@
- 
-   // The adder is split at bit 24. The upper half is formed for both values of the low
-   // half's carry, and stage 3 selects one with the registered carry, so that the long
--  // carry path ends here. All 48 product bits are formed, so a rounding mode can reuse them.
-+  // carry path ends here.
-   logic [24:0] low_sum;             // carry out and product bits 23:0
-   logic [23:0] upper_sum;
-   logic [24:0] upper_sum_wide;      // bit 0 only holds the carry in
-   logic [23:0] upper_sum_carry;
--  logic [22:0] unused_product_low;
-   logic        unused_carry_bit;
- 
-   siu_prefix_adder #(
-@@ -106,7 +106,11 @@
-   );
- 
-   assign {upper_sum_carry, unused_carry_bit} = upper_sum_wide;
--  assign unused_product_low = low_sum[22:0];
-+
-+  // The sticky OR of product bits 21:0 is taken here, so only one bit of it is registered.
-+  logic sticky_low;
-+
-+  assign sticky_low = |low_sum[21:0];
- 
-   logic [9:0] exponent_high;
- 
-@@ -115,7 +119,8 @@
-   logic [23:0] upper_sum_s2;        // product bits 47:24 without the low carry
-   logic [23:0] upper_sum_carry_s2;  // product bits 47:24 with the low carry
-   logic        low_carry_s2;
--  logic        low_top_s2;          // product bit 23
-+  logic [1:0]  low_top_s2;          // product bits 23:22
-+  logic        sticky_s2;           // OR of product bits 21:0
-   logic        sign_s2;
-   logic [1:0]  kind_s2;
-   logic [7:0]  exponent_low_s2;
-@@ -129,7 +134,8 @@
-     upper_sum_s2 <= upper_sum;
-     upper_sum_carry_s2 <= upper_sum_carry;
-     low_carry_s2 <= low_sum[24];
--    low_top_s2 <= low_sum[23];
-+    low_top_s2 <= low_sum[23:22];
-+    sticky_s2 <= sticky_low;
-     sign_s2 <= sign_s1;
-     kind_s2 <= kind_s1;
-     exponent_low_s2 <= exponent_s1[7:0];
-@@ -140,10 +146,17 @@
-     overflow_high_s2 <= !exponent_high[9] && exponent_high >= 10'd255;
-   end
- 
--  // STAGE 3 CARRY SELECT, NORMALIZE AND PACK
-+  // STAGE 3 CARRY SELECT, NORMALIZE, ROUND AND PACK
- 
--  logic [24:0] product_high;        // product bits 47:23
-+  logic [25:0] product_high;        // product bits 47:22
-   logic high;
-+  logic [22:0] fraction;
-+  logic guard;
-+  logic sticky;
-+  logic round_up;
-+  logic ones_high;                  // fraction bits all set, bit 47 set
-+  logic ones_low;                   // fraction bits all set, bit 47 clear
-+  logic carry;
-   logic [22:0] mantissa;
-   logic [7:0] exponent;
-   logic underflow;
-@@ -152,11 +165,27 @@
- 
-   assign product_high = {low_carry_s2 ? upper_sum_carry_s2 : upper_sum_s2, low_top_s2};
- 
--  assign high = product_high[24];
--  assign mantissa = high ? product_high[23:1] : product_high[22:0];
--  assign exponent = high ? exponent_high_s2 : exponent_low_s2;
--  assign underflow = high ? underflow_high_s2 : underflow_low_s2;
--  assign overflow = high ? overflow_high_s2 : overflow_low_s2;
-+  assign high = product_high[25];
-+  assign fraction = high ? product_high[24:2] : product_high[23:1];
-+  assign guard = high ? product_high[1] : product_high[0];
-+  assign sticky = sticky_s2 || (high && product_high[0]);
-+
-+  // Ties go to even
-+  assign round_up = round && guard && (sticky || fraction[0]);
-+
-+  // The carry out is taken from AND trees of the product bits of both alignments,
-+  // so the exponent select does not wait for the incremented fraction.
-+  assign ones_high = &product_high[24:2];
-+  assign ones_low = &product_high[23:1];
-+  assign carry = round_up && (high ? ones_high : ones_low);
-+  assign mantissa = fraction + 23'(round_up);
-+
-+  // A carry out of the fraction leaves it at zero, so the significand is
-+  // 2^23 one exponent up. It can only happen with bit 47 clear, because
-+  // (2^24 - 1)^2 is below 2^48 - 2^24, so it takes the exponent of the high case.
-+  assign exponent = (high || carry) ? exponent_high_s2 : exponent_low_s2;
-+  assign underflow = (high || carry) ? underflow_high_s2 : underflow_low_s2;
-+  assign overflow = (high || carry) ? overflow_high_s2 : overflow_low_s2;
- 
-   always_comb begin
-     case (kind_s2)
---- a/rtl/siu_lane.sv
-+++ b/rtl/siu_lane.sv
-@@ -45,7 +45,7 @@
-   logic         sample_valid;
-   logic         write_valid;
-   logic         pop;
--  logic         round_mode;                 // no load while rounding is not implemented
-+  logic         round_mode;
-   logic [11:0]  sample_info;                // end, last, tag, pixel, sample
-   logic [5:0]   sample_slot;
-   logic [4:0]   offset_x;
-@@ -296,6 +296,7 @@
- 
-   siu_fp_mult u_mult_i (
-     .stage_clk (stage_clk[16:14]),
-+    .round     (round_mode),
-     .operand_a (g_waiting[13].values[63:32]),
-     .operand_b (weight),
-     .product   (result_i)
-@@ -303,6 +304,7 @@
- 
-   siu_fp_mult u_mult_j (
-     .stage_clk (stage_clk[16:14]),
-+    .round     (round_mode),
-     .operand_a (g_waiting[13].values[31:0]),
-     .operand_b (weight),
-     .product   (result_j)
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 44ebd9e..8e6aa70 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -380,9 +380,8 @@
+@@ -380,9 +380,8 @@ or with a size other than a word are ignored.
       - ``MODE``
       - RW
       - 0x00000000
@@ -150,7 +14,7 @@
     * - 0x04
       - ``COMMIT``
       - WO
-@@ -515,7 +514,8 @@
+@@ -515,7 +514,8 @@ gradients and its position. All values are IEEE 754 single precision
  * a result whose biased exponent would be 255 or more is an infinity of
    the result's sign;
  * every NaN produced is the canonical NaN 0x7FC00000;
@@ -160,7 +24,7 @@
  
  For a finite nonzero FP32 value ``a`` we write ``e(a)`` for its biased
  exponent and ``M(a) = 2^23 + mantissa`` for its 24-bit significand, so
-@@ -615,13 +615,28 @@
+@@ -615,13 +615,28 @@ product of the evaluated plane value and ``w``:
  * a NaN operand, or zero times infinity, gives the canonical NaN;
  * otherwise an infinite operand gives an infinity, and a zero operand a
    zero, with the exclusive OR of the signs;
@@ -196,3 +60,145 @@
  
  Accuracy
  ~~~~~~~~
+diff --git a/rtl/siu_fp_mult.sv b/rtl/siu_fp_mult.sv
+index 5e19b36..40fc10c 100644
+--- a/rtl/siu_fp_mult.sv
++++ b/rtl/siu_fp_mult.sv
+@@ -1,6 +1,7 @@
+-// Truncating FP32 multiply in three stages.
++// FP32 multiply in three stages, truncating or rounding to nearest even.
+ module siu_fp_mult (
+   input  logic [2:0]  stage_clk,      // gated clocks of the three register stages
++  input  logic        round,          // static while samples are in flight
+   input  logic [31:0] operand_a,      // Booth recoded
+   input  logic [31:0] operand_b,
+   output logic [31:0] product
+@@ -73,12 +74,11 @@ module siu_fp_mult (
+ 
+   // The adder is split at bit 24. The upper half is formed for both values of the low
+   // half's carry, and stage 3 selects one with the registered carry, so that the long
+-  // carry path ends here. All 48 product bits are formed, so a rounding mode can reuse them.
++  // carry path ends here.
+   logic [24:0] low_sum;             // carry out and product bits 23:0
+   logic [23:0] upper_sum;
+   logic [24:0] upper_sum_wide;      // bit 0 only holds the carry in
+   logic [23:0] upper_sum_carry;
+-  logic [22:0] unused_product_low;
+   logic        unused_carry_bit;
+ 
+   // The low half keeps its prefix tree through mapping. Mapped freely it was
+@@ -110,7 +110,11 @@ module siu_fp_mult (
+   );
+ 
+   assign {upper_sum_carry, unused_carry_bit} = upper_sum_wide;
+-  assign unused_product_low = low_sum[22:0];
++
++  // The sticky OR of product bits 21:0 is taken here, so only one bit of it is registered.
++  logic sticky_low;
++
++  assign sticky_low = |low_sum[21:0];
+ 
+   logic [9:0] exponent_high;
+ 
+@@ -119,7 +123,8 @@ module siu_fp_mult (
+   logic [23:0] upper_sum_s2;        // product bits 47:24 without the low carry
+   logic [23:0] upper_sum_carry_s2;  // product bits 47:24 with the low carry
+   logic        low_carry_s2;
+-  logic        low_top_s2;          // product bit 23
++  logic [1:0]  low_top_s2;          // product bits 23:22
++  logic        sticky_s2;           // OR of product bits 21:0
+   logic        sign_s2;
+   logic [1:0]  kind_s2;
+   logic [7:0]  exponent_low_s2;
+@@ -133,7 +138,8 @@ module siu_fp_mult (
+     upper_sum_s2 <= upper_sum;
+     upper_sum_carry_s2 <= upper_sum_carry;
+     low_carry_s2 <= low_sum[24];
+-    low_top_s2 <= low_sum[23];
++    low_top_s2 <= low_sum[23:22];
++    sticky_s2 <= sticky_low;
+     sign_s2 <= sign_s1;
+     kind_s2 <= kind_s1;
+     exponent_low_s2 <= exponent_s1[7:0];
+@@ -144,10 +150,17 @@ module siu_fp_mult (
+     overflow_high_s2 <= !exponent_high[9] && exponent_high >= 10'd255;
+   end
+ 
+-  // STAGE 3 CARRY SELECT, NORMALIZE AND PACK
++  // STAGE 3 CARRY SELECT, NORMALIZE, ROUND AND PACK
+ 
+-  logic [24:0] product_high;        // product bits 47:23
++  logic [25:0] product_high;        // product bits 47:22
+   logic high;
++  logic [22:0] fraction;
++  logic guard;
++  logic sticky;
++  logic round_up;
++  logic ones_high;                  // fraction bits all set, bit 47 set
++  logic ones_low;                   // fraction bits all set, bit 47 clear
++  logic carry;
+   logic [22:0] mantissa;
+   logic [7:0] exponent;
+   logic underflow;
+@@ -156,11 +169,27 @@ module siu_fp_mult (
+ 
+   assign product_high = {low_carry_s2 ? upper_sum_carry_s2 : upper_sum_s2, low_top_s2};
+ 
+-  assign high = product_high[24];
+-  assign mantissa = high ? product_high[23:1] : product_high[22:0];
+-  assign exponent = high ? exponent_high_s2 : exponent_low_s2;
+-  assign underflow = high ? underflow_high_s2 : underflow_low_s2;
+-  assign overflow = high ? overflow_high_s2 : overflow_low_s2;
++  assign high = product_high[25];
++  assign fraction = high ? product_high[24:2] : product_high[23:1];
++  assign guard = high ? product_high[1] : product_high[0];
++  assign sticky = sticky_s2 || (high && product_high[0]);
++
++  // Ties go to even
++  assign round_up = round && guard && (sticky || fraction[0]);
++
++  // The carry out is taken from AND trees of the product bits of both alignments,
++  // so the exponent select does not wait for the incremented fraction.
++  assign ones_high = &product_high[24:2];
++  assign ones_low = &product_high[23:1];
++  assign carry = round_up && (high ? ones_high : ones_low);
++  assign mantissa = fraction + 23'(round_up);
++
++  // A carry out of the fraction leaves it at zero, so the significand is
++  // 2^23 one exponent up. It can only happen with bit 47 clear, because
++  // (2^24 - 1)^2 is below 2^48 - 2^24, so it takes the exponent of the high case.
++  assign exponent = (high || carry) ? exponent_high_s2 : exponent_low_s2;
++  assign underflow = (high || carry) ? underflow_high_s2 : underflow_low_s2;
++  assign overflow = (high || carry) ? overflow_high_s2 : overflow_low_s2;
+ 
+   always_comb begin
+     case (kind_s2)
+diff --git a/rtl/siu_lane.sv b/rtl/siu_lane.sv
+index 793e45b..7e2e30a 100644
+--- a/rtl/siu_lane.sv
++++ b/rtl/siu_lane.sv
+@@ -45,7 +45,7 @@ module siu_lane (
+   logic         sample_valid;
+   logic         write_valid;
+   logic         pop;
+-  logic         round_mode;                 // no load while rounding is not implemented
++  logic         round_mode;
+   logic [11:0]  sample_info;                // end, last, tag, pixel, sample
+   logic [5:0]   sample_slot;
+   logic [4:0]   offset_x;
+@@ -296,6 +296,7 @@ module siu_lane (
+ 
+   siu_fp_mult u_mult_i (
+     .stage_clk (stage_clk[16:14]),
++    .round     (round_mode),
+     .operand_a (g_waiting[13].values[63:32]),
+     .operand_b (weight),
+     .product   (result_i)
+@@ -303,6 +304,7 @@ module siu_lane (
+ 
+   siu_fp_mult u_mult_j (
+     .stage_clk (stage_clk[16:14]),
++    .round     (round_mode),
+     .operand_a (g_waiting[13].values[31:0]),
+     .operand_b (weight),
+     .product   (result_j)
