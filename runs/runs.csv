@@ -10,3 +10,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 04_lane_signoff,2026-12-24,siu_lane,sign-off,11.0,0,5.9,0,0,6629,36587,8f374d2,sign-off of run 5: FAIL grid ir electrical clocks gatesim; slew 26 pins on scan enable; port skew 54 ps
 04_lane_signoff,2026-12-24,siu_lane,sign-off,23.0,0,3.8,0,0,6629,,(this commit),run 6: SIGNOFF PASS; drop 0.95%; port skew 26.6 ps
 06_top_leaf_balance,2026-12-24,siu_top,cts (stopped),,,-126,,,,,(this commit),hold repair stopped at about 6000 failing endpoints; registers spread 250 ps at SS
+07_lane_kept_adder,2026-12-24,siu_lane,sign-off,16.5,0,5.2,0,0,4802,36256,b2571fc,run 7: SIGNOFF PASS (28 checks); kept low adder, multiply stage 2 at 189.6 ps; flow constraints with scan_en free; drop 0.95%; port skew 13.8 ps
