@@ -3,6 +3,10 @@ source $::env(SIU_ROOT)/constraints/siu_top_func.sdc
 # SCAN ENABLE IN THE FLOW
 # Held low by case analysis, the enable would get no port buffer, no tree
 # and no repair, and its thousands of pins would reach sign-off's shift mode
-# unbuffered. The flow times it at the core clock instead, which is stricter
-# than the test clocks of the shift mode.
+# unbuffered. The flow leaves it free so that it is buffered, and takes it
+# out of timing, since it is static in functional operation and held by case
+# analysis in both sign-off modes. Timed at the core clock after the tree,
+# its paths from the 544 ps mean arrival ran into the 941 ps bound of the
+# crossing into hclk, and hold repair spent 6,000 buffers on its pins.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

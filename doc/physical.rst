@@ -311,7 +311,40 @@ which hold inside a partition reads worse in flat timing than alone.
 
 Most hold buffers of the partition sit on the scan paths from one flop's
 output to the next flop's scan input. Those paths are timed in functional
-mode too, since ``scan_en`` is left free there.
+mode too, since the scan flops' Liberty checks the scan input whatever the
+enable.
+
+The functional constraints hold ``scan_en`` low by case analysis, and the
+flow reads its own copy of them (``constraints/<level>_flow.sdc``) in which
+the enable is free. Held constant, the enable gets no port buffer and no
+repair, and reached placement unbuffered on 3,810 partition and 7,468 top
+pins. The partition's flow times the enable at the core clock. The top's
+flow takes it out of timing as well, because from the top's 544 ps mean
+arrival its paths ran into the 941 ps bound on the crossing into ``hclk``,
+and hold repair spent 6,000 buffers on its pins. Sign-off holds it by case
+analysis in both modes, so neither copy changes what is signed off.
+
+Leaf balance at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top nearly every register sits behind one of 60 clock gates, and the
+tree builder balances the gates' inputs on a tree of their own without the
+subtrees below them. The top's registers arrived from 310 to 406 ps at SS,
+and hold repair after the tree met over 3,400 failing endpoints.
+``::siu::balance_leaves`` (``flow/lib/clock.tcl``) runs after the tree and
+before the partitions' pins and the memories are joined:
+
+* The target is the 95th percentile of the leaf means. Leaves more than
+  20 ps earlier take delay buffers in front of their driving buffer or gate.
+* Each pass puts one buffer in front of up to four early drivers that share
+  an input net and lie within 15 um of each other, sized with their number
+  (``BUFx2`` for one up to ``BUFx8`` for four), so that siblings share one
+  chain and a step stays near 20 ps.
+* Passes end when no leaf is early. Each pass is printed as ``FLW-0937``.
+
+The buffers are created and connected with odb calls. Tree cell names carry
+escaped brackets, which ``get_pins`` reads as a pattern, and an earlier
+version that found its pins that way left some leaves untouched.
 
 The partitions' clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

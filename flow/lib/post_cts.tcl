@@ -1,5 +1,6 @@
 source $::env(BLOCK_FLOW)/setup.tcl
 source $::env(SIU_FLOW)/lib/clock.tcl
+source $::env(SIU_FLOW)/lib/hold.tcl
 
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the mean arrival at the registers, which exists
@@ -27,6 +28,12 @@ if {[info exists ::siu::lane_instances]} {
   set view [lsearch -inline $::env(WC_LIB_FILES) *siu_lane_WC.lib]
   ::siu::balance_partitions $::siu::lane_instances $view clk WC $::siu::partition_feed_cell \
     $::siu::partition_feed_spacing [expr {$::siu::strip_top - 2.0}] $::siu::partition_delay_cell
+}
+
+# PORT HOLD
+if {[info exists ::siu::port_hold_cell]} {
+  ::siu::delay_port_loads [all_inputs -no_clocks] $::siu::port_hold_cell $::env(HOLD_SLACK_MARGIN) \
+    $::env(SETUP_SLACK_MARGIN) 8
 }
 
 # REPAIR

@@ -57,6 +57,30 @@ proc ::siu::serpentine {flops band north} {
   return $order
 }
 
+# Flops grouped by the net at their clock pin, that is by clock gate, each
+# group in band order and the groups in the order of their mean row. A scan
+# path inside a group shares the clock path down to the gate's subtree,
+# while one between two gates sees the derate on both gated branches.
+proc ::siu::gate_groups {flops band north} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach inst $members { incr sum [lindex [::siu::centre $inst] 1] }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  if {!$north} { set ranked [lreverse $ranked] }
+  set order {}
+  foreach entry $ranked {
+    lappend order {*}[::siu::serpentine [lindex $entry 1] $band $north]
+  }
+  return $order
+}
+
 proc ::siu::split_by_x {flops parts} {
   set sorted {}
   foreach inst $flops { lappend sorted [list [lindex [::siu::centre $inst] 0] $inst] }
@@ -180,7 +204,11 @@ dict for {clock chains} $chains_by_clock {
   foreach chain $chains stripe $stripes {
     lassign $chain scan_in scan_out
     lassign [::siu::split_by_x $stripe 2] west east
-    set order [concat [::siu::serpentine $west $band 1] [::siu::serpentine $east $band 0]]
+    if {[info exists ::siu::scan_by_gate] && $::siu::scan_by_gate} {
+      set order [concat [::siu::gate_groups $west $band 1] [::siu::gate_groups $east $band 0]]
+    } else {
+      set order [concat [::siu::serpentine $west $band 1] [::siu::serpentine $east $band 0]]
+    }
 
     # A chain must not end on a synchronizer's first stage.
     set last [lindex $order end]

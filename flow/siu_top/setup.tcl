@@ -24,6 +24,11 @@ set ::siu::leaf_delay_cells  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_7
 set ::siu::leaf_split_cell   BUFx4_ASAP7_75t_L
 set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
 
+# PORT HOLD
+# A delay cell outside the dont-use list, placed only by ::siu::delay_port_loads
+# in front of registers that capture a port (67 ps at SS, three BUFx2).
+set ::siu::port_hold_cell HB4xp67_ASAP7_75t_R
+
 # REGISTER FILE ROW
 # At the west end of the strip, mirrored in pairs so that pin edges face a
 # shared channel: F0 > < F1 F2 > < F3 F4 > logic.
@@ -66,3 +71,6 @@ set ::siu::scan_chains {
   {scan_in[3] scan_out[3] clk}
 }
 set ::siu::sync_first_stage *first_stage*
+# Nearly every top flop is behind one of 60 clock gates, so each chain takes
+# a gate's flops together (flow/lib/scan_stitch.tcl).
+set ::siu::scan_by_gate 1
