@@ -3,15 +3,15 @@ siu_lane,bench_cycles,1097
 siu_lane,bench_quad_latency_cycles,26
 siu_lane,bench_samples_per_kcycle,4000
 siu_lane,bench_sparse_samples_per_kcycle,1000
-siu_lane,cell_area_um2,4820.54
+siu_lane,cell_area_um2,4802.45
 siu_lane,core_area_um2,11818.7
 siu_lane,die_area_um2,12311.9
 siu_lane,excepted_endpoints,0
 siu_lane,exceptions,2
-siu_lane,hold_slack_ns,0.003792
+siu_lane,hold_slack_ns,0.00517
 siu_lane,period_ns,0.941
-siu_lane,power_mw,43.8706
-siu_lane,setup_slack_ns,0.023037
-siu_lane,synth_cells,31245
+siu_lane,power_mw,43.684
+siu_lane,setup_slack_ns,0.016472
+siu_lane,synth_cells,31834
 siu_lane,timed_endpoints,15954
-siu_lane,wire_length_um,172547
+siu_lane,wire_length_um,173982
