@@ -10,3 +10,9 @@ source $::env(SIU_ROOT)/constraints/siu_top_func.sdc
 # crossing into hclk, and hold repair spent 6,000 buffers on its pins.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# Test mode is held low in the functional constraints as well, and was left
+# with no port buffer: one wire to the four partitions and the reset bypass,
+# 690 ps of slew at global routing. It has no input delay, so the flow
+# buffers it without timing it.
+unset_case_analysis [get_ports test_mode]

@@ -160,16 +160,24 @@ Its own cell area is about 3,640 um2, 4,180 um2 after the scan swap, so the
 strip runs at about 30% and is sized by the partition row rather than by the
 top logic.
 
-The top is 375.84 x 187.92 um, exactly 2:1 with the long edge south, routed
-on M1 to M7. Its width was derived from four partitions (4 x 84.132 um),
-three channels of 11.988 um (222 sites, the widest whole number of sites
-under 12 um) and 1.674 um at each side. Its height is the partition
-(146.34 um), the strip under it (39.42 um) and two 1.08 um margins.
+The top is 410.4 x 205.2 um, exactly 2:1 with the long edge south, routed
+on M1 to M7. The first outline (375.84 x 187.92 um) was as narrow as four
+partitions and three channels allow, which left a strip of 39.42 um under
+the partitions. Global routing of that top overflowed by 5,318 gcell edges,
+every one of them between x = 40 and 80 um, where the register file row
+stands. The files take 28 um of the strip's height and block M1 to M4, so
+their 640 data bits, the ``grd_*`` trunk and lane 0's crossbar bits had
+11.4 um of M2 and M4 beside the row plus M6 over it. The review's count of
+the busiest cut between lanes 1 and 2 had not included the routes out of the
+row. The outline was therefore grown at 2:1 until the strip is 56.7 um high,
+which leaves 28.7 um of M2 and M4 beside the files, 2.5 times as much. The
+partitions stay centred in the width, so the channels keep their width and
+the slivers at both ends stay plain.
 
-The partitions now stand on multiples of 0.432 um, the common step of the
+The partitions stand on multiples of 0.432 um, the common step of the
 0.054 um sites and the 0.048 um M5 tracks, so that every partition pin lies
 on an M5 track of the top. Equal channels then come to 11.772 um (218
-sites), and the row starts 1.728 um from the die's west edge. With the
+sites). With the
 first positions, every pin lay 6 or 18 nm off the tracks, and pin access
 found no access point for ``cfg_round`` on any partition (DRT-0073), which
 stopped global routing. The same positions with the partitions on the
@@ -179,11 +187,11 @@ tracks gave every pin its access points.
   with pins facing south, ``u_lane0`` west to ``u_lane3`` east.
 * The rows above the strip are removed, so the channels and the slivers
   beside the row stay plain and all top logic is placed in the strip.
-* The five ``fakeregfile_64x64`` stand in a row in the north part of the
-  strip at its west end, 10.8 um from the west edge for the AHB-Lite slave
-  and at least 4.32 um below the partitions for the transport registers of
-  lane 0. The row stands on the nearest row below that puts their pins on
-  the M4 tracks (y = 6.48 um, 6.0 um below the partitions).
+* The five ``fakeregfile_64x64`` stand in a row in the strip at its west
+  end, 10.8 um from the west edge for the AHB-Lite slave and at least
+  12.42 um below the partitions for the transport registers of lane 0 and
+  the routes east. The row stands on the nearest row below that puts their
+  pins on the M4 tracks.
   Orientations run MY, R0, MY, R0, MY from west to east, so files 0 and 1
   share one 8.64 um pin channel, files 2 and 3 another, and file 4 faces the
   logic. Back-to-back files stand 0.54 um apart.
@@ -324,6 +332,22 @@ arrival its paths ran into the 941 ps bound on the crossing into ``hclk``,
 and hold repair spent 6,000 buffers on its pins. Sign-off holds it by case
 analysis in both modes, so neither copy changes what is signed off.
 
+Hold at the top's input ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's minimum delay counts from the clock arrival at the reference
+register that ``at_mean_arrival`` picks, and the timer gives that clock path
+no reconvergence credit against the capturing register's. With the top's
+registers about 510 ps behind the ``clk`` port, a register that takes a
+port straight from its port buffer misses hold by 50 to 90 ps at SS, about
+940 registers in all. ``repair_timing`` took them one at a time, stalled on
+one of them and stopped at its buffer limit (RSZ-0060) after 6,000 buffers.
+``::siu::delay_port_loads`` (``flow/lib/hold.tcl``) runs first and puts one
+``HB4xp67`` (67 ps at SS) in front of each such register input per pass,
+where the input's setup slack allows it. Two passes place about 1,500 of
+them, and the stock repair then closes the rest. The delay cell lies in
+the platform's dont-use list, so only this step places it.
+
 Leaf balance at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -386,6 +410,13 @@ global placement. Each clock's flops are cut into stripes by x, one per
 chain, and each stripe is walked north along its west half and back south
 along its east half, one 2.16 um band at a time. A chain that would end on a
 synchronizer's first stage is reordered.
+
+At the top, each half stripe is walked clock gate by clock gate
+(``::siu::scan_by_gate``): the flops behind one gate in band order, and the
+gates in the order of their mean row. A scan path between two gates sees the
+derate on both gated branches of a 500 ps tree, and with chains stitched by
+location alone hold repair after the tree met 5,304 failing endpoints, most
+of them scan inputs. Stitched by gate it met 1,295.
 
 .. list-table::
    :header-rows: 1

@@ -31,9 +31,10 @@ export SDC_FILE        = $(SIU_ROOT)/constraints/siu_top_flow.sdc
 export SIU_SDC         = $(SDC_FILE)
 
 # FLOORPLAN
-# 2:1 from the partition outline, four partitions and three channels, derived in doc/physical.rst.
-export DIE_AREA        = 0 0 375.84 187.92
-export CORE_AREA       = 1.08 1.08 374.76 186.84
+# 2:1, with the strip under the partitions tall enough for the routes out of
+# the register file row, derived in doc/physical.rst.
+export DIE_AREA        = 0 0 410.4 205.2
+export CORE_AREA       = 1.08 1.08 409.32 204.12
 export FOOTPRINT_TCL   = $(BLOCK_FLOW)/floorplan.tcl
 export PDN_TCL         = $(BLOCK_FLOW)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08

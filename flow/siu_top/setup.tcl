@@ -5,7 +5,7 @@ namespace eval ::siu {}
 set ::siu::aspect_max             2.0
 set ::siu::aspect_min             2.0
 set ::siu::long_edge              south
-set ::siu::start_utilization      {0.70 0.85}
+set ::siu::start_utilization      {0.60 0.80}
 set ::siu::placed_utilization_max 0.88
 set ::siu::signal_top_layer       M7
 set ::siu::power_pin_layer        M7
@@ -13,7 +13,7 @@ set ::siu::power_pin_layer        M7
 # PARTITION ROW
 set ::siu::lane_instances  {u_lane0 u_lane1 u_lane2 u_lane3}
 set ::siu::channel_max     12.0   ;# um between partitions
-set ::siu::strip_top       40.5   ;# um, the partitions' south edge
+set ::siu::strip_top       57.78  ;# um, the partitions' south edge
 set ::siu::partition_feed_cell    BUFx12_ASAP7_75t_L
 set ::siu::partition_feed_spacing 50.0   ;# um between buffers of a partition's clock feed
 set ::siu::partition_delay_cell   BUFx4_ASAP7_75t_L
@@ -36,7 +36,7 @@ set ::siu::file_orientations {MY R0 MY R0 MY}
 set ::siu::file_west_gap     10.8   ;# um kept for the AHB slave at the west edge
 set ::siu::file_pin_channel  8.64
 set ::siu::file_back_gap     0.54
-set ::siu::file_north_gap    4.32   ;# um kept under lane 0 for its transport registers
+set ::siu::file_north_gap    12.42  ;# um kept under lane 0 for its transport registers and the routes east
 
 set ::siu::macro_plan {
   {siu_lane          R0              north row}
