@@ -79,3 +79,46 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# UNREAD INPUTS AND CONSTANT OUTPUTS
+[[allow]]
+what = "unread_input"
+names = ["q_data[28]", "q_data[29]", "q_data[30]", "q_data[31]"]
+reason = "reserved bits of the quad packet, ignored (interface specification, Quad packet)"
+
+[[allow]]
+what = "unread_input"
+names = ["q_data[128]", "q_data[129]", "q_data[130]", "q_data[131]", "q_data[132]", "q_data[133]", "q_data[134]", "q_data[135]", "q_data[136]", "q_data[137]", "q_data[138]", "q_data[139]", "q_data[140]", "q_data[141]", "q_data[142]", "q_data[143]", "q_data[144]", "q_data[145]", "q_data[146]", "q_data[147]", "q_data[148]", "q_data[149]", "q_data[150]", "q_data[151]", "q_data[152]", "q_data[153]", "q_data[154]", "q_data[155]", "q_data[156]", "q_data[157]", "q_data[158]", "q_data[159]"]
+reason = "reserved bits of the quad packet, ignored (interface specification, Quad packet)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_data[6]", "s_data[7]", "s_data[8]", "s_data[9]", "s_data[10]", "s_data[11]", "s_data[12]", "s_data[13]", "s_data[14]", "s_data[15]", "s_data[16]", "s_data[17]", "s_data[18]", "s_data[19]", "s_data[20]", "s_data[21]", "s_data[22]", "s_data[23]", "s_data[24]", "s_data[25]", "s_data[26]", "s_data[27]", "s_data[28]", "s_data[29]", "s_data[30]", "s_data[31]"]
+reason = "reserved bits of the setup packet, ignored (interface specification, Setup packet)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every register is a word and a transfer is told from IDLE or BUSY by HTRANS[1] alone (interface specification, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave inserts no wait states and never answers ERROR (interface specification, Registers)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_request", "u_config_shadow.cfg_acknowledge", "u_config_shadow.cfg_need"]
+reason = "request, acknowledge and need levels of the configuration handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.snapshot_sample_pos", "u_ahb_regs.snapshot_round"]
+reason = "the snapshot stays stable from the request until the acknowledge, and the shadow loads only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_rst_sync.first_stage"]
+reason = "the core reset is asserted asynchronously and released through the two-flop reset synchronizer"
