@@ -23,7 +23,7 @@ TOP_RESULTS  := $(WORK)/results/asap7/siu_top/base
 OPENROAD     := openroad -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: all ci-flow lane lane-synth lane-floorplan lane-place lane-check lane-abstract \
-        lane-cts lane-grt lane-route lane-final lane-timing lane-views lane-reserves \
+        lane-cts lane-grt lane-route lane-final lane-timing lane-views lane-reserves top-reserves \
         top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-timing \
         images lane-image top-image clean-lane clean-top
 
@@ -101,6 +101,9 @@ lane-timing:
 # Setup slack of the stages that the ECOs change, on the routed partition at SS
 lane-reserves:
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC
+
+top-reserves:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC
 
 # Views of the routed partition for the top, one corner a session
 lane-views:

@@ -63,7 +63,8 @@ item scan-shift "^scan-shift: " make --no-print-directory scan-shift
 item xcheck "^xcheck: " make --no-print-directory xcheck
 item flat-timing "^flat timing: " make --no-print-directory flat-timing
 item targets "^targets: " make --no-print-directory targets
-item eco-reserves "" make --no-print-directory lane-reserves
+item eco-reserves-lane "" make --no-print-directory lane-reserves
+item eco-reserves-top "" make --no-print-directory top-reserves
 
 echo
 echo "=== summary (logs in $logs)"

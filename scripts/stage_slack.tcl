@@ -12,31 +12,37 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # ECO RESERVES
-# Each ECO's stage keeps 140 ps of setup slack in the base, at SS.
+# Each ECO's stage keeps 140 ps of setup slack in the base, at SS. A stage is
+# named by the registers that end it (to) or by those that start it (from).
 set stages {
   siu_lane {
-    "multiply stage 2, low adder" {u_mult_*.low_carry_s2* u_mult_*.low_top_s2*}
-    "multiply stage 2, upper adders" {u_mult_*.upper_sum_s2* u_mult_*.upper_sum_carry_s2*}
-    "multiply stage 3" {u_mult_*.product*}
+    "multiply stage 2, low adder" to {u_mult_*.low_carry_s2* u_mult_*.low_top_s2*}
+    "multiply stage 2, upper adders" to {u_mult_*.upper_sum_s2* u_mult_*.upper_sum_carry_s2*}
+    "multiply stage 3" to {u_mult_*.product*}
+  }
+  siu_top {
+    "compaction pick" from {u_compact.entry_valid* u_compact.entry_setups* u_compact.entry_order*
+      u_compact.entry_left* u_compact.written* u_compact.sequence_number* u_compact.credit_ok*
+      u_compact.lane_slot*}
   }
 }
 set failed 0
-foreach {label patterns} [dict get $stages $::env(DESIGN_NAME)] {
-  set pins {}
+foreach {label direction patterns} [dict get $stages $::env(DESIGN_NAME)] {
+  set registers {}
   foreach cell [get_cells $patterns] {
-    set pin [get_pins -quiet [get_full_name $cell]/D]
-    if {[llength $pin]} { lappend pins $pin }
+    set pin [get_pins -quiet [get_full_name $cell]/[expr {$direction eq "to" ? "D" : "CLK"}]]
+    if {[llength $pin]} { lappend registers $pin }
   }
-  if {![llength $pins]} {
+  if {![llength $registers]} {
     puts "FAIL  $label: no register matches $patterns"
     incr failed
     continue
   }
-  set path [lindex [find_timing_paths -to $pins -path_delay max] 0]
+  set path [lindex [find_timing_paths -$direction $registers -path_delay max] 0]
   set slack [expr {[get_property $path slack]}]
   set verdict [expr {$slack >= 140.0 ? "pass" : "FAIL"}]
   if {$verdict eq "FAIL"} { incr failed }
-  puts [format "%-5s %s: %.1f ps over %d registers, worst at %s" $verdict $label $slack [llength $pins] \
-    [get_full_name [get_property $path endpoint]]]
+  puts [format "%-5s %s: %.1f ps, %s %d registers, worst from %s to %s" $verdict $label $slack $direction \
+    [llength $registers] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 if {$failed} { error "$failed ECO stages below their reserve" }
