@@ -187,10 +187,10 @@ scratch copy of the top, which widens its channel to 12.528 um.
 Results
 -------
 
-We ran all three checks and their fault runs on the placed databases, since
-no routed database and no sign-off output existed yet. The timing figures
-are therefore estimates, with ideal clocks and parasitics estimated from
-placement.
+We ran the checks on the routed partition of run 7 and the routed top of
+run 10 (``runs/08_top_route.rst``), with the netlists and extracted
+parasitics of each level's sign-off run. The fault runs were made earlier,
+on the placed databases.
 
 .. list-table::
    :header-rows: 1
@@ -200,36 +200,29 @@ placement.
      - Figures
    * - Scan shift
      - pass
-     - 12 top chains and 2 partition chains, 22,556 scan flops, 2,623 shift
-       cycles, 8 minutes (the top's simulation)
+     - 12 top chains and 2 partition chains, 2,623 shift cycles
    * - Flat timing, func SS
-     - fail
-     - setup -133.7 ps, hold +1.7 ps
+     - pass
+     - setup +3.2 ps, hold +16.4 ps
    * - Flat timing, func FF
      - fail
-     - setup +74.3 ps, hold -8.5 ps
+     - setup +160.2 ps, hold -16.1 ps at the write data of one register file
    * - Flat timing, shift SS
      - pass
-     - setup +396.4 ps, hold +1.7 ps
+     - setup +67.4 ps, hold +33.0 ps
    * - Flat timing, shift FF
-     - fail
-     - setup +651.0 ps, hold -4.2 ps
+     - pass
+     - setup +375.5 ps, hold +9.6 ps
    * - Targets
      - fail
-     - no signal routing to check, every other limit met
-   * - Each fault run
-     - caught
-     - swapped and bypassed chain, period cut by 200 ps, channel widened
+     - cells as placed only
+   * - ECO reserves
+     - fail
+     - compaction pick 58.2 ps, multiply stage 2 189.6 ps, against 140 ps
 
-The setup miss is seen only flat. ``scan_en`` enters the top with its
-300 ps budget, passes the top's port buffer and three tree buffers (about
-180 ps) and then five buffers of the partition's own tree (about 500 ps), and
-reaches a flop of ``u_lane3`` at 991 ps against 857 ps required. Each
-level's own constraints give ``scan_en`` 300 ps at that level's port, so
-neither level alone adds the two trees.
-
-The hold misses are on paths that no hold repair has seen yet, since that
-repair follows the clock tree.
+The partitions' registers arrive within 12.4 ps of the top's mean arrival
+at SS and FF in both modes, so the top's tree meets the partitions'
+insertion delay as the views give it.
 
 The targets as measured:
 
@@ -240,24 +233,20 @@ The targets as measured:
      - ``siu_lane``
      - ``siu_top``
    * - Cells as placed (plan)
-     - 32,175 (27,000)
-     - 26,507 (18,000)
-   * - Utilization, placed and starting
-     - 51.8% and 51.1%
+     - 36,256 (27,000)
+     - 31,424 (18,000)
+   * - Starting utilization
+     - 51.4%
      -
    * - Outline
      - 84.132 x 146.34 um, 1:1.739
-     - 375.84 x 187.92 um, 2:1, long edge south
+     - 410.4 x 205.2 um, 2:1, long edge south
    * - Channels
      -
-     - 11.988 um, no cells
+     - 11.772 um, no cells
    * - SLVT share
-     - 9.6%
-     - 4.0%
-   * - Top layer of supply and pins
+     - 11.3%
+     - 4.3%
+   * - Top layer of signals, supply and pins
      - M6
      - M7
-
-Not run yet: any check on routed databases or on the sign-off run's
-netlists and extracted parasitics, the clock insertion delay and skew across
-the levels (the databases hold no clock tree), and the signal routing layers.

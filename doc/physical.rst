@@ -585,6 +585,10 @@ The floorplan check fails on any of these:
 Status at placement
 -------------------
 
+This section keeps the first placement of both levels, before the top's
+outline grew and the partition's final adder changed. The routed levels are
+recorded in ``runs/07_lane_kept_adder.rst`` and ``runs/08_top_route.rst``.
+
 Both levels were run from synthesis through detailed placement on the full
 RTL, followed by the checks above and an early sign-off run on each placed
 database. Timing is at the slow corner with ideal clocks, placement

@@ -11,3 +11,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 04_lane_signoff,2026-12-24,siu_lane,sign-off,23.0,0,3.8,0,0,6629,,(this commit),run 6: SIGNOFF PASS; drop 0.95%; port skew 26.6 ps
 06_top_leaf_balance,2026-12-24,siu_top,cts (stopped),,,-126,,,,,(this commit),hold repair stopped at about 6000 failing endpoints; registers spread 250 ps at SS
 07_lane_kept_adder,2026-12-24,siu_lane,sign-off,16.5,0,5.2,0,0,4802,36256,b2571fc,run 7: SIGNOFF PASS (28 checks); kept low adder, multiply stage 2 at 189.6 ps; flow constraints with scan_en free; drop 0.95%; port skew 13.8 ps
+08_top_route,2026-12-24,siu_top,grt (stopped),,,,5318,,,,be5c241,run 9: 375.84 x 187.92 um outline; global route iterations stopped after 40 min; overflow from a 3-iteration probe beside the register file row
+08_top_route,2026-12-24,siu_top,sign-off,1.1,0,-16.1,0,0,5095,31424,e5608a2,run 10: 410.4 x 205.2 um; routed, DRC and LVS pass; FAIL ir 2.86% slack (FF hold 6 endpoints) electrical (2 slew pins) clocks (12 clock pins over 60 ps at TT); ECO 1 pick 58.2 ps

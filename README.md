@@ -9,49 +9,54 @@ The top level `siu_top` holds the quad queue, compaction, crossbar, drain
 and AHB-Lite configuration over four instances of the hardened partition
 `siu_lane`, each of which evaluates one sample a cycle.
 
-![siu_top placed](runs/siu_top_placed.png)
+![siu_top routed](runs/siu_top_routed.png)
 
 The design is **not signed off**. The partition `siu_lane` is routed with a
-GDS and gives SIGNOFF PASS from the sign-off command (`runs/04_lane_signoff.rst`,
-run 6). The top `siu_top` is placed, but its clock tree stage does not close
-yet (`runs/06_top_leaf_balance.rst`), so it has no routed database, no GDS and
-no sign-off run. The ECO revision is not built. Open items stand in
-`signoff/pending`.
+GDS and gives SIGNOFF PASS from the sign-off command (run 7,
+`runs/07_lane_kept_adder.rst`). The top `siu_top` is routed with a GDS and
+no router markers (run 10, `runs/08_top_route.rst`), but its sign-off run
+fails static IR drop, hold at FF on one register file, two slew pins and
+clock-pin slew on twelve flops. The compaction pick keeps less than its
+ECO reserve, so the RTL is not frozen, and the ECO revision is not built.
+Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures name the run that made them. "placed" figures come from the flow at
-commit `6a1481a` (RTL with `WINDOW_QUADS = 1`), at the SS corner with ideal
-clocks, placement parasitics, 5% derates and uncertainty, and rest on
-typical-only SRAM models, so they are estimates. Bench figures come from
+Figures name the run that made them: partition run 7 and top run 10, each
+timed by the sign-off command on extracted parasitics unless marked. Paths
+through the register files and the IR figures rest on typical-only or
+specified macro models, so they are estimates. Bench figures come from
 `signoff run --only bench`.
 
 | Target | Limit | siu_lane | siu_top | Run |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (27 checks) | not run (no routed database) | `runs/04_lane_signoff.rst` |
-| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +23.0 ps (sign-off) | +9.3 ps (placed) | `runs/04_lane_signoff.rst`, `runs/01_placement.rst` |
-| Hold at SS / FF | >= 0 ps | +18.0 / +3.8 ps (sign-off) | not measured | `runs/04_lane_signoff.rst` |
-| Port skew at SS | <= 47.05 ps | 26.6 ps | not measured | `runs/04_lane_signoff.rst` |
-| Router markers | 0 | 0 | not routed | `runs/04_lane_signoff.rst` |
-| Static IR drop, VDD | 2.0% / 1.0% | 0.95% (estimate, macro power from the specification) | not measured | `runs/04_lane_signoff.rst` |
+| Sign-off command | SIGNOFF PASS | PASS (28 checks) | FAIL: ir, slack, electrical, clocks (run 10) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
+| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps (sign-off) | +1.1 ps (sign-off) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
+| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps (sign-off) | +12.8 / -16.1 ps (sign-off, 6 endpoints) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
+| Port skew at SS | <= 47.05 ps | 13.8 ps | 25.9 ps | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
+| Router markers | 0 | 0 | 0 (DRC and LVS pass) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
+| Static IR drop, VDD | 2.0% / 1.0% | 0.95% (estimate, macro power from the specification) | 2.86% (fails, estimate) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
 | Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | bench `+test=workload` |
 | Latency, acceptance to first sample | <= 28 cycles | | 26 | bench `+test=latency` |
-| SLVT share of cells | <= 25% | 10.0% (routed) | 4.0% (placed) | `make targets` |
-| Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 375.84 x 187.92 um (2:1) | `make targets` |
-| Starting utilization | partition 50% | 51.1% | | `make targets` |
+| SLVT share of cells | <= 25% | 11.3% | 4.3% | `make targets` |
+| Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 410.4 x 205.2 um (2:1) | `make targets` |
+| Starting utilization | partition 50% | 51.4% | | `make targets` |
 | Top channels | <= 12 um | | 11.772 um | `make targets` |
-| Routing layers | M1-M6 / M1-M7 | M6 (routed) | not routed | `make targets` |
-| Cells as placed | plan 27,000 / 18,000 | 36,444 (routed database) | 26,364 (placed) | `make targets`, fails |
-| RTL line / branch coverage | >= 90% | pass (sign-off) | | `runs/04_lane_signoff.rst` |
-| Scan shift through every chain | all chains | 2 chains of 1,894, pass (final netlist) | 12 chains, pass (placed only) | `make scan-shift` |
+| Routing layers | M1-M6 / M1-M7 | M6 | M7 | `make targets` |
+| Cells as placed | plan 27,000 / 18,000 | 36,256 | 31,424 | `make targets`, fails |
+| RTL line / branch coverage | >= 90% | 100% / 100% (sign-off) | pass (sign-off) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
+| Scan shift through every chain | all chains | 2 chains of 1,894, pass | 12 chains, pass | `make scan-shift` on the final netlists |
 | Four-state check after reset | no unknown control output | pass | pass | `make xcheck` |
-| Flat timing | >= 0 ps | | func SS -12.2 ps, FF hold -9.0 ps (top placed, estimate) | `make flat-timing` |
+| ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 58.2 ps, fails | `make lane-reserves`, `make top-reserves` |
+| Flat timing | >= 0 ps | | func SS setup +3.2 ps, hold +16.4 ps; FF hold -16.1 ps, fails | `make flat-timing` |
+| Partition registers against the top's | within 30 ps | | +10.9 ps worst at SS | `make targets` |
 
-The top's own logic is above its planned 18,000 cells with the smallest
-window (`WINDOW_QUADS = 1`, chosen as nearest the plan); the largest blocks
-are the four return FIFOs, the four copies of the gradient write and the
-output registers. The partition is near its plan at synthesis (30,812 cells)
-with its full function.
+Both levels are above their planned cells as placed. The top's own logic
+is above 18,000 with the smallest window (`WINDOW_QUADS = 1`, chosen as
+nearest the plan); its largest blocks are the four return FIFOs, the four
+copies of the gradient write and the output registers, and the tree's
+balance buffers and about 1,500 port delay cells come on top. The
+partition has 31,834 cells at synthesis with its full function.
 
 ## Status
 
@@ -59,22 +64,22 @@ Closed so far:
 - specification, reference model and bit-exact RTL of both levels, and the
   self-checking testbench at both levels;
 - the partition through the whole flow to GDS, signed off by the command in
-  both modes and at every corner (`runs/04_lane_signoff.rst`);
-- placement of the top on its designed floorplan, with the partitions on the
-  top's M5 tracks (`runs/05_top_clock_and_pins.rst`);
+  both modes and at every corner (`runs/07_lane_kept_adder.rst`);
+- the top through the whole flow to GDS with no router markers, DRC and LVS
+  passing: its clock tree balances the top's registers and the partitions'
+  within 12 ps (`runs/08_top_route.rst`);
 - `make signoff`, which rebuilds both levels and runs the command and the
-  own checks (scan shift, four-state, flat timing, targets), one line per item;
+  own checks (scan shift, four-state, flat timing, targets, ECO reserves),
+  one line per item;
 - ECO trial patches of both functional ECOs (`runs/eco_trials.rst`).
 
 Open (each with its figure in `signoff/pending`):
-- the top's clock tree: its registers spread over 250 ps at SS and hold
-  repair fails, so the top is not routed (`runs/06_top_leaf_balance.rst`);
-- the top's routing, GDS and sign-off run, flat timing on extracted
-  parasitics, and the top's scan shift on its final netlist;
+- the top's static IR drop, hold at FF on one register file, two slew pins
+  and clock-pin slew on twelve flops;
+- the compaction pick keeps 58.2 ps against the 140 ps reserve of ECO 1,
+  so the base needs restructuring before the RTL freeze;
 - cells as placed above the plan at both levels;
 - the ECO revision, which has no flow stage yet;
-- with the rounding ECO, the final adder stage keeps 135.5 ps in trial
-  synthesis against its 140 ps reserve (`runs/eco_trials.rst`);
 - the RTL freeze, which is not declared.
 
 ## Layout of the repository
@@ -86,7 +91,7 @@ Open (each with its figure in `signoff/pending`):
 | `tb/` | Self-checking top-level testbench |
 | `tests/` | Case generator, generated cases, four-state check, fault patches |
 | `model/` | Python reference model and its unit tests |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and each level's flow copy |
 | `flow/` | Tcl flow library and per-block setup, floorplan, power grid and clock files |
 | `scripts/` | Floorplan and SLVT checks, CI driver |
 | `signoff/`, `designs/` | Sign-off configurations and design descriptions |
@@ -122,4 +127,7 @@ per item. It takes hours and runs outside CI.
 Other targets: `make lane` and `make top` (flow through placement and
 checks), `make images`, `make xcheck`, `make bench`, `make scan-shift`,
 `make flat-timing`, `make targets` (each own check with a `-fault` twin
-that must catch a deliberate fault).
+that must catch a deliberate fault), and `make lane-reserves` and
+`make top-reserves`, which time the stages of the two ECOs on the routed
+levels against their 140 ps reserve. The reserve check has no fault twin;
+it was seen to fail on partition run 6 (84.8 ps) and fails on top run 10.
