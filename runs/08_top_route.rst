@@ -120,7 +120,11 @@ in 39 minutes on six threads. The top has 31,424 cells as placed
 Structure and crossings failed only for want of entries: the reserved and
 unread inputs, the AHB slave's two constant outputs and the three
 crossings are now listed in ``signoff/siu_top.toml``, and a run of those
-two checks alone passes. Figures of the run: setup +1.1 ps at SS, hold
+two checks alone passes. The second whole run, made with ``--record``
+after those entries, gave::
+
+   SIGNOFF FAIL siu_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+ Figures of the run: setup +1.1 ps at SS, hold
 +12.8 ps at SS and -16.1 ps at FF, clock latency 500.9 ps, skew 72.1 ps,
 port skew 25.9 ps, power 231.7 mW (214 mW of it the partitions' and
 register files' models, an estimate).
