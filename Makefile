@@ -24,6 +24,7 @@ OPENROAD     := openroad -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: all ci-flow lane lane-synth lane-floorplan lane-place lane-check lane-abstract \
         lane-cts lane-grt lane-route lane-final lane-timing lane-views lane-reserves top-reserves \
+        lane-trial top-trial eco-trials \
         top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-timing \
         images lane-image top-image clean-lane clean-top
 
@@ -104,6 +105,20 @@ lane-reserves:
 
 top-reserves:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC
+
+# ECO trials: synthesis and the same stage timing, with ideal clocks, in a
+# work folder of their own (scripts/eco_trial.sh).
+lane-trial:
+	$(LANE) synth
+	-$(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC SIU_STAGE=synth
+
+top-trial:
+	$(TOP) synth
+	-$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC SIU_STAGE=synth
+
+eco-trials:
+	scripts/eco_trial.sh siu_top eco/eco1_whole_pixel.patch
+	scripts/eco_trial.sh siu_lane eco/eco2_round_nearest.patch
 
 # Views of the routed partition for the top, one corner a session
 lane-views:

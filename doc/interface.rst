@@ -304,9 +304,9 @@ lanes of consecutive output beats (lane 0 first) gives exactly that
 sequence.
 
 A beat is formed by the compaction logic from the next one to four covered
-samples of the window, which holds up to ``WINDOW_QUADS`` quads (2 in this
-revision). A beat can therefore end inside a pixel and can hold samples of
-two quads. Each output beat carries the samples of exactly one issue beat.
+samples of the window, which holds up to ``WINDOW_QUADS`` quads (1 in this
+revision). A beat can therefore end inside a pixel, and with a larger window
+it can hold samples of two quads. Each output beat carries the samples of exactly one issue beat.
 How many samples a beat holds depends on arrival and stall timing and is
 not part of this interface, beyond these rules:
 

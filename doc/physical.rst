@@ -342,7 +342,7 @@ registers about 510 ps behind the ``clk`` port, a register that takes a
 port straight from its port buffer misses hold by 50 to 90 ps at SS, about
 940 registers in all. ``repair_timing`` took them one at a time, stalled on
 one of them and stopped at its buffer limit (RSZ-0060) after 6,000 buffers.
-``::siu::delay_port_loads`` (``flow/lib/hold.tcl``) runs first and puts one
+``::siu::delay_hold_endpoints`` (``flow/lib/hold.tcl``) runs first and puts one
 ``HB4xp67`` (67 ps at SS) in front of each such register input per pass,
 where the input's setup slack allows it. Two passes place about 1,500 of
 them, and the stock repair then closes the rest. The delay cell lies in

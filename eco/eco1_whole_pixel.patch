@@ -77,9 +77,9 @@
  sequence.
  
 -A beat is formed by the compaction logic from the next one to four covered
--samples of the window, which holds up to ``WINDOW_QUADS`` quads (2 in this
--revision). A beat can therefore end inside a pixel and can hold samples of
--two quads. Each output beat carries the samples of exactly one issue beat.
+-samples of the window, which holds up to ``WINDOW_QUADS`` quads (1 in this
+-revision). A beat can therefore end inside a pixel, and with a larger window
+-it can hold samples of two quads. Each output beat carries the samples of exactly one issue beat.
 -How many samples a beat holds depends on arrival and stall timing and is
 -not part of this interface, beyond these rules:
 -
@@ -87,12 +87,12 @@
 -* with every quad fully covered, a steady input and ``o_ready`` high, every
 -  beat holds four samples;
 +A beat is formed by the compaction logic from the window, which holds up
-+to ``WINDOW_QUADS`` quads (2 in this revision). Of the covered samples that
++to ``WINDOW_QUADS`` quads (1 in this revision). Of the covered samples that
 +may issue in that cycle, taken in sample order across the window, the beat
 +takes the longest run that consists of whole pixels and holds at most four
 +samples. A pixel has at most four covered samples, so a beat always takes at
-+least the next pixel. A beat therefore never splits a pixel, and it can hold
-+pixels of two quads. Each output beat carries the samples of exactly one
++least the next pixel. A beat therefore never splits a pixel, and with a
++larger window it can hold pixels of two quads. Each output beat carries the samples of exactly one
 +issue beat, so every covered sample of a pixel leaves in the same output
 +beat. How many samples a beat holds also depends on arrival and stall
 +timing and is not part of this interface, beyond these rules:
@@ -105,7 +105,7 @@
  * a beat holds no sample of a quad that a pending setup packet fences (see
    `Ordering of setup packets and quads`_).
  
-@@ -645,6 +651,8 @@
+@@ -646,6 +652,8 @@
    accepted to the rising edge at which its first sample is transferred.
  * Refill of the window is one quad a cycle, so sparse coverage (one sample
    a quad) runs at one sample a cycle.

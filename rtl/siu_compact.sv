@@ -144,11 +144,16 @@ module siu_compact #(
       lane_valid[k] = |(rotate & occupied);
       lane_end[k] = |(rotate & occupied & ~{1'b0, occupied[3:1]});
       lane_last[k] = 1'b0;
-      lane_tag[k] = '0;
       lane_index[k] = '0;
-      lane_source_slot[k] = '0;
-      lane_origin[k] = '0;
       lane_read[k] = 1'b0;
+
+      // A lane takes the quad fields of the first entry unless a later entry
+      // supplies its sample. They are not cleared for an idle lane, because
+      // cross_valid qualifies them, and clearing them put the pick in front
+      // of all 108 bits of every crossbar register.
+      lane_tag[k] = entry_tag[0];
+      lane_source_slot[k] = entry_slot[0];
+      lane_origin[k] = entry_origin[0];
       for (int w = 0; w < W; w++) begin
         for (int o = 0; o < 4; o++) begin
           select[w][o] = 1'b0;
@@ -159,9 +164,11 @@ module siu_compact #(
           lane_last[k] = lane_last[k] || (select[w][o] && !entry_left[w][o+1]);
         end
         from[w] = |select[w];
-        lane_tag[k] = lane_tag[k] | ({6{from[w]}} & entry_tag[w]);
-        lane_source_slot[k] = lane_source_slot[k] | ({6{from[w]}} & entry_slot[w]);
-        lane_origin[k] = lane_origin[k] | ({96{from[w]}} & entry_origin[w]);
+        if (w > 0 && from[w]) begin
+          lane_tag[k] = entry_tag[w];
+          lane_source_slot[k] = entry_slot[w];
+          lane_origin[k] = entry_origin[w];
+        end
         lane_read[k] = lane_read[k] || (from[w] && mismatch[k][w]);
       end
     end
@@ -212,7 +219,14 @@ module siu_compact #(
         updated_left[w] = entry_left[w];
         updated_order[w] = entry_order[w];
       end
-      finished[w] = eligible[w] && !updated_left[w][0];
+      // The first entry always starts the beat, so it finishes exactly when
+      // four or fewer samples are left. Taking that from the count keeps the
+      // window update, with its 110-bit load select, off the pick.
+      if (w == 0) begin
+        finished[w] = eligible[w] && !entry_left[w][4];
+      end else begin
+        finished[w] = eligible[w] && !updated_left[w][0];
+      end
       run = run && finished[w];
       retire = retire + 2'(run);
       valid_count = valid_count + 2'(entry_valid[w]);

@@ -1,15 +1,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
 
-# PARASITICS AND CONSTRAINTS
-set spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(SIU_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+# DESIGN
+# The routed database with its parasitics, or with SIU_STAGE=synth the
+# synthesized netlist with ideal clocks, as the ECO trials time it.
+if {[info exists ::env(SIU_STAGE)] && $::env(SIU_STAGE) eq "synth"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+  read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
+  link_design $::env(DESIGN_NAME)
+  read_sdc $::env(SIU_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SIU_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
 
 # ECO RESERVES
 # Each ECO's stage keeps 140 ps of setup slack in the base, at SS. A stage is
@@ -45,4 +56,5 @@ foreach {label direction patterns} [dict get $stages $::env(DESIGN_NAME)] {
   puts [format "%-5s %s: %.1f ps, %s %d registers, worst from %s to %s" $verdict $label $slack $direction \
     [llength $registers] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+puts "cells [llength [get_cells *]]"
 if {$failed} { error "$failed ECO stages below their reserve" }

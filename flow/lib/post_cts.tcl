@@ -30,10 +30,17 @@ if {[info exists ::siu::lane_instances]} {
     $::siu::partition_feed_spacing [expr {$::siu::strip_top - 2.0}] $::siu::partition_delay_cell
 }
 
-# PORT HOLD
+# PORT AND MEMORY HOLD
 if {[info exists ::siu::port_hold_cell]} {
-  ::siu::delay_port_loads [all_inputs -no_clocks] $::siu::port_hold_cell $::env(HOLD_SLACK_MARGIN) \
-    $::env(SETUP_SLACK_MARGIN) 8
+  set selectors [list [list -from [all_inputs -no_clocks]]]
+  if {[info exists ::siu::hold_memories]} {
+    set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ $::siu::hold_memories"] -filter "direction == input"]
+    lappend selectors [list -to $inputs]
+  }
+  foreach selector $selectors {
+    ::siu::delay_hold_endpoints $selector $::siu::port_hold_cell $::env(HOLD_SLACK_MARGIN) \
+      $::env(SETUP_SLACK_MARGIN) 8
+  }
 }
 
 # REPAIR

@@ -3,6 +3,14 @@ export DESIGN_NICKNAME = siu_lane
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export BLOCK_FLOW      = $(SIU_FLOW)/siu_lane
 
+# SOURCES
+# The partition reads its own modules only, so that a change to a top module
+# does not start its flow again.
+LANE_MODULES  = siu_lane siu_clock_gate siu_grad_ram siu_plane_eval siu_leading_zeros siu_reciprocal \
+                siu_recip_seed siu_fp_mult siu_booth_mult siu_compressor_4to2 siu_prefix_adder \
+                siu_result_queue siu_result_ram
+export VERILOG_FILES = $(foreach module,$(LANE_MODULES),$(filter %/$(module).sv,$(SIU_RTL_FILES)))
+
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef

@@ -46,6 +46,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY   = 0.55
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL     = $(BLOCK_FLOW)/clock.tcl

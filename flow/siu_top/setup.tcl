@@ -24,10 +24,12 @@ set ::siu::leaf_delay_cells  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_7
 set ::siu::leaf_split_cell   BUFx4_ASAP7_75t_L
 set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
 
-# PORT HOLD
-# A delay cell outside the dont-use list, placed only by ::siu::delay_port_loads
-# in front of registers that capture a port (67 ps at SS, three BUFx2).
+# PORT AND MEMORY HOLD
+# A delay cell outside the dont-use list, placed only by
+# ::siu::delay_hold_endpoints in front of registers that capture a port and
+# of register file inputs (67 ps at SS, three BUFx2).
 set ::siu::port_hold_cell HB4xp67_ASAP7_75t_R
+set ::siu::hold_memories  fakeregfile_64x64
 
 # REGISTER FILE ROW
 # At the west end of the strip, mirrored in pairs so that pin edges face a
