@@ -197,6 +197,14 @@ tracks gave every pin its access points.
   logic. Back-to-back files stand 0.54 um apart.
 * The register files block M1 to M4, so no route crosses their row. Routes
   to the partition pins above them use M5 and up.
+* The registers that drive a partition pin or capture one (transport,
+  reset retiming, configuration and return registers, 401 for each
+  partition) are moved after global placement under the pin that they
+  serve, into the eight rows below the partition's halo, and their clock
+  gates to the registers' mean (``flow/lib/pin_registers.tcl``). Each has one
+  wire on either side, and global placement had left twelve transport
+  registers of lane 3 near the crossbar, 130 um from their clock leaf and
+  200 um from their pin (top run 10).
 
 Top pins
 --------
@@ -283,15 +291,30 @@ Power grid
      - Straps in the strip
    * - M7
      -
-     - Straps 0.544 um, 10.8 um pitch, over everything, top pins
+     - Straps 0.544 um, 10.656 um pitch, over everything, top pins
    * - Macros
-     - M4 pins joined to the M5 straps
-     - Register files as in the partition, partitions joined M6 to M7
+     - M4 pins joined to the M5 straps, result files with M5 pairs of their own every 1.35 um
+     - Register files with M5 pairs of their own every 1.35 um, partitions joined M6 to M7
 
 The M6 to M7 connections use a cut pitch of 0.34 x 0.08 um, because pdngen's
 default V6 arrays space their cuts 34 nm apart where the rules ask for 45.
 The static drop is shared 2.0% for the partition and 1.0% for the top, and
 is judged at sign-off.
+
+Two parts of the top's drop were found in top run 10, which read 2.86%:
+
+* The sign-off analysis feeds each partition's current in at one node near
+  the partition's centre. The drop there grew with the distance from that
+  node to the nearest VDD strap on M7: 3.6 mV at 0.4 um (lane 2) to 8.3 mV
+  at 3.0 um (lane 0), against the top's 7 mV. The partitions stand
+  95.904 um apart, so the M7 pitch is that distance over nine, 10.656 um,
+  and a VSS and VDD pair is centred on every partition
+  (``::siu::partition_strap_pitch``).
+* The register files drew their 2 mW through the one M5 pair of the core
+  grid that crosses each 8.36 um file, and their supply pins read 20 mV.
+  Each file now has M5 pairs of its own every 1.35 um, at least 0.6 um
+  clear of its pin edge on either side, so that mirrored files are served
+  alike.
 
 The M5 straps keep clear of the macro pin edges. The memories' signal pins
 are 24 nm squares off the routing grid, and where a strap lies over a row of
@@ -347,6 +370,12 @@ one of them and stopped at its buffer limit (RSZ-0060) after 6,000 buffers.
 where the input's setup slack allows it. Two passes place about 1,500 of
 them, and the stock repair then closes the rest. The delay cell lies in
 the platform's dont-use list, so only this step places it.
+
+The register files' inputs are taken the same way. A file's clock comes on
+a buffer of its own from the input of the nearest leaf, and at FF it
+arrived about 87 ps after the ingress registers that write the file. After
+global routing, repair left file 4's write data at -65 ps, and sign-off
+read -16.1 ps at FF on six of its pins (top run 10).
 
 Leaf balance at the top
 ~~~~~~~~~~~~~~~~~~~~~~~

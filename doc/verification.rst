@@ -343,10 +343,12 @@ Results
 
 All twelve runs pass on the RTL of the current checkout with Verilator
 5.046 (``signoff run --only design,bench,coverage``). Together they take
-1.8 s of simulation. They reach 100% of the RTL lines and 310 of 312
-branches (99.4%). The two branches missed are the ``else`` arms at lines 233
-and 243 of ``rtl/siu_compact.sv``, which cannot be reached with
-``WINDOW_QUADS`` at 1. The same runs also pass under the partition's own
+1.8 s of simulation. They reach 100% of the RTL lines and 324 of 326
+branches (99.4%, commit 45006df). The two branches missed are the ``else``
+arms at lines 247 and 257 of ``rtl/siu_compact.sv``, which cannot be reached
+with ``WINDOW_QUADS`` at 1. Branches that the parameter switches off
+altogether, such as the later window entries in the lane select, are not
+counted by the tool (17 points). The same runs also pass under the partition's own
 configuration (``signoff/siu_lane.toml``), which checks ``siu_lane``
 through its four instances in ``siu_top``.
 
@@ -438,7 +440,7 @@ release described below was added:
    * - ``siu_top``
      - all
      - 28 of 30
-     - 28 of 30
+     - 28 of 30 (also on commit 45006df)
    * - ``siu_top``
      - control
      - 20 of 20

@@ -16,6 +16,7 @@ namespace eval ::siu {}
 proc ::siu::delay_hold_endpoints {selector cell hold_margin setup_margin passes} {
   set block [ord::get_db_block]
   set added 0
+  if {![info exists ::siu::delay_cells]} { set ::siu::delay_cells 0 }
   for {set pass 0} {$pass < $passes} {incr pass} {
     # A later query frees the paths of an earlier one, so the endpoints are
     # taken out first.
@@ -37,15 +38,17 @@ proc ::siu::delay_hold_endpoints {selector cell hold_margin setup_margin passes}
     if {![llength $loads]} { break }
     foreach iterm $loads {
       lassign [[$iterm getInst] getLocation] x y
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] porthold_$added]
+      set name porthold_$::siu::delay_cells
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect [$iterm getNet]
-      set net [odb::dbNet_create $block porthold_${added}_net]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm Y] connect $net
       $iterm disconnect
       $iterm connect $net
       incr added
+      incr ::siu::delay_cells
     }
     estimate_parasitics -placement
     utl::info FLW 940 "Hold pass $pass: [llength $loads] inputs delayed, $added buffers so far."
