@@ -16,3 +16,15 @@ set_false_path -from [get_ports scan_en]
 # 690 ps of slew at global routing. It has no input delay, so the flow
 # buffers it without timing it.
 unset_case_analysis [get_ports test_mode]
+
+# ECO 1 RESERVE
+# Every path from the compaction window keeps 140 ps of setup slack in the
+# base, so that the whole-pixel pick fits later. The flow times those paths
+# against 941 - 140 ps so that repair works on them, where at the clock's
+# own bound it left them at 80 ps after global routing (top run 11). This
+# only tightens, sign-off reads the functional constraints, and
+# make top-reserves measures the 140 ps on the routed database.
+set pick_registers [get_cells {u_compact.entry_valid* u_compact.entry_setups* u_compact.entry_order*
+  u_compact.entry_left* u_compact.written* u_compact.sequence_number* u_compact.credit_ok*
+  u_compact.lane_slot*}]
+set_max_delay [expr {941.0 - 140.0}] -from $pick_registers
