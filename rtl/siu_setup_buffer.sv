@@ -102,13 +102,20 @@ module siu_setup_buffer (
   assign head_data = head[EntryWidth-1:6];
 
   // CHECKS
-  // Armed by the first reset, because the state before it is arbitrary.
+  // Armed by a reset of at least four cycles. The state before it is
+  // arbitrary, and from a random start the retimed reset can pulse shorter.
 `ifndef SYNTHESIS
-  logic checking = 1'b0;
+  logic       checking = 1'b0;
+  logic [1:0] reset_cycles = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles == 2'd3) begin
       checking <= 1'b1;
+    end else begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -408,6 +408,48 @@ first trial four mutants of the rounding logic (tie rule dropped, ties
 always up, bit 22 missing from the sticky bit, carry not moving the
 exponent) were all caught. We did not repeat them on the regenerated patch.
 
+Third trial: ECO 1 on the restructured pick
+-------------------------------------------
+
+Top run 10 left the pick at 58.2 ps on the routed top, and commit 45006df
+restructured it (``runs/09_top_closure.rst``). ``make eco-trials`` now runs
+the trial as a script (``scripts/eco_trial.sh``). It copies ``rtl/`` and
+``doc/``, applies the patch to one copy, synthesizes both copies with the
+project flow's synthesis in a work folder of their own, and times the
+stage on each netlist with ``scripts/stage_slack.tcl`` (SS libraries of
+all three threshold voltages, ideal clocks, ``constraints/siu_top_func.sdc``).
+The ECO 1 patch was regenerated against the new base and still applies
+before the ECO 2 patch. Run on commit 45006df::
+
+   == base
+   pass  compaction pick: 335.0 ps, from 116 registers, worst from u_compact.written[1]$_SDFF_PN0_/QN to u_compact.credit[3][3]$_SDFF_PN0_/D
+   cells 24398
+   == eco
+   pass  compaction pick: 379.9 ps, from 116 registers, worst from u_compact.entry_order[0][14]$_DFFE_PP_/QN to u_setup_buffer.read_pointer[0]$_SDFFE_PN0P_/D
+   cells 24670
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (commit 45006df)
+     - Base
+     - Patched
+     - Limit
+   * - ``siu_top`` cells at synthesis (level)
+     - 24,398
+     - 24,670 (+272)
+     - 400
+   * - Pick slack at synthesis, ideal clocks (ps)
+     - 335.0
+     - 379.9
+     - 140 kept
+
+The patched netlist times better than the base because ABC maps the whole
+level again, so the pick figure of the patched copy says only that the
+patch fits. The level total includes the same remapping. The cone and
+module counts of the first trial were not repeated.
+
 Failed or not checked
 ---------------------
 
