@@ -75,22 +75,22 @@ or run has shown so far.
      - The row moves to the west end of the strip, mirrored in pairs, above
        the setup ingress.
      - top placement and global route; cut recount on the placed design
-     - placed; global route and cut recount not run yet
+     - global route without overflow from top run 10 on (after a taller strip, ``runs/08_top_route.rst``); cut recount not run
    * - R8
      - 140 ps at the pick's D pins leaves under 40 ps at a buffered clock
        gate enable.
      - serious
      - Window and crossbar registers are gated by registered enables, so
        the pick ends only at D pins.
-     - placed and routed timing of the compaction endpoints
-     - trial synthesis 237 ps; placed and routed reports not read yet
+     - placed and routed timing of the compaction endpoints (``make top-reserves``)
+     - routed top run 10: 58.2 ps, fails; pick restructured, then routed top run 12: 158.6 ps, passes (``runs/09_top_closure.rst``)
    * - R9
      - The top's IR share passes with no partition current.
      - minor
      - Each partition draws its own sign-off power at its M6 pins, and the
        top's IR report must show it.
      - top sign-off run (``ir``)
-     - not run yet
+     - the report shows each partition's current at its node (3.94 mV there in top run 12); the top's share still fails at the register files (1.28%)
    * - R10
      - With ``hresetn`` synchronized, an AHB write in the first cycle after
        reset is ignored yet completes with OKAY.
@@ -122,7 +122,7 @@ or run has shown so far.
        and stage slack measured, and the base is restructured if either
        does not fit.
      - ECO trial synthesis, ``runs/eco_trials.rst``
-     - whole-pixel issue +139 cells, 216 ps; rounding about +312 cells, stage 3 192 ps, stage 2 136 ps (4.5 ps short, trial synthesis)
+     - whole-pixel issue +272 cells at the level, base pick 335 ps (trial on commit 45006df); rounding about +312 cells, stage 3 192 ps, stage 2 136 ps (4.5 ps short at trial synthesis; the routed partition keeps 189.6 ps in the base)
    * - S1
      - With quad A stalled, then S1, B1, B2, S2, C: one fence bit makes B2
        wait for S2 (a hang) or lets C issue before S2 is written.

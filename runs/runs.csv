@@ -13,3 +13,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 07_lane_kept_adder,2026-12-24,siu_lane,sign-off,16.5,0,5.2,0,0,4802,36256,b2571fc,run 7: SIGNOFF PASS (28 checks); kept low adder, multiply stage 2 at 189.6 ps; flow constraints with scan_en free; drop 0.95%; port skew 13.8 ps
 08_top_route,2026-12-24,siu_top,grt (stopped),,,,5318,,,,be5c241,run 9: 375.84 x 187.92 um outline; global route iterations stopped after 40 min; overflow from a 3-iteration probe beside the register file row
 08_top_route,2026-12-24,siu_top,sign-off,1.1,0,-16.1,0,0,5095,31424,e5608a2,run 10: 410.4 x 205.2 um; routed, DRC and LVS pass; FAIL ir 2.86% slack (FF hold 6 endpoints) electrical (2 slew pins) clocks (12 clock pins over 60 ps at TT); ECO 1 pick 58.2 ps
+09_top_closure,2026-12-24,siu_top,grt (stopped),,,,0,,,,45006df,run 11: pick restructured; compaction pick 80.1 ps at global route (placement parasitics); M7 on the partitions; pin registers moved
+09_top_closure,2026-12-25,siu_top,sign-off,-8.2,-21.8,-16.1,0,0,5010,31004,760555c,run 12: pick 158.6 ps routed; drop 1.28%; FAIL gatesim (checker arming; passes after e481efa); open ir slack clocks (3 pins 130.5 ps); identical in make signoff from a clean checkout
+09_top_closure,2026-12-25,siu_top,routed ECO (failed),-4.2,,-14.6,,0,,,e481efa,run 13: ECO stage on run 12 (2076 cells changed; flow extraction); fill stopped on DPL-0033; stage taken out

@@ -50,7 +50,3 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL     = $(BLOCK_FLOW)/clock.tcl
-
-# ROUTED ECO
-# Setup, hold and slew on the extracted routed database, before the fillers.
-export PRE_FILLCELL_TCL = $(SIU_FLOW)/lib/route_eco.tcl

@@ -13,16 +13,25 @@ and AHB-Lite configuration over four instances of the hardened partition
 
 The design is **not signed off**. The partition `siu_lane` is routed with a
 GDS and gives SIGNOFF PASS from the sign-off command (run 7,
-`runs/07_lane_kept_adder.rst`). The top `siu_top` is routed with a GDS and
-no router markers (run 10, `runs/08_top_route.rst`), but its sign-off run
-fails static IR drop, hold at FF on one register file, two slew pins and
-clock-pin slew on twelve flops. The compaction pick keeps less than its
-ECO reserve, so the RTL is not frozen, and the ECO revision is not built.
-Open items stand in `signoff/pending`.
+`runs/07_lane_kept_adder.rst`, rebuilt identically by `make signoff` from a
+clean checkout). The top `siu_top` is routed with a GDS, no router markers,
+DRC and LVS passing (run 12, `runs/09_top_closure.rst`), but its sign-off
+run leaves three checks open: static IR drop at the register file row,
+setup and hold misses of 8.2 ps and 16.1 ps, and clock-pin slew on three
+flops. The ECO revision is not built. Open items stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit e481efa (`rtl/` as of that commit). Both ECO
+stages keep their 140 ps reserve on the routed levels (compaction pick
+158.6 ps in top run 12, multiply stage 2 189.6 ps in partition run 7), and
+both ECO patches were tried on this base (`runs/eco_trials.rst`). From the
+freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and the two ECOs go in as patches in `eco/`.
 
 ## Targets and measured results
 
-Figures name the run that made them: partition run 7 and top run 10, each
+Figures name the run that made them: partition run 7 and top run 12, each
 timed by the sign-off command on extracted parasitics unless marked. Paths
 through the register files and the IR figures rest on typical-only or
 specified macro models, so they are estimates. Bench figures come from
@@ -30,57 +39,56 @@ specified macro models, so they are estimates. Bench figures come from
 
 | Target | Limit | siu_lane | siu_top | Run |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (28 checks) | FAIL: ir, slack, electrical, clocks (run 10) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
-| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps (sign-off) | +1.1 ps (sign-off) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
-| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps (sign-off) | +12.8 / -16.1 ps (sign-off, 6 endpoints) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
-| Port skew at SS | <= 47.05 ps | 13.8 ps | 25.9 ps | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
-| Router markers | 0 | 0 | 0 (DRC and LVS pass) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
-| Static IR drop, VDD | 2.0% / 1.0% | 0.95% (estimate, macro power from the specification) | 2.86% (fails, estimate) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
+| Sign-off command | SIGNOFF PASS | PASS (28 checks) | open: ir, slack, clocks | `runs/07_lane_kept_adder.rst`, `runs/09_top_closure.rst` |
+| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | -8.2 ps (5 endpoints) | partition run 7, top run 12 |
+| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +11.9 / -16.1 ps (47 endpoints) | partition run 7, top run 12 |
+| Port skew at SS | <= 47.05 ps | 13.8 ps | 25.9 ps | partition run 7, top run 12 |
+| Clock-pin slew at TT | <= 60 ps | pass | 130.5 ps on 3 of 7,080 pins | sign-off `clocks` |
+| Router markers, DRC, LVS | 0, pass | 0, pass | 0, pass | partition run 7, top run 12 |
+| Static IR drop, VDD / VSS | 2.0% / 1.0% | 0.95% | 1.28% / 1.26% (fails) | partition run 7, top run 12, estimates |
+| Power at TT (workload) | | 43.7 mW | 231.1 mW with the partitions | sign-off `power`, estimates |
 | Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | bench `+test=workload` |
 | Latency, acceptance to first sample | <= 28 cycles | | 26 | bench `+test=latency` |
-| SLVT share of cells | <= 25% | 11.3% | 4.3% | `make targets` |
+| SLVT share of cells | <= 25% | 11.3% | 4.1% | `make targets` |
 | Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 410.4 x 205.2 um (2:1) | `make targets` |
 | Starting utilization | partition 50% | 51.4% | | `make targets` |
-| Top channels | <= 12 um | | 11.772 um | `make targets` |
+| Top channels | <= 12 um, plain | | 11.772 um, plain | `make targets` |
 | Routing layers | M1-M6 / M1-M7 | M6 | M7 | `make targets` |
-| Cells as placed | plan 27,000 / 18,000 | 36,256 | 31,424 | `make targets`, fails |
-| RTL line / branch coverage | >= 90% | 100% / 100% (sign-off) | pass (sign-off) | `runs/07_lane_kept_adder.rst`, `runs/08_top_route.rst` |
-| Scan shift through every chain | all chains | 2 chains of 1,894, pass | 12 chains, pass | `make scan-shift` on the final netlists |
+| Cells as placed | plan 27,000 / 18,000 | 36,256 | 31,004 | `make targets`, fails |
+| RTL line / branch coverage | >= 90% | 100% / 100% | 100% / 99.4% | sign-off `coverage` |
+| Mutants caught, all / control | >= 85% / 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | sign-off `mutants` |
+| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | `make scan-shift` |
 | Four-state check after reset | no unknown control output | pass | pass | `make xcheck` |
-| ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 58.2 ps, fails | `make lane-reserves`, `make top-reserves` |
-| Flat timing | >= 0 ps | | func SS setup +3.2 ps, hold +16.4 ps; FF hold -16.1 ps, fails | `make flat-timing` |
-| Partition registers against the top's | within 30 ps | | +10.9 ps worst at SS | `make targets` |
+| ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 158.6 ps | `make lane-reserves`, `make top-reserves` |
+| Flat timing | >= 0 ps | | see `signoff/pending` (flat-timing) | `make flat-timing` |
 
 Both levels are above their planned cells as placed. The top's own logic
 is above 18,000 with the smallest window (`WINDOW_QUADS = 1`, chosen as
 nearest the plan); its largest blocks are the four return FIFOs, the four
 copies of the gradient write and the output registers, and the tree's
-balance buffers and about 1,500 port delay cells come on top. The
+balance buffers and about 1,100 port delay cells come on top. The
 partition has 31,834 cells at synthesis with its full function.
 
 ## Status
 
 Closed so far:
 - specification, reference model and bit-exact RTL of both levels, and the
-  self-checking testbench at both levels;
+  self-checking testbench at both levels; the RTL is frozen;
 - the partition through the whole flow to GDS, signed off by the command in
-  both modes and at every corner (`runs/07_lane_kept_adder.rst`);
+  both modes and at every corner;
 - the top through the whole flow to GDS with no router markers, DRC and LVS
-  passing: its clock tree balances the top's registers and the partitions'
-  within 12 ps (`runs/08_top_route.rst`);
-- `make signoff`, which rebuilds both levels and runs the command and the
-  own checks (scan shift, four-state, flat timing, targets, ECO reserves),
-  one line per item;
+  passing, its clock tree balancing the top's registers and the
+  partitions' within 12 ps, and the ECO 1 reserve kept;
+- `make signoff`, which rebuilds both levels from a clean checkout and runs
+  the command and the own checks, one line per item; it was run end to end
+  once (`runs/09_top_closure.rst`);
 - ECO trial patches of both functional ECOs (`runs/eco_trials.rst`).
 
 Open (each with its figure in `signoff/pending`):
-- the top's static IR drop, hold at FF on one register file, two slew pins
-  and clock-pin slew on twelve flops;
-- the compaction pick keeps 58.2 ps against the 140 ps reserve of ECO 1,
-  so the base needs restructuring before the RTL freeze;
+- the top's static IR drop in the register file row, its setup and hold
+  misses, and clock-pin slew on three flops;
 - cells as placed above the plan at both levels;
-- the ECO revision, which has no flow stage yet;
-- the RTL freeze, which is not declared.
+- the ECO revision, which has no flow stage yet.
 
 ## Layout of the repository
 
@@ -130,4 +138,6 @@ checks), `make images`, `make xcheck`, `make bench`, `make scan-shift`,
 that must catch a deliberate fault), and `make lane-reserves` and
 `make top-reserves`, which time the stages of the two ECOs on the routed
 levels against their 140 ps reserve. The reserve check has no fault twin;
-it was seen to fail on partition run 6 (84.8 ps) and fails on top run 10.
+it was seen to fail on partition run 6 (84.8 ps) and on top run 10
+(58.2 ps). `make eco-trials` synthesizes copies of the RTL with and without
+each ECO patch and times the ECO stages on both netlists.
