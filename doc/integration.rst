@@ -188,9 +188,10 @@ Results
 -------
 
 We ran the checks on the routed partition of run 7 and the routed top of
-run 10 (``runs/08_top_route.rst``), with the netlists and extracted
-parasitics of each level's sign-off run. The fault runs were made earlier,
-on the placed databases.
+run 12 (``runs/09_top_closure.rst``), with the netlists and extracted
+parasitics of each level's sign-off run, in the end-to-end ``make signoff``
+from a clean checkout. The fault runs were made earlier, on the placed
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -200,29 +201,29 @@ on the placed databases.
      - Figures
    * - Scan shift
      - pass
-     - 12 top chains and 2 partition chains, 2,623 shift cycles
+     - 12 top chains (2,515 shift cycles) and 2 partition chains (2,150)
    * - Flat timing, func SS
-     - pass
-     - setup +3.2 ps, hold +16.4 ps
+     - fail
+     - setup -8.2 ps at five drain endpoints, hold +15.2 ps
    * - Flat timing, func FF
      - fail
-     - setup +160.2 ps, hold -16.1 ps at the write data of one register file
+     - setup +174.4 ps, hold -19.4 ps at registers that capture inputs
    * - Flat timing, shift SS
      - pass
-     - setup +67.4 ps, hold +33.0 ps
+     - setup +79.8 ps, hold +35.7 ps
    * - Flat timing, shift FF
-     - pass
-     - setup +375.5 ps, hold +9.6 ps
+     - fail
+     - setup +374.4 ps, hold -8.5 ps
    * - Targets
      - fail
      - cells as placed only
    * - ECO reserves
-     - fail
-     - compaction pick 58.2 ps, multiply stage 2 189.6 ps, against 140 ps
+     - pass
+     - compaction pick 158.6 ps, multiply stage 2 189.6 ps, against 140 ps
 
-The partitions' registers arrive within 12.4 ps of the top's mean arrival
-at SS and FF in both modes, so the top's tree meets the partitions'
-insertion delay as the views give it.
+The partitions' registers arrive within 28.2 ps of the top's mean arrival
+at SS and 17.9 ps at FF (limit 30 ps), so the top's tree meets the
+partitions' insertion delay as the views give it.
 
 The targets as measured:
 
@@ -234,7 +235,7 @@ The targets as measured:
      - ``siu_top``
    * - Cells as placed (plan)
      - 36,256 (27,000)
-     - 31,424 (18,000)
+     - 31,004 (18,000)
    * - Starting utilization
      - 51.4%
      -
@@ -246,7 +247,7 @@ The targets as measured:
      - 11.772 um, no cells
    * - SLVT share
      - 11.3%
-     - 4.3%
+     - 4.1%
    * - Top layer of signals, supply and pins
      - M6
      - M7
