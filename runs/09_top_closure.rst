@@ -209,6 +209,43 @@ Flat timing of run 12 with partition run 7, per mode and corner:
 The partitions' registers sit +28.2, +3.4, -9.5 and -10.5 ps from the
 top's mean arrival at SS (limit 30 ps), and +17.9 to -16.2 ps at FF.
 
+Sign-off on the frozen RTL
+--------------------------
+
+With the checkers of e481efa, ``signoff run signoff/siu_lane.toml --record``
+gave SIGNOFF PASS (27 checks) on partition run 7, and
+``signoff run signoff/siu_top.toml -j 8 --record`` on top run 12 gave::
+
+   SIGNOFF FAIL siu_top (not signed off): 25 passed; failed: electrical; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Gatesim, levels and DRC pass. Electrical failed only because the run read
+the pending row of run 10, which no longer fails; with the row removed,
+``--only electrical`` passes (13 of 13). The whole run was not repeated
+after that change. The figures of run 12 are recorded in
+``runs/signoff.csv``.
+
+Flavour swap probe
+------------------
+
+A scratch script swapped logic cells between the LVT, RVT and SLVT
+flavours on the filled database of run 12 (same footprint, so no wire
+changes), timed on its extraction with the functional constraints: slower
+flavours on failing hold paths where setup kept 155 ps, faster ones on
+failing setup paths where hold kept 20 ps::
+
+   worst slack max -8.2
+   worst slack min -17.4
+   [INFO FLW-0980] Flavour pass 0: 69 cells slower for hold, 2 faster for setup.
+   [INFO FLW-0980] Flavour pass 1: 0 cells slower for hold, 0 faster for setup.
+   worst slack max 7.4
+   worst slack min -12.9
+
+Setup closes with two swaps. Hold stops at -12.9 ps, because the remaining
+cells of the input capture paths also carry setup paths with less than
+155 ps. The probe was not applied to the database, not signed off, and the
+script was not kept; it is the first step for the next top run, ahead of
+new cells.
+
 Best database and what is open
 ------------------------------
 

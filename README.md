@@ -18,7 +18,8 @@ clean checkout). The top `siu_top` is routed with a GDS, no router markers,
 DRC and LVS passing (run 12, `runs/09_top_closure.rst`), but its sign-off
 run leaves three checks open: static IR drop at the register file row,
 setup and hold misses of 8.2 ps and 16.1 ps, and clock-pin slew on three
-flops. The ECO revision is not built. Open items stand in `signoff/pending`.
+flops. Every other check passes, among them DRC, LVS, equivalence,
+gate-level simulation, coverage and mutants. The ECO revision is not built. Open items stand in `signoff/pending`.
 
 ## RTL freeze
 
