@@ -220,9 +220,13 @@ gave SIGNOFF PASS (27 checks) on partition run 7, and
 
 Gatesim, levels and DRC pass. Electrical failed only because the run read
 the pending row of run 10, which no longer fails; with the row removed,
-``--only electrical`` passes (13 of 13). The whole run was not repeated
-after that change. The figures of run 12 are recorded in
-``runs/signoff.csv``.
+``--only electrical`` passes (13 of 13). A second whole run on commit
+80cde60, with the pending rows of run 12, gave::
+
+   SIGNOFF OPEN siu_top (not signed off): 27 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of run 12 are recorded in ``runs/signoff.csv``, and the second
+run's record check passed against them.
 
 Flavour swap probe
 ------------------

@@ -40,7 +40,7 @@ specified macro models, so they are estimates. Bench figures come from
 
 | Target | Limit | siu_lane | siu_top | Run |
 |---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (28 checks) | open: ir, slack, clocks | `runs/07_lane_kept_adder.rst`, `runs/09_top_closure.rst` |
+| Sign-off command | SIGNOFF PASS | PASS (28 checks) | OPEN (27 checks pass; ir, slack, clocks open) | `runs/07_lane_kept_adder.rst`, `runs/09_top_closure.rst` |
 | Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | -8.2 ps (5 endpoints) | partition run 7, top run 12 |
 | Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +11.9 / -16.1 ps (47 endpoints) | partition run 7, top run 12 |
 | Port skew at SS | <= 47.05 ps | 13.8 ps | 25.9 ps | partition run 7, top run 12 |
