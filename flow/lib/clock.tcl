@@ -76,6 +76,55 @@ proc ::siu::attach_clock_pins {} {
   }
 }
 
+# FAR SINKS
+# The tree builder can hang a few sparse registers on one leaf buffer far
+# from them. In top run 12 one leaf spanned 160 um under lanes 2 and 3, and
+# three of its clock pins read 130 ps of slew at TT against 60. A register
+# farther than the reach from its leaf buffer moves to the nearest leaf
+# buffer of the same tree, where that one is nearer.
+
+proc ::siu::rehome_far_sinks {reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} { continue }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} { continue }
+    lassign [$inst getLocation] x y
+    lappend leaves [list $inst $net [::siu::tree_root $net] $x $y]
+  }
+
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf inst net root leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![[$sink getMaster] isSequential]} { continue }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set distance [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
+      if {$distance <= $reach * $units} { continue }
+      set best ""
+      foreach other $leaves {
+        lassign $other other_inst other_net other_root x y
+        if {$other_root ne $root} { continue }
+        set other_distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$other_distance < $distance} {
+          set best $other_net
+          set distance $other_distance
+        }
+      }
+      if {$best eq ""} { continue }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      utl::info FLW 938 [format "%s moves to %s, %.1f um from its buffer." [$sink getName] [$best getName] \
+        [expr {double($distance) / $units}]]
+    }
+  }
+  utl::info FLW 939 "$moved registers moved to a nearer leaf."
+}
+
 # LEAF BALANCE
 # The tree builder leaves the leaves behind clock gates up to 100 ps apart,
 # and some ungated leaves up to 250 ps early. Every leaf whose registers

@@ -47,6 +47,26 @@ proc ::siu::place_pin_registers {instances gap rows} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
+  # Shared registers
+  # Synthesis merges equal registers of the four ports (the gradient write
+  # valid), and such a register stays where placement put it. Moved under
+  # lane 3 in top run 12, it drove 300 um to lane 0 and made its clock leaf
+  # span 160 um.
+  set served {}
+  foreach name $instances {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} { continue }
+      foreach inst [::siu::pin_registers $iterm] {
+        dict set served [$inst getName] $name 1
+      }
+    }
+  }
+  set shared {}
+  dict for {register partitions} $served {
+    if {[dict size $partitions] > 1} { dict set shared $register 1 }
+  }
+  utl::info FLW 962 "[dict size $shared] registers serve several partitions and stay in place."
+
   foreach name $instances {
     set partition [$block findInst $name]
     set box [$partition getBBox]
@@ -73,7 +93,7 @@ proc ::siu::place_pin_registers {instances gap rows} {
       lassign [$iterm getAvgXY] found pin_x pin_y
       if {!$found} { continue }
       foreach inst [::siu::pin_registers $iterm] {
-        if {[dict exists $placed [$inst getName]]} { continue }
+        if {[dict exists $placed [$inst getName]] || [dict exists $shared [$inst getName]]} { continue }
         dict set placed [$inst getName] 1
         lappend targets [list $pin_x $inst]
       }

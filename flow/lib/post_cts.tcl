@@ -10,6 +10,12 @@ read_sdc $::env(SIU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# FAR SINKS
+if {[info exists ::siu::leaf_reach]} {
+  ::siu::rehome_far_sinks $::siu::leaf_reach
+  estimate_parasitics -placement
+}
+
 # LEAF BALANCE
 if {[info exists ::siu::leaf_window]} {
   foreach clock [all_clocks] {
@@ -37,9 +43,9 @@ if {[info exists ::siu::port_hold_cell]} {
     set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ $::siu::hold_memories"] -filter "direction == input"]
     lappend selectors [list -to $inputs]
   }
-  foreach selector $selectors {
-    ::siu::delay_hold_endpoints $selector $::siu::port_hold_cell $::env(HOLD_SLACK_MARGIN) \
-      $::env(SETUP_SLACK_MARGIN) 8
+  set margins [list $::siu::port_hold_margin $::env(HOLD_SLACK_MARGIN)]
+  foreach selector $selectors margin $margins {
+    ::siu::delay_hold_endpoints $selector $::siu::port_hold_cell $margin $::env(SETUP_SLACK_MARGIN) 8
   }
 }
 

@@ -12,11 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top run 10 the drop there grew with that node's distance from the nearest
 # M7 strap of its net (3.6 mV at 0.4 um to 8.3 mV at 3.0 um, against 7 mV).
 # The M7 pitch therefore divides the partitions' pitch, with a pair centred
-# on every partition.
+# on every partition. At 10.656 um (top run 12) the VDD straps passed either
+# side of register file 4 and its current ran along M6 (8.93 mV), so the
+# pitch is halved. M7 carried 0.24% of the signal demand there.
 namespace eval ::siu {}
 source $::env(SIU_FLOW)/lib/pdn.tcl
 set m5_offset [::siu::strap_offset {fakeregfile_64x64} 5.4 0.12 0.072 0.048]
-set m7 [::siu::partition_strap_pitch siu_lane 10.8 0.544 0.48]
+set m7 [::siu::partition_strap_pitch siu_lane 5.4 0.544 0.48]
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -20,6 +20,7 @@ set ::siu::partition_delay_cell   BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
 set ::siu::leaf_window       20.0   ;# ps below the latest registers that a leaf may arrive
+set ::siu::leaf_reach        40.0   ;# um from a register to its leaf buffer before it moves
 set ::siu::leaf_delay_cells  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set ::siu::leaf_split_cell   BUFx4_ASAP7_75t_L
 set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
@@ -29,6 +30,10 @@ set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
 # ::siu::delay_hold_endpoints in front of registers that capture a port and
 # of register file inputs (67 ps at SS, three BUFx2).
 set ::siu::port_hold_cell HB4xp67_ASAP7_75t_R
+# Registers that capture inputs read 26 ps less hold at FF on the routed top
+# than on the tree's placement estimate (top run 12: -16.1 ps at sign-off),
+# so they are delayed to 40 ps here.
+set ::siu::port_hold_margin 40.0
 set ::siu::hold_memories  fakeregfile_64x64
 
 # REGISTER FILE ROW
