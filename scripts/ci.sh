@@ -40,6 +40,10 @@ step top_bench signoff_step build/ci/top_bench.log signoff/siu_top.toml --only l
 step lane_bench signoff_step build/ci/lane_bench.log signoff/siu_lane.toml --only lock,design,bench --out build/signoff/ci_lane_bench
 step top_mutants signoff_step build/ci/top_mutants.log signoff/siu_top.toml --only mutants --out build/signoff/ci_top_mutants
 
+# Coverage runs on every landing since the RTL freeze.
+step top_coverage signoff_step build/ci/top_coverage.log signoff/siu_top.toml --only coverage --out build/signoff/ci_top_coverage
+step lane_coverage signoff_step build/ci/lane_coverage.log signoff/siu_lane.toml --only coverage --out build/signoff/ci_lane_coverage
+
 # FLOW
 step lane_place make ci-flow
 step lane_early signoff_step build/ci/lane_early.log signoff/siu_lane.toml --early build/siu_lane/placed.odb --out build/signoff/ci_lane_early

@@ -125,13 +125,18 @@ The test command is
 
 which runs the model's unit tests, the four-state reset check and its fault
 run, `signoff run --only lock,design,bench` on both levels, the mutant check
-of the top bench, the partition's flow through placement with its floorplan
+of the top bench, coverage of both levels, the partition's flow through placement with its floorplan
 checks, the top's synthesis, and `signoff run --early` on both levels. It
 ends with one line, `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff run` on each and then the own checks, and prints one summary line
 per item. It takes hours and runs outside CI.
+
+The flow decides what to rebuild from file times. In a new checkout over a
+kept `build/` folder, `scripts/restamp.sh` first sets every committed file
+to the time of the last commit that changed it, so that only the stages
+whose inputs changed in content run again.
 
 Other targets: `make lane` and `make top` (flow through placement and
 checks), `make images`, `make xcheck`, `make bench`, `make scan-shift`,
