@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-out=$root/build/checks/targets
+out=${TARGETS_OUT:-$root/build/checks/targets}
 mkdir -p "$out"
 source scripts/levels.sh
 
@@ -18,6 +18,26 @@ usage() {
 check_databases() {
   openroad -no_splash -exit -threads 1 scripts/targets.tcl 2>&1 | tee "$out/targets.log"
   return "${PIPESTATUS[0]}"
+}
+
+# A level's database from TARGETS_LANE_ODB or TARGETS_TOP_ODB, else its final
+# one. The sign-off run's netlist and parasitics belong to it only if the run
+# read a file with the same contents.
+level_database() {
+  case $1 in
+    siu_lane) echo "${TARGETS_LANE_ODB:-build/siu_lane/final.odb}" ;;
+    siu_top)  echo "${TARGETS_TOP_ODB:-build/siu_top/final.odb}" ;;
+  esac
+}
+
+signoff_matches() {
+  local level=$1
+  local file=$2
+  local recorded
+  [ -f "build/signoff/$level/report.json" ] || return 1
+  recorded=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+    "build/signoff/$level/report.json" "build/$level/final.odb" 2>/dev/null)
+  [ -n "$recorded" ] && [ "$recorded" = "$(sha256sum "$file" | cut -d' ' -f1)" ]
 }
 
 # CLOCK TARGETS
@@ -81,10 +101,14 @@ check_clocks() {
       local missing=""
       [ "$level" = siu_top ] && needed="siu_lane siu_top"
       for run in $needed; do
-        if [ ! -f "build/$run/final.odb" ]; then
-          missing="$missing, $run is not routed (no build/$run/final.odb)"
-        elif ! signoff_current "$run"; then
-          missing="$missing, build/$run/final.odb has no sign-off run"
+        local file
+        file=$(level_database "$run")
+        if [ ! -f "$file" ]; then
+          missing="$missing, $run is not routed (no $file)"
+        elif [ "$file" = "build/$run/final.odb" ]; then
+          signoff_current "$run" || missing="$missing, $file has no sign-off run"
+        elif ! signoff_matches "$run" "$file"; then
+          missing="$missing, $file is not the database of the sign-off run"
         fi
       done
       if [ -n "$missing" ]; then
@@ -114,33 +138,57 @@ check_design() {
   echo "targets: PASS"
 }
 
-# FAULT RUN
-# A scratch copy of the top with one partition moved must fail on its channel.
-check_fault() {
-  local fault_dir=$out/fault
-  rm -rf "$fault_dir"
-  mkdir -p "$fault_dir"
-  database_of siu_top
-  if [ -z "$database" ]; then
-    echo "targets-fault: FAIL, no database of siu_top"
-    return 1
+# FAULT RUNS
+# Scratch copies of the routed levels with one deliberate fault each: the top
+# with one partition moved must fail on its channel, and the partition with
+# spare cells added must fail on its cells as placed.
+fault_case() {
+  local level=$1
+  local script=$2
+  local pattern=$3
+  local what=$4
+  local variable=TARGETS_TOP_ODB
+  [ "$level" = siu_lane ] && variable=TARGETS_LANE_ODB
+  local source=${!variable:-}
+  if [ -z "$source" ]; then
+    database_of "$level"
+    source=$database
   fi
-  if ! FAULT_SOURCE_ODB=$database FAULT_ODB=$fault_dir/siu_top.odb openroad -no_splash -exit -threads 1 \
-      tests/faults/targets_wide_channel.tcl > "$fault_dir/move.log" 2>&1; then
-    echo "targets-fault: FAIL, the partition could not be moved (log in $fault_dir/move.log)"
+  if [ -z "$source" ]; then
+    echo "targets-fault: FAIL, no database of $level"
     return 1
   fi
 
-  TARGETS_TOP_ODB=$fault_dir/siu_top.odb openroad -no_splash -exit -threads 1 scripts/targets.tcl \
-    > "$fault_dir/targets.log" 2>&1
+  local name
+  name=$(basename "$script" .tcl)
+  if ! FAULT_SOURCE_ODB=$source FAULT_ODB=$fault_dir/$level.odb openroad -no_splash -exit -threads 1 \
+      "$script" > "$fault_dir/$name.fault.log" 2>&1; then
+    echo "targets-fault: FAIL, $script could not be applied (log in $fault_dir/$name.fault.log)"
+    return 1
+  fi
+
+  env "$variable=$fault_dir/$level.odb" openroad -no_splash -exit -threads 1 scripts/targets.tcl \
+    > "$fault_dir/$name.log" 2>&1
   local status=$?
-  grep -E "^(FAIL|pass) +channel|^database targets:" "$fault_dir/targets.log"
-  if [ "$status" -ne 0 ] && grep -qE "^FAIL +channel u_lane2 to u_lane3 12\.[0-9]+ um" "$fault_dir/targets.log"; then
-    echo "targets-fault: PASS, the check caught the widened channel (moved from $database)"
+  grep -E "$pattern|^database targets:" "$fault_dir/$name.log"
+  if [ "$status" -ne 0 ] && grep -qE "$pattern" "$fault_dir/$name.log"; then
+    echo "targets-fault: PASS, the check caught $what (from $source)"
     return 0
   fi
-  echo "targets-fault: FAIL, the check did not report the widened channel"
+  echo "targets-fault: FAIL, the check did not report $what"
   return 1
+}
+
+check_fault() {
+  fault_dir=$out/fault
+  rm -rf "$fault_dir"
+  mkdir -p "$fault_dir"
+  local failed=0
+  fault_case siu_top tests/faults/targets_wide_channel.tcl \
+    "^FAIL +channel u_lane2 to u_lane3 12\.[0-9]+ um" "the widened channel" || failed=1
+  fault_case siu_lane tests/faults/targets_extra_cells.tcl \
+    "^FAIL +cells as placed [0-9]+, planned 36300 " "the partition's added cells" || failed=1
+  return $failed
 }
 
 case "${1:-}" in
