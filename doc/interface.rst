@@ -822,3 +822,165 @@ The chains invert where a scan flop has only an inverted output, so a
 chain's output is its input, delayed by its length, and possibly inverted;
 ``doc/integration.rst`` lists each chain's length and polarity once the
 chains are stitched.
+
+ECO revision
+------------
+
+The block ships in two revisions. The ECO revision changes two things in
+the base described above: the compaction issues whole pixels, and the final
+multiplies round to nearest while ``MODE.ROUND`` is set. Ports, registers
+and their reset values, handshakes, the ordering of setup packets, the
+configuration transfer, resets and latency are those of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Behaviour
+     - Base
+     - ECO revision
+   * - Samples in one beat
+     - The next one to four covered samples that may issue, so a beat can
+       end inside a pixel
+     - The most whole pixels that may issue and fit in four samples, so a
+       beat never ends inside a pixel
+   * - Output beat
+     - The samples of one issue beat
+     - The samples of one issue beat, so every covered sample of a pixel
+       leaves in one output beat
+   * - Beats of a steady stream of coverage 0x7777 with ``o_ready`` high
+     - Four samples
+     - Three samples
+   * - Final multiplies with ``MODE.ROUND`` clear (reset value)
+     - Truncated
+     - Truncated, bit for bit as in the base
+   * - Final multiplies with ``MODE.ROUND`` set
+     - Truncated
+     - Rounded to nearest, ties to even
+
+Whole-pixel issue
+~~~~~~~~~~~~~~~~~
+
+The covered samples that may issue in a cycle are those of unfenced quads in
+the window while every lane has a result credit, taken in sample order. Of
+these, the beat takes the longest leading run that consists of whole pixels
+and holds at most four samples. A pixel has at most four covered samples, so
+a beat always holds at least one whole pixel. With ``WINDOW_QUADS`` at 1 a
+beat holds pixels of one quad only.
+
+The rules of `Sample order`_ still hold, and the output order is unchanged.
+In addition:
+
+* every pixel that has a sample in a beat has all of its covered samples in
+  that beat;
+* with a steady input and ``o_ready`` high, every beat holds four samples
+  when every quad is fully covered (4000 samples per 1000 cycles, as in the
+  base), and three when every quad has coverage 0x7777 (3000 samples per
+  1000 cycles).
+
+Because an output beat carries exactly one issue beat, the rule can be seen
+at the output. A beat ends on a pixel boundary when its last valid lane is
+the last sample of its quad, or when the next sample in output order
+belongs to another pixel.
+
+Rounding of the final multiplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mode is taken from the shadow in force when a quad is accepted, so
+every sample of a quad is rounded the same way. Plane evaluation and the
+reciprocal truncate in both modes. NaN, infinite and zero operands give the
+results of `Final multiplies`_ in both modes. For finite nonzero operands
+``a`` and ``b`` the product is formed in these steps:
+
+1. ``P = M(a) * M(b)`` (48 bits). If bit 47 of ``P`` is set, the 24-bit
+   significand ``F`` is bits 47:24, the guard bit ``G`` is bit 23, the
+   sticky bit ``S`` is the OR of bits 22:0 and ``E = e(a) + e(b) - 126``.
+   Otherwise ``F`` is bits 46:23, ``G`` is bit 22, ``S`` is the OR of bits
+   21:0 and ``E = e(a) + e(b) - 127``.
+2. With ``MODE.ROUND`` clear, ``F`` is kept as it is, which gives the base
+   result. With ``MODE.ROUND`` set, one is added to ``F`` when ``G`` is set
+   and ``S`` or bit 0 of ``F`` is set. An exact halfway case (``G`` set,
+   ``S`` clear) therefore goes to the even ``F``.
+3. If the addition carries out of 24 bits, ``F`` becomes 2^23 and ``E``
+   increases by one. The carry needs bit 47 of ``P`` clear, because
+   (2^24 - 1)^2 < 2^48 - 2^24.
+4. The mantissa is ``F`` without its leading one and the sign is the
+   exclusive OR of the signs. ``E`` is limited after rounding: 255 or more
+   gives an infinity, 0 or less a zero.
+
+Rounding before the limit decides both ends of the range. A product with
+``E = 254`` and ``F`` all ones that rounds up is an infinity, and one with
+``E = 0`` and ``F`` all ones that rounds up is the smallest normal number.
+With ``E = -1`` the carry gives ``E = 0``, which is still a zero. Wherever the
+rounded result is a normal number, it equals the IEEE 754 product of the
+two FP32 operands rounded to nearest even.
+
+.. list-table:: Final multiply examples (``a`` and ``b`` as FP32 bit patterns)
+   :header-rows: 1
+   :widths: 14 14 14 14 44
+
+   * - ``a``
+     - ``b``
+     - ROUND 0
+     - ROUND 1
+     - Case
+   * - 0x3FC00000
+     - 0x3F800001
+     - 0x3FC00001
+     - 0x3FC00002
+     - Halfway, odd ``F``, rounds up
+   * - 0xBFC00000
+     - 0x3F800001
+     - 0xBFC00001
+     - 0xBFC00002
+     - The same, negative
+   * - 0x3F800003
+     - 0x3FC00000
+     - 0x3FC00004
+     - 0x3FC00004
+     - Halfway, even ``F``, stays
+   * - 0x3FC00002
+     - 0x3FC00000
+     - 0x40100001
+     - 0x40100002
+     - Halfway with bit 47 set
+   * - 0x3FC00001
+     - 0x3FC00000
+     - 0x40100000
+     - 0x40100001
+     - Bit 47 set, bit 22 alone makes ``S``
+   * - 0x3F800001
+     - 0x3F800001
+     - 0x3F800002
+     - 0x3F800002
+     - ``G`` clear
+   * - 0x3F800001
+     - 0x3FFFFFFE
+     - 0x3FFFFFFF
+     - 0x40000000
+     - Carry into the exponent
+   * - 0x3F842108
+     - 0x3FF80000
+     - 0x3FFFFFFF
+     - 0x40000000
+     - Halfway with a carry (``P = 2^47 - 2^22``)
+   * - 0x7F400000
+     - 0x3F800001
+     - 0x7F400001
+     - 0x7F400002
+     - Halfway at ``E = 254``, stays finite
+   * - 0x7F000001
+     - 0x3FFFFFFE
+     - 0x7F7FFFFF
+     - 0x7F800000
+     - Largest finite rounds to an infinity
+   * - 0x00800001
+     - 0x3F7FFFFE
+     - 0x00000000
+     - 0x00800000
+     - Zero rounds up to the smallest normal
+   * - 0x00800001
+     - 0x3EFFFFFE
+     - 0x00000000
+     - 0x00000000
+     - Carry from ``E = -1``, stays a zero

@@ -33,6 +33,11 @@ COMMAND_DRAIN = 0x07
 STIM_DIGITS = 64
 EXP_DIGITS = 20
 
+# The base revision truncates whatever MODE.ROUND holds and may end a beat
+# inside a pixel. The ECO revision rounds the final multiplies to nearest
+# even while the shadow's ROUND is set, and issues whole pixels.
+REVISIONS = ("base", "eco")
+
 
 # FP32 FIELDS
 
@@ -125,12 +130,18 @@ def fmul(a, b, round_nearest=False):
     if round_nearest:
         guard = product >> (shift - 1) & 1
         sticky = product & ((1 << (shift - 1)) - 1) != 0
-        if guard and (sticky or significand & 1):
-            significand += 1
-            if significand >> 24:
-                significand = 1 << 23
-                exponent += 1
+        significand, exponent = _round_nearest_even(significand, exponent, guard, sticky)
     return _pack(sign, exponent, significand & MANTISSA_MASK)
+
+
+# A carry out of the 24-bit significand leaves 2^23 one exponent up
+def _round_nearest_even(significand, exponent, guard, sticky):
+    if guard and (sticky or significand & 1):
+        significand += 1
+        if significand >> 24:
+            significand = 1 << 23
+            exponent += 1
+    return significand, exponent
 
 
 def fmul_trunc(a, b):
@@ -144,6 +155,54 @@ def fmul_round(a, b):
 def sample_offset(sample_pos_regs, pixel, sample):
     position = sample_pos_regs[pixel] >> (8 * sample) & 0xFF
     return 16 * (pixel & 1) + (position & 0xF), 16 * (pixel >> 1) + (position >> 4)
+
+
+# ISSUE BEATS
+
+# Beat sizes of a stream of quads that all wait in a one-quad window, with
+# every lane free and no setup packet pending. The base revision takes the
+# next four samples of the quad, the ECO revision the most whole pixels that
+# fit in four.
+def pixel_counts(coverage):
+    counts = [bin(coverage >> 4 * pixel & 0xF).count("1") for pixel in range(4)]
+    return [count for count in counts if count]
+
+
+def issue_beats(coverages, revision="base"):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
+    beats = []
+    for coverage in coverages:
+        counts = pixel_counts(coverage)
+        if revision == "base":
+            total = sum(counts)
+            beats += [min(4, total - start) for start in range(0, total, 4)]
+            continue
+        size = 0
+        for count in counts:
+            if size + count > 4:
+                beats.append(size)
+                size = 0
+            size += count
+        if size:
+            beats.append(size)
+    return beats
+
+
+# Beats that end inside a pixel, for lane words in output order cut into beats
+def pixel_splits(lanes, beat_sizes):
+    if sum(beat_sizes) != len(lanes):
+        raise ValueError(f"{sum(beat_sizes)} samples in the beats, {len(lanes)} lane words")
+    splits = 0
+    end = 0
+    for size in beat_sizes:
+        end += size
+        if end == len(lanes):
+            break
+        last = lane_fields(lanes[end - 1])
+        if not last["last"] and lane_fields(lanes[end])["pixel"] == last["pixel"]:
+            splits += 1
+    return splits
 
 
 # PACKETS AND LANE WORDS
@@ -194,11 +253,6 @@ def read_item(address, expected):
 
 
 # BLOCK MODEL
-
-# The base revision truncates whatever MODE.ROUND holds. The ECO revision
-# rounds the final multiplies to nearest even while the shadow's ROUND is set.
-REVISIONS = ("base", "eco")
-
 
 class SiuModel:
     def __init__(self, revision="base"):

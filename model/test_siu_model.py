@@ -14,6 +14,7 @@ TWO = 0x40000000
 MAX_FINITE = 0x7F7FFFFF
 MIN_NORMAL = 0x00800000
 DENORMAL = 0x00000001
+FULL_COVERAGE = 0xFFFF
 
 
 def bits_of(value):
@@ -271,6 +272,16 @@ ROUNDING_CASES = [
     # truncated, and the smallest normal after it.
     ("smallest normal after rounding", (0x00800001, 0x3F7FFFFE), 0, MIN_NORMAL),
     ("negative smallest normal after rounding", (0x80800001, 0x3F7FFFFE), NEGATIVE_ZERO, 0x80800000),
+
+    # The same carry one exponent lower, E = -1 before rounding and 0 after
+    # it, stays a zero.
+    ("carry below the smallest normal", (0x00800001, 0x3EFFFFFE), 0, 0),
+    ("negative carry below the smallest normal", (0x80800001, 0x3EFFFFFE), NEGATIVE_ZERO, NEGATIVE_ZERO),
+
+    # The odd tie of 1.5 * (1 + 2^-23) at both ends of the exponent range
+    # rounds up without a carry and stays finite and normal.
+    ("tie at the largest exponent", (0x7F400000, 0x3F800001), 0x7F400001, 0x7F400002),
+    ("tie at the smallest exponent", (0x00C00000, 0x3F800001), 0x00C00001, 0x00C00002),
 ]
 
 
@@ -310,6 +321,34 @@ def test_rounding_against_ieee():
         assert abs(value_of(truncated)) <= abs(exact)
         checked += 1
     assert checked > 40000
+
+
+def check_rounding_cases():
+    for name, operands, truncated, rounded in ROUNDING_CASES:
+        result = siu.fmul_round(*operands)
+        assert result == rounded, f"fmul_round {name}: 0x{result:08X}, expected 0x{rounded:08X}"
+
+
+# A carry can only come from bit 47 clear, since (2^24 - 1)^2 < 2^48 - 2^24.
+# Products just below 2^47 carry when their guard bit is set.
+def check_rounding_carry():
+    rng = random.Random(11)
+    carries = 0
+    for _ in range(4000):
+        significand_a = rng.randrange(1 << 23, 1 << 24)
+        for significand_b in ((1 << 47) - 1) // significand_a, rng.randrange(1 << 23, 1 << 24):
+            a = rng.randint(100, 150) << 23 | significand_a & 0x7FFFFF
+            b = rng.randint(100, 150) << 23 | significand_b & 0x7FFFFF
+            product = significand_a * significand_b
+            truncated = siu.fmul_trunc(a, b)
+            rounded = siu.fmul_round(a, b)
+            carry = product >> 22 == 0x1FFFFFF
+            if carry:
+                assert exponent_of(rounded) == exponent_of(truncated) + 1 and rounded & 0x7FFFFF == 0
+                carries += 1
+            else:
+                assert exponent_of(rounded) == exponent_of(truncated)
+    assert carries > 200
 
 
 # ACCURACY ON PERSPECTIVE TRIANGLES
@@ -563,6 +602,58 @@ def test_stimulus_errors():
         siu.run_stimulus([quad_item(0x0001, 3, 0)])
 
 
+# WHOLE-PIXEL ISSUE OF THE ECO REVISION
+
+def check_whole_pixel_beats():
+    assert siu.issue_beats([0x7777], "eco") == [3, 3, 3, 3]
+    assert siu.issue_beats([FULL_COVERAGE], "eco") == [4, 4, 4, 4]
+    assert siu.issue_beats([0x3333, 0x0001], "eco") == [4, 4, 1]
+    assert siu.issue_beats([0x137F], "eco") == [4, 3, 3]
+    assert siu.issue_beats([0x0000, 0x8000], "eco") == [1]
+
+    # Every coverage: beats of one to four whole pixels, as many as fit
+    for coverage in range(1 << 16):
+        counts = siu.pixel_counts(coverage)
+        beats = siu.issue_beats([coverage], "eco")
+        assert all(1 <= size <= 4 for size in beats)
+        cut = 0
+        for index, size in enumerate(beats):
+            taken = 0
+            while taken < size:
+                taken += counts[cut]
+                cut += 1
+            assert taken == size, f"coverage 0x{coverage:04X} splits a pixel"
+            if index + 1 < len(beats):
+                assert size + counts[cut] > 4, f"coverage 0x{coverage:04X} ends beat {index} early"
+        assert cut == len(counts)
+
+
+def check_pixel_splits():
+    model = siu.SiuModel(revision="eco")
+    model.setup(siu.setup_packet(9, GRADIENTS_A))
+    coverages = [0x7777, 0x0001, 0x3333, FULL_COVERAGE, 0x137F]
+    lanes = [word for tag, coverage in enumerate(coverages)
+             for word in model.quad(siu.quad_packet(coverage, 9, tag, *ORIGINS))]
+    assert siu.pixel_splits(lanes, siu.issue_beats(coverages, "eco")) == 0
+
+    # The base revision cuts pixels of 0x7777 after samples 4 and 8, and of 0x137F after 8
+    assert siu.issue_beats(coverages, "base") == [4, 4, 4, 1, 4, 4, 4, 4, 4, 4, 4, 4, 2]
+    assert siu.pixel_splits(lanes, siu.issue_beats(coverages, "base")) == 3
+
+    # A last sample of one quad and a first of the next in the same pixel is no split
+    assert siu.pixel_splits(lanes[:13], [12, 1]) == 0
+    with pytest.raises(ValueError):
+        siu.pixel_splits(lanes, [4])
+
+
+ECO_CHECKS = [check_rounding_cases, check_rounding_carry, check_whole_pixel_beats, check_pixel_splits]
+
+
+@pytest.mark.parametrize("check", ECO_CHECKS, ids=lambda check: check.__name__)
+def test_eco_revision(check):
+    check()
+
+
 # REGISTERS AND RESETS
 
 def test_round_mode_by_revision():
@@ -715,4 +806,50 @@ def model_variant(request, monkeypatch):
 
 def test_checks_reject_wrong_models(model_variant):
     for check in ARITHMETIC_CHECKS + ORDERING_CHECKS:
+        check()
+
+
+@pytest.fixture(params=[
+    "reference",
+    pytest.param("ties-away-from-zero", marks=pytest.mark.xfail(raises=AssertionError, strict=True)),
+    pytest.param("ties-toward-zero", marks=pytest.mark.xfail(raises=AssertionError, strict=True)),
+    pytest.param("carry-keeps-exponent", marks=pytest.mark.xfail(raises=AssertionError, strict=True)),
+    pytest.param("sticky-without-bit-22", marks=pytest.mark.xfail(raises=AssertionError, strict=True)),
+    pytest.param("eco-beats-as-base", marks=pytest.mark.xfail(raises=AssertionError, strict=True)),
+    pytest.param("eco-beats-end-early", marks=pytest.mark.xfail(raises=AssertionError, strict=True)),
+])
+def eco_variant(request, monkeypatch):
+    round_nearest_even = siu._round_nearest_even
+    issue_beats = siu.issue_beats
+    if request.param == "ties-away-from-zero":
+        monkeypatch.setattr(siu, "_round_nearest_even",
+                            lambda significand, exponent, guard, sticky: round_nearest_even(significand, exponent, guard, True))
+    elif request.param == "ties-toward-zero":
+        monkeypatch.setattr(siu, "_round_nearest_even",
+                            lambda significand, exponent, guard, sticky: round_nearest_even(significand, exponent, guard and sticky, sticky))
+    elif request.param == "carry-keeps-exponent":
+        monkeypatch.setattr(siu, "_round_nearest_even",
+                            lambda *arguments: (round_nearest_even(*arguments)[0], arguments[1]))
+    elif request.param == "sticky-without-bit-22":
+        fmul = siu.fmul
+
+        # With bit 47 set, guard bit 23 and bit 22 alone below it round like a tie
+        def fmul_short_sticky(a, b, round_nearest=False):
+            product = (1 << 23 | a & 0x7FFFFF) * (1 << 23 | b & 0x7FFFFF)
+            if round_nearest and product >> 47 and product & 0xFFFFFF == 3 << 22 and not product >> 24 & 1:
+                return fmul(a, b)
+            return fmul(a, b, round_nearest)
+
+        monkeypatch.setattr(siu, "fmul_round", lambda a, b: fmul_short_sticky(a, b, True))
+    elif request.param == "eco-beats-as-base":
+        monkeypatch.setattr(siu, "issue_beats", lambda coverages, revision="base": issue_beats(coverages, "base"))
+    elif request.param == "eco-beats-end-early":
+        monkeypatch.setattr(siu, "issue_beats",
+                            lambda coverages, revision="base": [size for coverage in coverages
+                                                                for size in siu.pixel_counts(coverage)])
+    return request.param
+
+
+def test_eco_checks_reject_wrong_models(eco_variant):
+    for check in ECO_CHECKS:
         check()
