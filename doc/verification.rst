@@ -440,7 +440,7 @@ release described below was added:
    * - ``siu_top``
      - all
      - 28 of 30
-     - 28 of 30 (also on commit 45006df)
+     - 28 of 30 (also on commits 45006df and 186f000)
    * - ``siu_top``
      - control
      - 20 of 20
@@ -451,23 +451,90 @@ these, the partition's draw over all modules has one more mutant proved
 equivalent and one set aside as a scan-only change. The top's has three
 more proved equivalent, and its control draw one. Earlier draws left survivors that led to the
 test-mode reset, the near-cancellation values, the exact idle latency, the
-output stall, the signed sums near zero and the held release. These two
-survivors of the top remain:
+output stall, the signed sums near zero and the held release.
 
-* The credit check of lane 1 in the compaction
-  (``credit[k] + result_return[k] < 2`` with the constant changed to zero),
-  so that only lanes 0, 2 and 3 hold the issue back. Lanes are fed and
-  drained by rotation, so lane 1 never trails another lane by more than one
-  credit and can go at most one sample past its 32. Its result buffer holds
-  34 (32 entries, the read register and the head register), so no result is
-  lost, and the beat sizes that change are free in the specification. The
-  output stall of the coverage runs fills every buffer and passes with this
-  mutant. The per-lane limit cannot be seen at the ports of ``siu_top``.
-* A clock-gate test enable stuck at one, which changes no output while
-  ``scan_en`` is low. ``signoff/siu_top.toml`` holds ``scan_en`` at 0
-  under ``[[inserted]]``, yet the tool still reports it as a survivor
-  rather than setting it aside, which its documentation allows when its
-  analysis does not finish on a large design.
+Survivors of the top
+^^^^^^^^^^^^^^^^^^^^
+
+Two mutants of the top's draw survive. The latest figures come from
+``signoff run signoff/siu_top.toml --only lock,design,bench,mutants`` on
+commit 186f000. Its RTL is that of the freeze, and its RTL and bench are
+unchanged at afffb23. The run's ``mutants.csv`` lists the two as:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Effect
+   * - 2
+     - Bit 1 of the constant in ``credit[k] + 6'(result_return[k]) < 6'd2``
+       (``rtl/siu_compact.sv``, line 379) inverted for lane 1, which turns
+       the limit into zero
+     - Only lanes 0, 2 and 3 hold the issue back, and lane 1 can take a
+       33rd sample
+   * - 11
+     - Pin ``SE`` of ``g_port[1].u_return_fifo.u_return_gate.u_icg`` stuck at
+       one
+     - The return register of lane 1 loads in every cycle
+
+Lanes are fed and drained by rotation, so under mutant 2 lane 1 never trails
+another lane by more than one credit and goes at most one sample past its
+32. Its result buffer holds 34 (32 entries, the read register and the head
+register), so no result is lost, and the beat sizes that change are free in
+the specification. The per-lane limit cannot be seen at the ports of
+``siu_top``. The RTL's own assertion in ``siu_compact``
+(``!(lane_valid[k] && credit[k] == 6'd0)``) does catch it in an ordinary
+simulation of the coverage runs, but the mutant runs drop assertions.
+
+Under mutant 11 the FIFO entries still take the return register only in the
+cycle after ``res_valid``, when it holds the same result as in the design,
+so no output changes while ``scan_en`` is low. ``signoff/siu_top.toml``
+holds ``scan_en`` at 0 under ``[[inserted]]``, yet the tool reports the
+mutant as a survivor rather than setting it aside, which its documentation
+allows when its analysis does not finish on a large design.
+
+We tried three checkers bound into the design from the bench:
+
+* at the ports of every ``siu_lane``, at most 32 samples issued on
+  ``iss_valid`` that have not come back on ``res_valid``, and never more
+  requests on ``res_pop`` outstanding than samples in the lane;
+* at the address pins of every ``fakeregfile_32x46``, at most 30 results
+  in the RAM, because the head and read registers fill before it;
+* at every ``ICGx1_ASAP7_75t_R``, no rising edge of the gated clock when
+  its enable and the bench's ``scan_en`` were both low during the low phase
+  of the clock.
+
+All twelve runs pass with them on the RTL. On copies of the RTL with each
+change applied by hand, and with the RTL's assertions removed as in the
+mutant runs, they fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Copy
+     - Failing runs
+     - First error
+   * - mutant 2
+     - ``coverage`` seeds 2 and 4
+     - ``u_lane1``: 33 samples in the lane have no result yet, more than
+       its 32 credits (the RAM checker alone reports 31 results in the RAM
+       of ``u_lane1``)
+   * - mutant 11
+     - all twelve
+     - the gated clock of ``g_port[1].u_return_fifo.u_return_gate`` pulses
+       with its enable and ``scan_en`` both low, in the first cycles of the
+       run
+
+The mutant runs simulate ``siu_top`` flattened, so the partition checker
+finds no instance there. The RAM and clock gate checkers do, and with them
+the top's draw gives 30 of 30 and 20 of 20. The design check rejects that
+bench, however (``bench/inside: 3 places where the bench reaches inside the
+design``), since the bench must work through the ports of ``siu_top`` alone.
+The checkers are therefore not part of the bench, and both mutants remain
+misses of the top's draw. The score still meets the bars of 85% and 70%.
 
 A second draw (``--seed 2``), run before the last change to the stage 1
 logic of the plane evaluation, gives 28 of 30 and 20 of 20. Its two survivors
