@@ -20,12 +20,13 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/siu_top/config.mk
 
 LANE_RESULTS := $(WORK)/results/asap7/siu_lane/base
 TOP_RESULTS  := $(WORK)/results/asap7/siu_top/base
+TOP_CLOSED   := $(WORK)/results/asap7/siu_top/closure
 OPENROAD     := openroad -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: all ci-flow lane lane-synth lane-floorplan lane-place lane-check lane-abstract \
         lane-cts lane-grt lane-route lane-final lane-timing lane-views lane-reserves top-reserves \
         lane-trial top-trial eco-trials \
-        top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-timing \
+        top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-timing \
         images lane-image top-image clean-lane clean-top
 
 all: lane-final top-final
@@ -104,7 +105,7 @@ lane-reserves:
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC
 
 top-reserves:
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC
+	$(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC
 
 # ECO trials: synthesis and the same stage timing, with ideal clocks, in a
 # work folder of their own (scripts/eco_trial.sh).
@@ -154,7 +155,6 @@ top-check:
 
 # TOP BACK END
 # The routed partition comes first, so that every stage of the top reads its views.
-TOP_REPORTS := $(WORK)/reports/asap7/siu_top/base
 
 top-cts: top-place
 	$(TOP) cts
@@ -170,19 +170,35 @@ top-final: lane-final top-route
 	$(MAKE) --no-print-directory $(BUILD)/siu_top/final.odb $(BUILD)/siu_top/final.png
 	$(TOP) elapsed
 
-$(BUILD)/siu_top/final.odb: $(TOP_RESULTS)/6_final.odb
+$(BUILD)/siu_top/final.odb: $(TOP_CLOSED)/6_final.odb
 	$(MAKE) --no-print-directory top-timing
 	cp $(TOP_RESULTS)/1_2_yosys.v $(BUILD)/siu_top/synth.v
-	cp $(TOP_RESULTS)/6_final.gds $(BUILD)/siu_top/final.gds
-	cp $(TOP_RESULTS)/6_final.def $(BUILD)/siu_top/final.def
+	cp $(TOP_CLOSED)/6_final.gds $(BUILD)/siu_top/final.gds
+	cp $(TOP_CLOSED)/6_final.def $(BUILD)/siu_top/final.def
 	cp $< $@
+
+# ROUTED ECO OF THE TOP
+# Flavour swaps and delay cells on the routed top, timed on its extraction
+# (flow/lib/route_eco.tcl), written as a flow variant of its own, which the
+# flow then reports and streams to GDS.
+TOP_ECO = $(TOP) FLOW_VARIANT=closure
+
+$(TOP_CLOSED)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_CLOSED)
+	$(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco \
+	  SIU_ECO_START=$(TOP_RESULTS)/6_final.odb SIU_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  SIU_ECO_EDITS= SIU_ECO_REPAIR="flavour hold"
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_CLOSED)/6_1_fill.sdc
+	$(TOP_ECO) do-6_report do-gds
+
+top-eco: $(TOP_CLOSED)/6_final.odb
 
 top-timing:
 	for mode in func shift; do for corner in WC BC; do \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
 	    SIU_MODE=$$mode CORNERS=$$corner || exit 1; \
 	done; done
-	head -qn1 $(TOP_REPORTS)/6_timing_*.rpt
+	head -qn1 $(WORK)/reports/asap7/siu_top/closure/6_timing_*.rpt
 
 # LAYOUT PICTURES
 KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
@@ -203,6 +219,17 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb
 	$(OPENROAD) $(BUILD)/$*/write_def.tcl
 	QT_QPA_PLATFORM=offscreen klayout -z -r $(CURDIR)/flow/lib/image.py -rd def_file=$(BUILD)/$*/placed.def \
 	  -rd lef_files="$(if $(filter siu_lane,$*),$(LANE_LEFS),$(TOP_LEFS))" -rd image_file=$@
+
+# Static drop map of each rail of the top, from the folder of a sign-off run
+.PHONY: drop-map
+SIGNOFF_RUN ?= $(BUILD)/signoff/siu_top
+PYTHON_EXE  ?= python3
+
+drop-map:
+	mkdir -p $(BUILD)/siu_top
+	for net in VDD VSS; do \
+	  $(PYTHON_EXE) scripts/drop_map.py $(SIGNOFF_RUN) --net $$net --out $(BUILD)/siu_top/drop_map_$$net.png || exit 1; \
+	done
 
 clean-lane:
 	$(LANE) clean_all
@@ -248,6 +275,11 @@ targets:
 targets-fault:
 	scripts/targets.sh --fault
 
+# Cells per unit at synthesis and as placed, for the plan's tables
+.PHONY: cell-budget
+cell-budget:
+	$(OPENROAD) scripts/cell_budget.tcl
+
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, then the own checks. The
 # script runs every item after a failure, prints one line for each and fails
@@ -264,3 +296,6 @@ signoff:
 eco-revisions:
 	@echo "eco-revisions: FAIL, not built: no flow stage applies the two ECOs (eco/) to the base databases, and the ECO revision has no sign-off configuration"
 	@exit 1
+
+# ECO REVISION
+include eco/rtl.mk

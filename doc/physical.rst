@@ -291,7 +291,7 @@ Power grid
      - Straps in the strip
    * - M7
      -
-     - Straps 0.544 um, 10.656 um pitch, over everything, top pins
+     - Straps 0.544 um, 5.328 um pitch, over everything, top pins
    * - Macros
      - M4 pins joined to the M5 straps, result files with M5 pairs of their own every 1.35 um
      - Register files with M5 pairs of their own every 1.35 um, partitions joined M6 to M7
@@ -315,6 +315,13 @@ Two parts of the top's drop were found in top run 10, which read 2.86%:
   Each file now has M5 pairs of its own every 1.35 um, at least 0.6 um
   clear of its pin edge on either side, so that mirrored files are served
   alike.
+
+After both changes top run 12 read 1.28% on VDD, with its peak at register
+file 4. The M7 VDD straps passed either side of that file (61.6 and 72.2 um,
+the file spans 63.7 to 72.1 um), and its current ran along M6 to them. The
+M7 pitch is therefore halved to 5.328 um, the partitions' distance over 18,
+which keeps a pair centred on every partition. M7 carried 0.24% of the
+signal demand at global routing, so the straps cost no routing.
 
 The M5 straps keep clear of the macro pin edges. The memories' signal pins
 are 24 nm squares off the routing grid, and where a strap lies over a row of
@@ -377,6 +384,12 @@ arrived about 87 ps after the ingress registers that write the file. After
 global routing, repair left file 4's write data at -65 ps, and sign-off
 read -16.1 ps at FF on six of its pins (top run 10).
 
+The port registers are clocked up to 70 ps after the mean arrival that the
+input delays count from, and their hold read 26 ps worse at FF on the routed
+top than on the tree's placement estimate (top run 12). The delay cells at
+input ports therefore aim at 30 ps of hold, against 10 ps for the memory
+inputs and the stock repair. The routed ECO takes what is left.
+
 Leaf balance at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -398,6 +411,28 @@ before the partitions' pins and the memories are joined:
 The buffers are created and connected with odb calls. Tree cell names carry
 escaped brackets, which ``get_pins`` reads as a pattern, and an earlier
 version that found its pins that way left some leaves untouched.
+
+Sparse registers and the memories' leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers at the partition pins are moved under their pins after global
+placement, and the tree builder then hung a few of them, far apart, on one
+leaf buffer. In top run 12 one leaf spanned 160 um under lanes 2 and 3, and
+three of its clock pins read 130 ps of slew at TT against 60 ps. After the
+tree, ``::siu::rehome_far_sinks`` moves every register that lies more than
+40 um from its leaf buffer to the nearest leaf buffer of the same tree, where
+that one is nearer. The tree is told from the leaf buffer's name
+(``clkbuf_leaf_11_clk_regs`` belongs to ``clk_regs``), because the leaves of
+a clock's gates share its root but stand a gated subtree earlier. The first
+version of the step took any leaf of the same root, and registers moved
+onto gate leaves.
+
+The register files join the nearest leaf of their clock's register tree in
+the same way. Left to pick any leaf of the root, four files joined a gate
+leaf in a first try of top run 14 and missed setup by 170 ps after the tree.
+Registers that serve several partitions, such as the merged ``grd_valid``
+flop of the gradient writes, are not moved under a partition's pins, since
+one moved under lane 3 drove 300 um to lane 0.
 
 The partitions' clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,6 +30,10 @@ proc ::siu::attach_clock_pins {} {
   foreach entry $::siu::detached {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found pin_x pin_y
+    # Where memories get buffers of their own, only leaves of the clock's
+    # register tree serve, since the leaves of its clock gates stand a gated
+    # subtree earlier. In top run 14 four register files joined such a leaf
+    # and missed setup by 170 ps.
     set best ""
     set best_distance -1
     foreach inst [$block getInsts] {
@@ -37,6 +41,7 @@ proc ::siu::attach_clock_pins {} {
       set output [$inst findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
       if {[::siu::tree_root [$output getNet]] ne $root_name} { continue }
+      if {[info exists ::siu::memory_clock_buffer] && [::siu::leaf_tree $inst] ne "${root_name}_regs"} { continue }
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
@@ -76,6 +81,14 @@ proc ::siu::attach_clock_pins {} {
   }
 }
 
+# The tree that the builder made a leaf buffer for, from its name
+# (clkbuf_leaf_11_clk_regs is a leaf of clk_regs). The register tree of a
+# clock and the tree of its clock gates share one root but not their depth.
+proc ::siu::leaf_tree {inst} {
+  regsub {^clkbuf_leaf_[0-9]+_} [$inst getName] {} tree
+  return $tree
+}
+
 # FAR SINKS
 # The tree builder can hang a few sparse registers on one leaf buffer far
 # from them. In top run 12 one leaf spanned 160 um under lanes 2 and 3, and
@@ -92,22 +105,25 @@ proc ::siu::rehome_far_sinks {reach} {
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} { continue }
     lassign [$inst getLocation] x y
-    lappend leaves [list $inst $net [::siu::tree_root $net] $x $y]
+    lappend leaves [list $inst $net [::siu::leaf_tree $inst] $x $y]
   }
 
   set moved 0
   foreach leaf $leaves {
-    lassign $leaf inst net root leaf_x leaf_y
+    lassign $leaf inst net tree leaf_x leaf_y
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
-      if {[$iterm getIoType] ne "INPUT" || ![[$sink getMaster] isSequential]} { continue }
+      set master [[$sink getMaster] getName]
+      if {[$iterm getIoType] ne "INPUT" || ![[$sink getMaster] isSequential] || [string match ICG* $master]} {
+        continue
+      }
       lassign [$iterm getAvgXY] found pin_x pin_y
       set distance [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
       if {$distance <= $reach * $units} { continue }
       set best ""
       foreach other $leaves {
-        lassign $other other_inst other_net other_root x y
-        if {$other_root ne $root} { continue }
+        lassign $other other_inst other_net other_tree x y
+        if {$other_tree ne $tree} { continue }
         set other_distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
         if {$other_distance < $distance} {
           set best $other_net

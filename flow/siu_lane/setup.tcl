@@ -43,3 +43,10 @@ set ::siu::scan_chains {
   {scan_in[1] scan_out[1] clk}
 }
 set ::siu::sync_first_stage *first_stage*
+
+# ROUTED ECO
+set ::siu::eco_hold_margin  5.0    ;# ps of hold that flavour swaps keep on the extracted layout
+set ::siu::eco_delay_margin 3.0    ;# ps of hold below which an input takes a delay cell
+set ::siu::eco_delay_setup  10.0   ;# ps of setup that an input must keep behind its delay cell
+set ::siu::eco_setup_margin 40.0   ;# ps of setup that a cell made slower must keep
+set ::siu::eco_hold_cell    BUFx2_ASAP7_75t_R

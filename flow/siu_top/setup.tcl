@@ -32,8 +32,8 @@ set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
 set ::siu::port_hold_cell HB4xp67_ASAP7_75t_R
 # Registers that capture inputs read 26 ps less hold at FF on the routed top
 # than on the tree's placement estimate (top run 12: -16.1 ps at sign-off),
-# so they are delayed to 40 ps here.
-set ::siu::port_hold_margin 40.0
+# so they are delayed to 30 ps here. The routed ECO takes what is left.
+set ::siu::port_hold_margin 30.0
 set ::siu::hold_memories  fakeregfile_64x64
 
 # REGISTER FILE ROW
@@ -81,3 +81,10 @@ set ::siu::sync_first_stage *first_stage*
 # Nearly every top flop is behind one of 60 clock gates, so each chain takes
 # a gate's flops together (flow/lib/scan_stitch.tcl).
 set ::siu::scan_by_gate 1
+
+# ROUTED ECO
+set ::siu::eco_hold_margin  5.0    ;# ps of hold that flavour swaps keep on the extracted layout
+set ::siu::eco_delay_margin 3.0    ;# ps of hold below which an input takes a delay cell
+set ::siu::eco_delay_setup  10.0   ;# ps of setup that an input must keep behind its delay cell
+set ::siu::eco_setup_margin 40.0   ;# ps of setup that a cell made slower must keep
+set ::siu::eco_hold_cell    BUFx2_ASAP7_75t_R

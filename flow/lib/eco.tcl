@@ -1,0 +1,231 @@
+# ECO HELPERS
+
+proc ::siu::eco_report {label} {
+  utl::info FLW 973 [format "ECO %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)." $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+
+# {instance {master x y}} of every placed cell
+proc ::siu::cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+# Signal and clock nets on cells that are new, moved or of another footprint
+# since the snapshot. A change of flavour keeps the footprint and the pins.
+proc ::siu::changed_nets {before} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master x y
+      if {[list $x $y] eq [$inst getLocation] && [::siu::footprint $old_master] eq [::siu::footprint $master]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc ::siu::footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} cell
+  return $cell
+}
+
+# Cells added, removed, resized (other footprint), swapped (other flavour)
+# and moved since the snapshot
+proc ::siu::eco_counts {before} {
+  set now [::siu::cell_states]
+  set counts [dict create added 0 removed 0 resized 0 swapped 0 moved 0]
+  dict for {name state} $now {
+    lassign $state master x y
+    if {[string match FILLER* $name] || [string match TAP* $name]} { continue }
+    if {![dict exists $before $name]} {
+      dict incr counts added
+      continue
+    }
+    lassign [dict get $before $name] old_master old_x old_y
+    if {[::siu::footprint $old_master] ne [::siu::footprint $master]} {
+      dict incr counts resized
+    } elseif {$old_master ne $master} {
+      dict incr counts swapped
+    }
+    if {[list $old_x $old_y] ne [list $x $y]} { dict incr counts moved }
+  }
+  dict for {name state} $before {
+    if {![dict exists $now $name]} { dict incr counts removed }
+  }
+  utl::info FLW 974 "ECO cells: [join [lmap {key value} $counts {list $key $value}] {, }]."
+  return $counts
+}
+
+# FLAVOUR SWAPS
+# Logic cells on failing paths change flavour in place, since the kit's
+# flavours share footprint and pins: slower ones on hold paths where setup
+# keeps the floor, faster ones on setup paths where hold keeps its margin.
+# Clock tree cells and registers stay as they are.
+
+proc ::siu::flavour_step {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} { return "" }
+  set order {R L SL}
+  set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  return $stem[lindex $order $index]
+}
+
+# Logic cells on the data part of a path, with their output pins. The path
+# lists its pins from the end back to the clock source. A slack query frees
+# the paths of an earlier one, so callers collect every path's cells before
+# they ask for a slack.
+proc ::siu::path_cells {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  set cells {}
+  set data 0
+  foreach pin [lreverse [[$path_end path] pins]] {
+    set name [get_full_name $pin]
+    if {$name eq $start} {
+      set data 1
+      continue
+    }
+    if {!$data || $name eq $end} { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} { continue }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} { continue }
+    lappend cells [list $inst $pin]
+  }
+  return $cells
+}
+
+proc ::siu::swap_flavours {hold_margin setup_floor passes} {
+  set db [ord::get_db]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set slower 0
+    set faster 0
+
+    # Hold: the cell with the most setup slack on each failing path
+    set paths [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                                -group_path_count 10000 -endpoint_path_count 1] { ::siu::path_cells $path_end }]
+    foreach cells $paths {
+      set best ""
+      set best_setup $setup_floor
+      foreach entry $cells {
+        lassign $entry inst pin
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $best_setup} { continue }
+        if {[::siu::flavour_step [[$inst getMaster] getName] slower] eq ""} { continue }
+        set best $inst
+        set best_setup $setup
+      }
+      if {$best eq ""} { continue }
+      $best swapMaster [$db findMaster [::siu::flavour_step [[$best getMaster] getName] slower]]
+      incr slower
+    }
+
+    # Setup: every cell of a failing path that hold allows
+    set paths [lmap path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+                                -endpoint_path_count 1] { ::siu::path_cells $path_end }]
+    foreach cells $paths {
+      foreach entry $cells {
+        lassign $entry inst pin
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold < $hold_margin + 10.0} { continue }
+        set master [::siu::flavour_step [[$inst getMaster] getName] faster]
+        if {$master eq ""} { continue }
+        $inst swapMaster [$db findMaster $master]
+        incr faster
+      }
+    }
+    utl::info FLW 975 "Flavour pass $pass: $slower cells slower for hold, $faster faster for setup."
+    if {!$slower && !$faster} { break }
+  }
+}
+
+# DELAY CELLS
+# An input that still misses hold gets a delay cell. It goes in front of the
+# pin on the hold path nearest the endpoint whose setup slack allows it, so
+# that a register whose own setup is short takes the delay on a branch that
+# only the hold path uses. The cell is put at the pin's instance and
+# legalized later, and its new net has no parasitics yet, which near the pin
+# is close to true. A cell that leaves its pin less setup slack than the
+# floor comes out again: on top run 14 an HB4xp67 in front of a register
+# file pin took 156 ps at SS, twice its nominal delay.
+
+# Input pins on the data part of a path, from its end back to its start
+proc ::siu::path_inputs {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set pins {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_full_name $pin] eq $start} { break }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} { continue }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc ::siu::delay_hold_inputs {cell hold_margin setup_floor passes} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {![info exists ::siu::eco_delay_count]} { set ::siu::eco_delay_count 0 }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set paths [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 \
+                                -endpoint_path_count 1] { ::siu::path_inputs $path_end }]
+    set added 0
+    set refused 0
+    set taken {}
+    foreach inputs $paths {
+      set done 0
+      foreach pin $inputs {
+        if {[get_property $pin slack_min] >= $hold_margin} { break }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $setup_floor || [dict exists $taken [get_full_name $pin]]} { continue }
+        if {[::siu::try_delay_cell $pin $master $setup_floor]} {
+          dict set taken [get_full_name $pin] 1
+          set done 1
+          break
+        }
+      }
+      if {$done} { incr added } else { incr refused }
+    }
+    utl::info FLW 976 "ECO hold pass $pass: $added delay cells, $refused paths without room for one."
+    if {!$added} { break }
+  }
+}
+
+# A delay cell in front of one input pin, kept if the pin's setup slack stays
+# above the floor
+proc ::siu::try_delay_cell {pin master setup_floor} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  set name ecohold_$::siu::eco_delay_count
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $old_net
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+
+  set setup [get_property $pin slack_max]
+  if {$setup ne "" && $setup < $setup_floor} {
+    $iterm disconnect
+    $iterm connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    return 0
+  }
+  incr ::siu::eco_delay_count
+  return 1
+}

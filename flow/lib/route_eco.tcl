@@ -1,0 +1,105 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(BLOCK_FLOW)/setup.tcl
+source $::env(SIU_FLOW)/lib/eco.tcl
+
+# ROUTED ECO
+# Edits and repairs on a routed and filled database. Flavour swaps keep the
+# footprint and the wires. Cells that are added, moved or resized are
+# legalized with every other cell locked, and only the nets on their pins
+# are routed again. Inputs: SIU_ECO_START (database), SIU_ECO_SPEF (its
+# extracted parasitics), SIU_ECO_EDITS (Tcl files of netlist edits, may be
+# empty) and SIU_ECO_REPAIR (any of flavour and hold).
+read_db $::env(SIU_ECO_START)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set repairs $::env(SIU_ECO_REPAIR)
+set hold_margin  $::siu::eco_hold_margin
+set setup_margin $::siu::eco_setup_margin
+
+# PARASITICS AND CONSTRAINTS
+# As in the corner reports, the SPEF is read again after the constraints.
+set spef $::env(SIU_ECO_SPEF)
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(SIU_SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
+::siu::eco_report before
+
+# CELLS BEFORE
+remove_fillers
+set before [::siu::cell_states]
+
+# Incremental global routing takes its snapshot before the first edit.
+global_route -start_incremental
+
+# NETLIST EDITS
+foreach edits $::env(SIU_ECO_EDITS) {
+  source $edits
+}
+
+# FLAVOUR SWAPS
+if {"flavour" in $repairs} {
+  ::siu::swap_flavours $hold_margin $setup_margin 8
+  ::siu::eco_report flavours
+}
+
+# DELAY CELLS
+if {"hold" in $repairs} {
+  ::siu::delay_hold_inputs $::siu::eco_hold_cell $::siu::eco_delay_margin $::siu::eco_delay_setup 3
+  ::siu::eco_report delays
+}
+
+# LEGALIZATION
+# Fillers are out, so new cells find the gaps. Old cells are locked, so
+# only new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set changed [::siu::changed_nets $before]
+set rerouted 0
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 972 "ECO: [llength $changed] nets on changed cells, $rerouted wires taken out."
+global_route -end_incremental
+
+# DETAILED ROUTING
+if {[llength $changed]} {
+  set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  }
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+# Timed again on the extraction of the changed layout.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_after $::env(RESULTS_DIR)/6_1_fill_eco.spef
+write_spef $spef_after
+read_spef $spef_after
+::siu::eco_report after
+::siu::eco_counts $before
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
