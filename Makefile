@@ -254,6 +254,15 @@ xcheck:
 xcheck-fault:
 	FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh --fault
 
+# The bench with checkers bound inside the design, which the sign-off's bench may not hold
+.PHONY: internal-checks internal-checks-fault
+
+internal-checks:
+	tests/internal/run.sh
+
+internal-checks-fault:
+	tests/internal/run.sh --fault
+
 # OWN SIGN-OFF SCRIPTS
 .PHONY: scan-shift scan-shift-fault flat-timing flat-timing-fault targets targets-fault
 

@@ -463,6 +463,44 @@ the slow corner:
 Each step and the residual skew of each pin are printed in the tree log
 (``FLW-0933`` and ``FLW-0934``).
 
+Routed ECO
+----------
+
+The last misses of a routed level are fixed on its routed database, and
+the two functional ECOs use the same stage (``flow/lib/route_eco.tcl``,
+helpers in ``flow/lib/eco.tcl``). Its inputs are a database, its extracted
+parasitics, a list of Tcl files with netlist edits (empty for closure) and
+the repairs to make. The stage runs in a flow variant of its own, and the
+flow's final report and GDS steps then run on its result. For the top,
+``make top-final`` runs it on the routed top (variant ``closure``), and the
+signed-off top is that variant's.
+
+The stage works in this order:
+
+* The database is timed on its extraction with the flow's constraints.
+* Fillers come out, every cell is recorded, and incremental global routing
+  takes its snapshot.
+* Netlist edits are applied.
+* Flavour swaps. On every failing hold path the cell with the most setup
+  slack (at least 40 ps) moves to the next slower flavour, and on every
+  failing setup path each cell whose hold slack allows moves to a faster one.
+  The kit's flavours share footprint and pins, so no wire changes.
+  Registers and clock tree cells keep theirs.
+* Delay cells (``BUFx2``) for hold misses that remain below 3 ps. Each goes
+  in front of the input pin on the hold path nearest the endpoint whose
+  setup slack allows it, and comes out again when that pin's setup slack
+  falls under 10 ps.
+* Legalization with every recorded cell locked, so that only new cells
+  move. The wires of the nets on new or moved cells are taken out, and
+  global and detailed routing route those nets again, with antenna repair.
+* Fillers go back in, and the result is extracted and timed again.
+
+Run 13 stopped on an overlapping cell (DPL-0033) because the fillers were
+still in place when new cells were legalized. A trial of the stage on top
+run 12 with 347 delay cells (then ``HB4xp67``) routed with no markers after
+five passes in 54 minutes on three threads, placed every cell legally and
+held its 5 ps of hold on the new extraction (``runs/10_top_closure.rst``).
+
 Scan
 ----
 

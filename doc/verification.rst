@@ -536,6 +536,17 @@ design``), since the bench must work through the ports of ``siu_top`` alone.
 The checkers are therefore not part of the bench, and both mutants remain
 misses of the top's draw. The score still meets the bars of 85% and 70%.
 
+The partition and clock gate checkers run instead as a check of their own,
+``make internal-checks``. It builds the testbench with both checkers bound
+in (Verilator) and passes when all twelve runs pass on the RTL.
+``make internal-checks-fault`` applies each change as a patch to a copy of
+the RTL, runs the twelve with the RTL's assertions off, and passes only
+when the checker meant for that change reports it. On the copy of mutant 2
+the partition checker fails ``coverage`` seeds 2 and 4 (``u_lane1``: 33
+samples in the lane have no result yet, more than its 32 credits). On the
+copy of mutant 11, in which that clock gate's test enable is tied high, the
+clock gate checker fails all twelve runs at the first clock edge.
+
 A second draw (``--seed 2``), run before the last change to the stage 1
 logic of the plane evaluation, gives 28 of 30 and 20 of 20. Its two survivors
 are of the same kind. One updates a lane's credit count from the count of

@@ -36,6 +36,7 @@ mkdir -p build/ci
 step model python3 -m pytest -q model
 step xcheck make xcheck
 step xcheck_fault make xcheck-fault
+step internal_checks make internal-checks
 step top_bench signoff_step build/ci/top_bench.log signoff/siu_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
 step lane_bench signoff_step build/ci/lane_bench.log signoff/siu_lane.toml --only lock,design,bench --out build/signoff/ci_lane_bench
 step top_mutants signoff_step build/ci/top_mutants.log signoff/siu_top.toml --only mutants --out build/signoff/ci_top_mutants
