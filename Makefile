@@ -308,3 +308,29 @@ eco-revisions:
 
 # ECO REVISION
 include eco/rtl.mk
+include eco/layout.mk
+
+# The revised partition: the base's routed partition with the netlist edits,
+# legalized and routed by the routed ECO stage in the flow variant eco, then
+# reported, streamed and given its views, one corner a session.
+LANE_ECO = $(LANE) FLOW_VARIANT=eco
+
+.PHONY: lane-eco-route lane-eco-final
+
+lane-eco-route: lane-eco-netlist
+	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco \
+	  SIU_ECO_START=$(BUILD)/siu_lane/final.odb SIU_ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  SIU_ECO_EDITS=$(LANE_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold"
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
+	$(LANE_ECO) do-6_report do-gds
+
+lane-eco-final: lane-eco-route
+	for corner in WC BC TC; do \
+	  $(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    SIU_VIEW_STAGE=6_final CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(BUILD)/siu_lane_eco
+	cp $(LANE_ECO_RESULTS)/6_final.odb $(BUILD)/siu_lane_eco/final.odb
+	cp $(LANE_ECO_RESULTS)/6_final.gds $(BUILD)/siu_lane_eco/final.gds
+	cp $(LANE_ECO_RESULTS)/siu_lane.lef $(LANE_ECO_RESULTS)/siu_lane_WC.lib $(LANE_ECO_RESULTS)/siu_lane_TC.lib \
+	  $(LANE_ECO_RESULTS)/siu_lane_BC.lib $(BUILD)/siu_lane_eco/

@@ -1,5 +1,60 @@
 # ECO HELPERS
 
+# NETLIST EDITS
+# The commands of the edit lists that scripts/eco_cones.py writes.
+namespace eval ::eco {
+  variable changed [dict create]
+  variable added 0
+  variable removed 0
+}
+
+proc eco_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_instance {name master x y} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} { utl::error FLW 981 "Cannot create $name ($master)." }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  incr ::eco::added
+}
+
+proc eco_connect {name pin net} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::eco::changed [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect [$block findNet $net]
+  dict set ::eco::changed $net 1
+}
+
+proc eco_port {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::eco::changed [$old getName] 1
+    $bterm disconnect
+  }
+  $bterm connect [$block findNet $net]
+  dict set ::eco::changed $net 1
+}
+
+proc eco_remove {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::eco::changed [$net getName] 1 }
+  }
+  odb::dbInst_destroy $inst
+  incr ::eco::removed
+}
+
+
 proc ::siu::eco_report {label} {
   utl::info FLW 973 [format "ECO %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)." $label \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]

@@ -48,7 +48,7 @@ if {"flavour" in $repairs} {
 
 # DELAY CELLS
 if {"hold" in $repairs} {
-  ::siu::delay_hold_inputs $::siu::eco_hold_cell $::siu::eco_delay_margin $::siu::eco_delay_setup 3
+  ::siu::delay_hold_inputs $::siu::eco_hold_cell $::siu::eco_delay_margin $::siu::eco_delay_setup 8
   ::siu::eco_report delays
 }
 
