@@ -1,4 +1,5 @@
 # ECO HELPERS
+namespace eval ::siu {}
 
 # NETLIST EDITS
 # The commands of the edit lists that scripts/eco_cones.py writes.
