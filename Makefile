@@ -295,16 +295,11 @@ cell-budget:
 # if any item did. SIGNOFF_JOBS is the sign-off command's -j.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff eco-revisions
+.PHONY: signoff
 
 signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) FLOW_HOME=$(FLOW_HOME) scripts/signoff.sh
 
-# No flow stage applies eco/ to the base databases yet, so the revision that
-# ships with both ECOs cannot be built or signed off.
-eco-revisions:
-	@echo "eco-revisions: FAIL, not built: no flow stage applies the two ECOs (eco/) to the base databases, and the ECO revision has no sign-off configuration"
-	@exit 1
 
 # ECO REVISION
 include eco/rtl.mk
@@ -334,3 +329,21 @@ lane-eco-final: lane-eco-route
 	cp $(LANE_ECO_RESULTS)/6_final.gds $(BUILD)/siu_lane_eco/final.gds
 	cp $(LANE_ECO_RESULTS)/siu_lane.lef $(LANE_ECO_RESULTS)/siu_lane_WC.lib $(LANE_ECO_RESULTS)/siu_lane_TC.lib \
 	  $(LANE_ECO_RESULTS)/siu_lane_BC.lib $(BUILD)/siu_lane_eco/
+
+# The revised top: the signed-off top with ECO 1's netlist edits, timed and
+# routed with the revised partition's views.
+TOP_ECO_REVISION = $(TOP) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ECO_RESULTS)
+
+.PHONY: top-eco-route top-eco-final
+
+top-eco-route: top-eco-netlist lane-eco-final
+	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco \
+	  SIU_ECO_START=$(BUILD)/siu_top/final.odb SIU_ECO_SPEF=$(TOP_CLOSED)/6_final.spef \
+	  SIU_ECO_EDITS=$(TOP_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold"
+	cp $(TOP_CLOSED)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ECO_REVISION) do-6_report do-gds
+
+top-eco-final: top-eco-route
+	mkdir -p $(BUILD)/siu_top_eco
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(BUILD)/siu_top_eco/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(BUILD)/siu_top_eco/final.gds

@@ -52,11 +52,15 @@ signoff_level() {
 # BUILD
 item lane-final "" make --no-print-directory lane-final
 item top-final "" make --no-print-directory top-final
-item eco-revisions "^eco-revisions" make --no-print-directory eco-revisions
+item eco-source "" make --no-print-directory eco-source
+item lane-eco-final "" make --no-print-directory lane-eco-final
+item top-eco-final "" make --no-print-directory top-eco-final
 
 # SIGN-OFF COMMAND
 item signoff-siu_lane "^SIGNOFF " signoff_level siu_lane
 item signoff-siu_top "^SIGNOFF " signoff_level siu_top
+item signoff-siu_lane_eco "^SIGNOFF " signoff_level siu_lane_eco
+item signoff-siu_top_eco "^SIGNOFF " signoff_level siu_top_eco
 
 # OWN CHECKS
 item scan-shift "^scan-shift: " make --no-print-directory scan-shift

@@ -5,7 +5,8 @@ export BLOCK_FLOW      = $(SIU_FLOW)/siu_top
 
 # HARDENED PARTITION
 # siu_lane is a black box here, read as the abstract of the placed partition.
-export LANE_VIEWS       = $(WORK_HOME)/results/asap7/siu_lane/base
+# The revision with both ECOs reads the revised partition's views instead.
+export LANE_VIEWS      ?= $(WORK_HOME)/results/asap7/siu_lane/base
 export SYNTH_BLACKBOXES = siu_lane
 
 # The partition's RTL is left out, because the front end would elaborate its
