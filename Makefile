@@ -284,6 +284,13 @@ targets:
 targets-fault:
 	scripts/targets.sh --fault
 
+# Hand-off views of every level, after its sign-off run
+.PHONY: handoff
+HANDOFF_LEVELS ?= siu_lane siu_top siu_lane_eco siu_top_eco
+
+handoff:
+	scripts/handoff.sh $(HANDOFF_LEVELS)
+
 # Cells per unit at synthesis and as placed, for the plan's tables
 .PHONY: cell-budget
 cell-budget:

@@ -1,0 +1,123 @@
+Top closure: grid, sparse clock leaves, port hold and the routed ECO
+===================================================================
+
+Top run 14 acts on the four misses of top run 12 (``runs/09_top_closure.rst``)
+with the partition views of partition run 7, and brings back the routed ECO
+stage that run 13 left out.
+
+What run 14 changed
+-------------------
+
+* M7 straps at 5.328 um, half the pitch of run 12, still with a pair centred
+  on every partition. In run 12 the VDD straps passed either side of
+  register file 4 (``doc/physical.rst``, Power grid).
+* Registers that serve several partitions stay where placement put them
+  (3 registers). The merged ``grd_valid`` flop had been moved under lane 3.
+* After the tree, a register more than 40 um from its leaf buffer moves to
+  the nearest leaf buffer of the same tree (16 registers).
+* Registers that capture inputs take delay cells to 30 ps of hold before
+  repair, against 10 ps in run 12.
+* The routed ECO stage (``flow/lib/route_eco.tcl``) runs on the routed top
+  as the flow variant ``closure``.
+
+A first attempt (14a) failed after the tree
+-------------------------------------------
+
+The first version of the sparse-register step, and the memories' clock
+hookup, took any leaf buffer whose tree led back to ``clk``. The leaves of
+the clock gates (the tree builder's ``clknet_leaf_N_clk``) lead there too,
+but stand a gated subtree earlier than the register leaves. Four register
+files joined such a leaf, and repair after the tree read::
+
+      90* |       0 |      75 |       14 |      0 |     6 |    +0.0% |  -87.673 |   -64678.3 |    -8943.8 |    422 | u_quad_queue.u_queue_ram.g_macro\[3\].u_regfile/wdata_in[22]
+
+from -170 ps at its start, with hold at -110 ps on the prefetch registers
+that the files feed. The run was stopped there. A leaf's tree is now told
+from its buffer's name (``clkbuf_leaf_11_clk_regs`` belongs to ``clk_regs``),
+and the memories join leaves of their clock's register tree only. Run 14
+then closed the tree stage at +10.1 ps setup and +10.0 ps hold in the
+flow's estimate.
+
+Run 14 to the routed database
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 14
+   * - Port and memory delay cells before repair
+     - 1,119 and 25
+     - 1,731 and 320
+   * - Hold buffers of the repair after the tree
+     - 1,140 (functional)
+     - 1,435
+   * - Global route overflow
+     - 0
+     - 0 (M7 0.33% used)
+   * - Detailed route markers
+     - 0
+     - 0 (43.6 min on six threads)
+   * - Setup at SS, flow extraction
+     - -8.2 ps
+     - +7.0 ps
+   * - Hold at FF, flow extraction
+     - -16.0 ps
+     - -21.1 ps
+
+Setup at SS is met before the ECO. Hold at FF is worse: the worst endpoints
+are now the write data of register files 2 and 0 (-21.1 and -18.3 ps) and
+``q_ready`` (-16.5 ps). The files hang on their register tree's leaf, later
+than in run 12, so 320 of their inputs took delay cells, and the margin of
+10 ps that the memory inputs get before routing was not enough.
+
+Static drop of run 14 before the ECO
+------------------------------------
+
+``signoff run --only ir`` on the routed database of run 14 (a copy of the
+configuration pointed at it) read::
+
+   fail drop/VDD: 1.3213 % (at most 1), 9.25 mV at clkmem_u_quad_queue_u_queue_ram_g_macro_1_u_regfile6061 (53.136, 46.17)
+   pass drop/VSS: 0.90186 % (at most 1), 6.31 mV at clkbuf_leaf_13_clk (52.812, 24.84)
+
+VSS now passes (1.26% in run 12), and VDD does not (1.28% in run 12). The
+worst point moved from file 4 to the channel between files 2 and 3, where
+the 320 memory delay cells and the five memory clock buffers stand
+(``BUFx12``, one per file, all driven from one leaf's input). The denser M7
+did not reach it, since the channel's current runs on the M1 and M2 rails
+between the files' pin edges, which keep clear of M5 straps.
+
+The routed ECO stage
+--------------------
+
+Run 13 had stopped on an overlapping cell (DPL-0033) at the fill step. Its
+new cells had been legalized with every filler still in place. The stage
+now removes the fillers first, locks every other cell around
+``detailed_placement`` and places the fillers again at its end. A trial on
+run 12 (variant ``eco12``), with an early version of the delay step that put
+347 ``HB4xp67`` cells in front of inputs below 5 ps, showed that the stage
+works::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:33:33, elapsed time = 00:54:19, memory = 14136.59 (MB), peak = 15259.39 (MB)
+   [INFO DPL-0001] Placed 77624 filler instances.
+   [INFO FLW-0973] ECO after: setup -11.3 ps (TNS -41.3), hold 5.0 ps (TNS 0.0).
+
+Hold kept its 5 ps on the new extraction. Setup lost 3 ps, for two reasons
+that were then fixed. The flavour swaps found nothing, because a path lists its pins from
+the end back and the first version read them the other way. A slack query
+also frees the paths that a loop is still reading, so every path's cells
+are now collected before any slack is asked. And an ``HB4xp67`` in front of a
+register file pin took 156 ps at SS, twice its nominal delay, where the
+input had 80 ps of setup slack. The stage now uses ``BUFx2`` and places it
+in front of the pin on the hold path nearest the endpoint whose setup slack
+allows it, and takes it out again when that pin's setup slack falls under
+10 ps.
+
+On run 14 the stage read::
+
+   [INFO FLW-0973] ECO before: setup 7.0 ps (TNS 0.0), hold -21.1 ps (TNS -491.6).
+   [INFO FLW-0973] ECO flavours: setup 7.0 ps (TNS 0.0), hold -8.6 ps (TNS -83.1).
+   [INFO FLW-0976] ECO hold pass 0: 41 delay cells, 1 paths without room for one.
+   [INFO FLW-0973] ECO delays: setup 7.0 ps (TNS 0.0), hold 1.3 ps (TNS 0.0).
