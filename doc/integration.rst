@@ -1,11 +1,398 @@
 Pyrolusite-SIU integration notes
 ================================
 
-Pyrolusite-SIU is delivered as one hard block, ``siu_top``, which holds four
-copies of the hardened partition ``siu_lane`` (``u_lane0`` to ``u_lane3``).
-The ports, registers and resets are specified in the Pyrolusite-SIU
-interface specification, and the floorplan, pins and power grid are
-described in the physical design notes.
+Pyrolusite-SIU is delivered as one hard block, ``siu_top``, 410.4 x 205.2 um
+and routed on M1 to M7. It holds four copies of the hardened partition
+``siu_lane`` (``u_lane0`` to ``u_lane3``, 84.132 x 146.34 um, M1 to M6) in
+one row along its north edge, and the top's own logic fills a strip along
+the south edge. Every signal enters on the south or the west edge. The
+ports, registers and resets are specified in the Pyrolusite-SIU interface
+specification, and the floorplan, pins and power grid are described in the
+physical design notes.
+
+Pins
+----
+
+The pins are placed by ``flow/siu_top/floorplan.tcl`` from the groups of
+``flow/siu_top/setup.tcl``. South pins lie on M5 along the whole edge and
+west pins on M4 within the height of the strip. Each group takes a stretch
+of its edge in proportion to its pin count, and its pins are spread evenly
+over it on the layer's tracks, in bit order from the west (south edge) or
+from the south (west edge). A south pin is 24 x 96 nm and the pins are 0.576 to 0.624 um
+apart. A west pin is 96 x 24 nm, 0.48 to 0.528 um apart.
+
+The counts and positions below are read from the PINS section of the routed
+top of run 12 (``build/siu_top/final.def``), which holds 805 pins: 803
+signal pins and the two supply pins. The counts per port come from::
+
+   awk '/^PINS/,/^END PINS/' build/siu_top/final.def |
+     awk '/^ *- /{n=$2; sub(/\[.*/,"",n)} /LAYER/{l=$3}
+          /FIXED|PLACED/{if(n!~/^V(DD|SS)$/) print ($5<=100 ? "south" : "west"), l, n}' |
+     sort | uniq -c
+
+.. list-table:: South edge, M5, west to east
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - x (um)
+   * - Setup packets
+     - ``s_ready``, ``s_valid``, ``s_data[223:0]``
+     - 226
+     - 2.268 to 133.692
+   * - Quads
+     - ``q_ready``, ``q_valid``, ``q_data[159:0]``
+     - 162
+     - 134.268 to 228.252
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - 228.828, 229.452
+   * - Output handshake
+     - ``o_valid``, ``o_ready``
+     - 2
+     - 230.028, 230.604
+   * - Output lane 0
+     - ``o_data[75:0]``
+     - 76
+     - 231.180 to 274.956
+   * - Output lane 1
+     - ``o_data[151:76]``
+     - 76
+     - 275.580 to 319.356
+   * - Output lane 2
+     - ``o_data[227:152]``
+     - 76
+     - 319.932 to 363.708
+   * - Output lane 3
+     - ``o_data[303:228]``
+     - 76
+     - 364.332 to 408.108
+   * - Total
+     -
+     - 696
+     -
+
+.. list-table:: West edge, M4, south to north
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - y (um)
+   * - Fabric clock and reset
+     - ``hclk``, ``hresetn``
+     - 2
+     - 3.324, 3.804
+   * - AHB-Lite
+     - ``ahb_*``
+     - 79
+     - 4.332 to 42.732
+   * - Test control
+     - ``scan_en``, ``test_mode``
+     - 2
+     - 43.212, 43.692
+   * - Scan inputs
+     - ``scan_in[11:0]``
+     - 12
+     - 44.220 to 49.644
+   * - Scan outputs
+     - ``scan_out[11:0]``
+     - 12
+     - 50.124 to 55.548
+   * - Total
+     -
+     - 107
+     -
+
+The AHB-Lite group starts with its single-bit ports and then runs through
+the buses by bit index, so bit 0 of ``ahb_haddr``, ``ahb_hrdata``,
+``ahb_hsize``, ``ahb_htrans`` and ``ahb_hwdata`` come first, then bit 1 of
+each, and so on. The pins of the routed top of run 14 stand at the same
+positions. The ECO revision keeps every pin of the base (see `ECO
+revision`_).
+
+The partition has 411 signal pins, all on its south edge on M5, from
+x = 2.076 to 81.996 um, with ``clk`` at 42.252 um, next to the middle of the
+edge (``build/siu_lane/final.def``, partition run 7). Its groups are listed
+in the physical design notes, section Partition pins. The top places each
+partition on the common step of the sites and the M5 tracks, so that every
+partition pin lies on an M5 track of the top.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``, core
+     - 941 ps
+     - 10 ns
+     - 28 ps
+     - 8 ps
+   * - ``hclk``, fabric (AHB-Lite)
+     - 1876 ps
+     - 10 ns
+     - 55 ps
+     - 8 ps
+
+``clk`` and ``hclk`` are asynchronous. Every path between them, and every
+path from ``rst_n``, is bounded to 941 ps by ``set_max_delay
+-ignore_clock_latency`` and has no hold check, so the chip needs no timing
+relation between the two clocks. Both levels are timed with 5% OCV (derates
+0.95 and 1.05), and the memories with 0.90 and 1.10, because their views are
+typical only. Setup and hold are signed off at SS, TT and FF. In shift
+mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` held at 1.
+
+Every port budget counts from the mean clock arrival at the level's own
+registers. The constraints take it from ``at_mean_arrival`` of the sign-off
+command, which gives the register nearest the mean as ``-reference_pin``. A
+chip that clocks its registers at the same time as the block's registers
+(its tree reaches the ``clk`` pin earlier by the mean arrival, as the top
+does for the partitions) sees the budgets as plain register-to-port times.
+The means at sign-off were:
+
+.. list-table:: Mean clock arrival at the registers (ps)
+   :header-rows: 1
+
+   * - Level and clock
+     - SS
+     - TT
+     - FF
+   * - ``siu_top``, ``clk`` (top run 12)
+     - 493.3
+     - 372.9
+     - 305.1
+   * - ``siu_top``, ``hclk`` (top run 12)
+     - 195.4
+     - 143.5
+     - 115.2
+   * - ``siu_lane``, ``clk`` (partition run 7)
+     - 277.5
+     - 207.0
+     - 168.0
+
+The budgets of the top in functional mode follow. Every minimum delay is
+zero, inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 3 fF.
+The block's share is the rest of the period, before uncertainty.
+
+.. list-table:: Port budgets of siu_top, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Block's share (ps)
+   * - ``q_valid``, ``q_data``
+     - ``clk``
+     - 425
+     -
+     - 516
+   * - ``s_valid``, ``s_data``
+     - ``clk``
+     - 375
+     -
+     - 566
+   * - ``o_valid``, ``o_data``
+     - ``clk``
+     -
+     - 515
+     - 426
+   * - ``q_ready``, ``s_ready``
+     - ``clk``
+     -
+     - 515
+     - 426
+   * - ``o_ready``
+     - ``clk``
+     - 425
+     -
+     - 516
+   * - ``ahb_*`` inputs, ``hresetn``
+     - ``hclk``
+     - 940
+     -
+     - 936
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``hclk``
+     -
+     - 940
+     - 936
+   * - ``scan_en``
+     - ``clk`` and ``hclk``
+     - 300
+     -
+     -
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``hclk``
+     - 300
+     - 300
+     -
+   * - ``scan_in[11:1]``, ``scan_out[11:1]``
+     - ``clk``
+     - 300
+     - 300
+     -
+   * - ``rst_n``
+     -
+     - 941 maximum delay
+     -
+     -
+
+The specification's targets budget the data ports and AHB-Lite but not the
+ready signals. We budget each ready signal like the ports of the opposite
+direction on the same spine (physical design notes, section Top
+constraints). ``q_ready``, ``s_ready``, ``o_valid`` and ``o_data`` come from
+flops, the output side through one two-way select, and ``o_ready`` only
+selects between the output register and its skid register. In functional
+mode ``scan_en`` and ``test_mode`` are held at 0 by case analysis, so the
+300 ps of ``scan_en`` is not timed at speed and ``test_mode`` has no
+budget. In shift mode every port has 2000 ps in and out against its clock.
+
+The partition's budgets are met inside the top, since every partition port
+has a top flop on its far side. They are derived in the physical design
+notes, section Partition port budgets.
+
+.. list-table:: Port budgets of siu_lane
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Functional (ps)
+     - Shift (ps)
+   * - ``rst_n``, ``iss_*``, ``grd_*``, ``res_pop``, ``cfg_round``
+     - in
+     - 160
+     - 2000
+   * - ``res_valid``, ``res_end``, ``res_last``, ``res_tag``,
+       ``res_pixel``, ``res_sample``, ``res_i``, ``res_j``
+     - out
+     - 160
+     - 2000
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 300
+     - 2000 (``scan_en`` held at 1)
+   * - ``scan_out``
+     - out
+     - 300
+     - 2000
+
+The partition's minimum delays are zero, inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs carry 2 fF. Its Liberty views are written
+without the driving cells (see `Views`_).
+
+Resets
+------
+
+Both resets are active low. Their minimum lengths count cycles of a running
+clock (interface specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Reset
+     - Minimum length
+     - What it does alone, at the ports
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Asserted and released asynchronously. It takes effect at the third
+       rising edge of ``clk`` after it falls (the fourth inside the
+       partitions) and is released three to four cycles after it rises.
+       From that edge ``q_ready``, ``s_ready`` and ``o_valid`` are low, and
+       every transfer accepted but not yet delivered is lost. After the
+       release the core asks the fabric for a configuration transfer and
+       keeps ``q_ready`` and ``s_ready`` low until it has been loaded. The
+       AHB-Lite port keeps working and its registers keep their values. The
+       gradient memories are undefined, so a quad may then use only slots
+       written by setup packets accepted after the reset.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles (7.5 ns)
+     - Released synchronously to ``hclk``, as AHB-Lite requires, and timed
+       as an ``hclk`` input. ``MODE`` and ``SAMPLE_POS`` return to their
+       reset values, ``PENDING`` is set and a transfer in progress is
+       abandoned. The slave ignores transfers while ``hresetn`` is low and
+       takes one in the first cycle after it rises. The core keeps taking
+       quads until it sees the fabric's transfer of the reset values, and
+       then holds ``q_ready`` low for that load.
+
+With both resets asserted, each domain behaves as above and the core
+resumes once the reset values have been loaded. With ``test_mode`` high the
+core reset follows ``rst_n`` directly, bypassing the synchronizer.
+
+Power
+-----
+
+Each level has one supply pair, ``VDD`` and ``VSS``. The chip grid feeds the
+top at its M7 straps, and the top joins the partitions' M6 straps from M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Straps
+   * - ``siu_top``
+     - M7, vertical, over the whole block
+     - 0.544 um wide, 5.328 um pitch (the partitions' 95.904 um pitch over
+       18), with a ``VSS`` and ``VDD`` pair centred on every partition
+   * - ``siu_lane``
+     - M6, horizontal, across the core width
+     - 0.288 um wide, 5.4 um pitch, 27 of each net in partition run 7
+
+Top run 12 still had the M7 pitch of 10.656 um, 38 straps of each net in
+its DEF. The halved pitch gives 77 of each net, as counted in the routed top
+of run 14.
+
+The specification's static drop of 3% per rail is shared between the levels,
+since their drops add: 2.0% for the partition and 1.0% for the top. The
+sign-off analysis runs at TT (0.7 V), where these shares are 14 mV and
+7 mV. It feeds each net at the level's own supply pins, so the drop of the
+chip's grid up to the M7 straps is not part of these figures and must fit
+in the chip's own budget.
+
+The sign-off command adds the specification's macro power to the Liberty
+power of each memory at the workload. At the top each partition draws the
+power of its own sign-off run, fed in at one node near its centre, which is
+why an M7 pair is centred on every partition. The analysis therefore used:
+
+.. list-table:: Power drawn in the static drop analysis
+   :header-rows: 1
+
+   * - Instance
+     - Level
+     - Specified (mW)
+     - Drawn (mW)
+   * - ``fakeram7_64x256``, one
+     - partition
+     - 4
+     - 7.00
+   * - ``fakeregfile_32x46``, two
+     - partition
+     - 2
+     - 7.84 each
+   * - ``fakeregfile_64x64``, five
+     - top
+     - 2
+     - 7.85 each
+   * - ``siu_lane``, four
+     - top
+     - its own run
+     - 43.7 each
+
+The figures are those of partition run 7 (43.7 mW in all) and top run 12
+(231.1 mW with the partitions), and they rest on the memories' typical
+views, so they are estimates. Partition run 7 read 0.95% and top run 12
+1.28% on ``VDD`` and 1.26% on ``VSS``, so the top's share is not met yet
+(``signoff/pending``).
 
 Scan
 ----
@@ -94,6 +481,207 @@ insertion delay. Top and partition registers are thus balanced across the
 boundary, which no single-level timing run can see. The flat timing check
 below measures it.
 
+Views
+-----
+
+``make handoff`` runs ``scripts/handoff.sh`` and collects the views of each
+level into ``build/handoff/LEVEL``, for the levels ``siu_lane``,
+``siu_top``, ``siu_lane_eco`` and ``siu_top_eco`` (``HANDOFF_LEVELS``). The
+netlist and the parasitics are those of the level's sign-off run, so a
+level's views can be collected only after ``signoff run`` has run whole on
+it. That run empties ``build/signoff/LEVEL`` first, and a later partial run
+(with ``--only``) must not come between the two. The script fails for a
+level with any file missing and names the file. It does not read the
+verdict, which stands in each run's ``report.json`` and in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff/LEVEL``
+     - Taken from
+   * - Layout
+     - ``LEVEL.gds``
+     - ``build/LEVEL/final.gds``
+   * - Netlist
+     - ``LEVEL.v``
+     - ``build/signoff/LEVEL/layout/final.v``, written by sign-off from the
+       routed database
+   * - Parasitics, SS, TT and FF
+     - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - ``build/signoff/LEVEL/parasitics/CORNER.spef``, the sign-off
+       command's extraction
+   * - Constraints, ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/siu_lane_MODE.sdc`` or ``siu_top_MODE.sdc``, the same
+       for both revisions
+   * - Abstract, partition only
+     - ``LEVEL.lef``
+     - ``build/LEVEL/siu_lane.lef``
+   * - Timing model, partition only, WC, TC and BC
+     - ``LEVEL_WC.lib``, ``_TC``, ``_BC``
+     - ``build/LEVEL/siu_lane_CORNER.lib``
+
+The partition's LEF and Liberty are written by ``flow/lib/abstract.tcl``
+from the routed partition, with its extracted parasitics and built tree.
+Each corner is written in an OpenROAD session of its own, because with
+several corners loaded every view gets the slow clock-to-output. The views
+are written from an SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` counts an input's driving cell into every arc. The
+slow view states the partition's insertion delay as
+``max_clock_tree_path``.
+
+Note these points when the views are read at the chip:
+
+* The kit's extraction rules have one process corner, so the three SPEF
+  files of a level hold the same parasitics (those of partition run 7 and
+  top run 12 are identical byte for byte). The corners differ in the cell
+  libraries only.
+* The top's GDS contains the partition's layout of the same revision,
+  merged by the flow. The memories (``fakeram7_64x256``,
+  ``fakeregfile_32x46`` and ``fakeregfile_64x64``) ship no layout, so no
+  GDS carries their contents (``GDS_ALLOW_EMPTY``).
+* The top's netlist instantiates ``siu_lane`` by name, so it is read with
+  the partition's netlist and parasitics of the same revision
+  (``read_spef -path u_lane<k>``), as the flat timing check does.
+* Both SDC files of each level source the sign-off command's
+  ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. That file must be
+  present where the SDC is read, or every port delay needs a reference of
+  its own.
+* No abstract LEF or Liberty view of ``siu_top`` is built. The chip must
+  place the block from its GDS and time it from its netlist and SPEF.
+
+The make targets below build each level before its sign-off run. ``make
+signoff`` runs them in this order, then the sign-off command on each level,
+and ``make handoff`` follows it. The revision's targets do not depend on the
+base's or on ``eco-source`` in make, so they must be run in this order by
+hand as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Target
+     - Result
+   * - 1
+     - ``lane-final``
+     - ``build/siu_lane``: ``final.odb``, ``final.gds``, ``final.def``,
+       ``synth.v`` and the views ``siu_lane.lef`` and
+       ``siu_lane_WC.lib``, ``_TC`` and ``_BC`` of the routed partition
+   * - 2
+     - ``top-final``
+     - ``build/siu_top``: ``final.odb``, ``final.gds``, ``final.def`` and
+       ``synth.v``, from the routed top after its routed ECO stage (flow
+       variant ``closure``). It runs ``lane-final`` first.
+   * - 3
+     - ``eco-source``
+     - ``build/eco/source``, a copy of the sources with the four patches of
+       ``eco/`` applied
+   * - 4
+     - ``lane-eco-final``
+     - ``build/siu_lane_eco``: ``final.odb``, ``final.gds``, ``synth.v``
+       and the partition views, from ``build/siu_lane/final.odb`` edited
+       into the patched netlist and routed again
+   * - 5
+     - ``top-eco-final``
+     - ``build/siu_top_eco``: ``final.odb``, ``final.gds`` and ``synth.v``,
+       from ``build/siu_top/final.odb`` with ECO 1's edits, routed with the
+       revised partition's views. It runs ``lane-eco-final`` first.
+   * - 6
+     - ``signoff run signoff/LEVEL.toml``
+     - ``build/signoff/LEVEL`` for each of the four levels
+   * - 7
+     - ``handoff``
+     - ``build/handoff/LEVEL`` for each of the four levels
+
+Not yet built: the revision's routed databases and their sign-off runs, so
+``make handoff`` cannot yet collect ``siu_lane_eco`` and ``siu_top_eco``.
+
+ECO revision
+------------
+
+The revision carries ECO 1 (whole-pixel issue) in the top and ECO 2
+(round-to-nearest-even) in the partition. Each is an edit of the base's
+routed database, and each level's sign-off configuration of the revision
+(``signoff/siu_lane_eco.toml``, ``signoff/siu_top_eco.toml``) includes the
+base's limits and holds the items of its ``[frozen]`` table to that
+database.
+
+.. list-table:: What integration sees
+   :header-rows: 1
+
+   * - Item
+     - Revision against the base
+   * - Ports, pin shapes, pin edge and order
+     - The same (``[frozen]`` keeps ``ports``, ``pins`` and ``pin_order``)
+   * - Outline, die and core
+     - The same (``outline``)
+   * - Clock tree
+     - The same cells, places and sinks (``clock_tree``). ECO 1 adds no
+       flop. ECO 2 adds 17 flops to each partition, each on the clock leaf
+       net of the nearest flop of its gated clock. ``[frozen]`` excepts
+       them by name.
+   * - Power grid
+     - The base's. It is not named in ``[frozen]``, but the ECO stage
+       routes signal nets only, and sign-off checks the grid and the
+       static drop again.
+   * - Clocks, port budgets, SDC
+     - The same limits, port tables and constraint files as the base
+   * - Cells
+     - At most 400 added or moved at each level (goal ``eco_cells``)
+   * - Scan
+     - The same ports and chains. Each of ECO 2's flops follows its
+       clock neighbour in that flop's chain, so the two chains of each
+       partition, and with them chains 4 to 11 of the top, grow by 17
+       flops per partition. The new lengths are not measured yet.
+
+The behaviour changes are specified in the interface specification,
+section ECO revision. Ports, registers and their reset values, handshakes,
+the ordering of setup packets, the configuration transfer, resets and
+latency stay those of the base.
+
+.. list-table:: Behaviour
+   :header-rows: 1
+
+   * - Behaviour
+     - Base
+     - Revision
+   * - Samples in one issue beat
+     - The next one to four covered samples, so a beat can end inside a
+       pixel
+     - The most whole pixels that fit in four samples, so a beat never
+       ends inside a pixel
+   * - Output beat
+     - The samples of one issue beat
+     - The same, so every covered sample of a pixel leaves in one output
+       beat
+   * - Steady stream of coverage 0x7777, ``o_ready`` high
+     - Four samples a beat
+     - Three samples a beat (3000 samples per 1000 cycles)
+   * - Steady stream of fully covered quads
+     - 4000 samples per 1000 cycles
+     - 4000 samples per 1000 cycles
+   * - Final multiplies, ``MODE.ROUND`` clear (reset value)
+     - Truncated
+     - Truncated, bit for bit as in the base
+   * - Final multiplies, ``MODE.ROUND`` set
+     - Truncated
+     - Rounded to nearest, ties to even
+
+``MODE.ROUND`` returns to 0 with ``hresetn``, so after a fabric reset the
+revision truncates until software sets the bit and commits it. After
+``rst_n`` alone the core loads the programmed ``MODE`` again, rounding
+included.
+
+The revised top reads the revised partition's views from
+``build/siu_lane_eco`` (``siu_lane.lef``, ``final.gds`` and
+``siu_lane_WC.lib``, ``_TC`` and ``_BC``), and its sign-off checks the
+levels against that partition's own sign-off run
+(``build/signoff/siu_lane_eco``). Its netlist is synthesized against the
+base partition's views, as the base top was. The partition keeps its
+ports, but its layout and timing change, so at the chip ``siu_top_eco`` is
+used only with the views of ``siu_lane_eco``.
+
 Project checks
 --------------
 
@@ -118,9 +706,11 @@ a scratch copy under ``build/checks``.
        flat across both levels
    * - ``targets``
      - ``scripts/targets.sh``
-     - a partition is over 1:2, the top is not 2:1 with the long edge south,
-       a channel is wider than 12 um or holds cells, a level has more than
-       25% SLVT cells, or a shape lies above M6 (partition) or M7 (top)
+     - a level's cells as placed are more than 5% from the plan, a
+       partition is over 1:2 or starts more than 5 points from 50%
+       utilization, the top is not 2:1 with the long edge south, a channel
+       is wider than 12 um or holds cells, a level has more than 25% SLVT
+       cells, or a shape lies above M6 (partition) or M7 (top)
 
 Scan shift
 ~~~~~~~~~~
@@ -174,15 +764,20 @@ in a scratch copy of the constraints. It must fail on setup by more than
 Targets
 ~~~~~~~
 
-``scripts/targets.tcl`` reads the newest database of each level. It reports
-the cells as placed against the plan's estimate (27,000 per partition and
-18,000 at the top) and the partition's utilization, which are figures and
-not limits. The SLVT share is measured by ``scripts/slvt_share.tcl``. A
-placed database has no signal routing, so its signal layers cannot be
-checked, and the script fails until a routed database exists.
+``scripts/targets.tcl`` reads the final database of each level. It holds
+the cells as placed to the plan as corrected in the design plan, section
+Planned size, which gives 36,300 cells per partition and 31,000 at the top,
+each within 5%. The specification's estimate (27,000 per partition and 18,000 at the top)
+is printed beside them. The partition's starting utilization must lie
+within 5 points of 50%. The SLVT share is measured by
+``scripts/slvt_share.tcl``. A placed database has no signal routing, so its
+signal layers cannot be checked, and the script fails until a routed
+database exists.
 
-The fault run (``targets-fault``) moves ``u_lane3`` 0.54 um east in a
-scratch copy of the top, which widens its channel to 12.528 um.
+The fault runs (``targets-fault``) move ``u_lane3`` 0.54 um east in a
+scratch copy of the top, which widens its channel to 12.528 um, and add
+2,500 unconnected buffers to a copy of the partition, which puts it 6.8%
+above its plan.
 
 Results
 -------
@@ -233,7 +828,7 @@ The targets as measured:
    * - Target
      - ``siu_lane``
      - ``siu_top``
-   * - Cells as placed (plan)
+   * - Cells as placed (specification's estimate)
      - 36,256 (27,000)
      - 31,004 (18,000)
    * - Starting utilization
