@@ -91,6 +91,57 @@ proc ::siu::changed_nets {before} {
   return [dict values $nets]
 }
 
+# Cells that are new, moved or of another footprint since the snapshot
+proc ::siu::changed_cells {before} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master x y
+      if {[list $x $y] eq [$inst getLocation] && [::siu::footprint $old_master] eq [::siu::footprint [[$inst getMaster] getName]]} {
+        continue
+      }
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Signal and clock nets on the cells within the reach (um) of the given
+# cells. A new cell next to an old one can take the access point of the
+# old one's pin, and the router then stops on it (DRT-1231) unless that
+# pin's net is routed again too.
+proc ::siu::neighbour_nets {cells reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $units)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} { continue }
+    dict lappend rows [expr {[[$inst getBBox] yMin] / $row_height}] $inst
+  }
+  set nets [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set first [expr {([$box yMin] - $margin) / $row_height - 1}]
+    set last [expr {([$box yMax] + $margin) / $row_height + 1}]
+    for {set row $first} {$row <= $last} {incr row} {
+      if {![dict exists $rows $row]} { continue }
+      foreach other [dict get $rows $row] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} { continue }
+        if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} { continue }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc ::siu::footprint {master} {
   regsub {_ASAP7_75t_(SL|L|R)$} $master {} cell
   return $cell

@@ -67,22 +67,41 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
+# The nets on changed cells and on their neighbours lose their wires.
+set cells [::siu::changed_cells $before]
 set changed [::siu::changed_nets $before]
+set neighbours [::siu::neighbour_nets $cells 1.0]
 set rerouted 0
-foreach net $changed {
+foreach net [concat $changed $neighbours] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-utl::info FLW 972 "ECO: [llength $changed] nets on changed cells, $rerouted wires taken out."
+utl::info FLW 972 "ECO: [llength $cells] cells changed, [llength $changed] nets on them and [llength $neighbours] on their neighbours, $rerouted wires taken out."
 global_route -end_incremental
 
 # DETAILED ROUTING
-if {[llength $changed]} {
+# A pin without an access point (DRT-1231) stops the router. The wires of
+# the nets within a wider reach of the changed cells then go as well, and
+# routing starts again.
+if {[llength $cells]} {
   set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
-  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  set reach 1.0
+  while {[catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]} {
+    set reach [expr {$reach * 3.0}]
+    if {$reach > 10.0} { error $message }
+    set wider 0
+    foreach net [::siu::neighbour_nets $cells $reach] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wider
+      }
+    }
+    utl::warn FLW 977 "Detailed routing stopped ($message), $wider more wires within $reach um taken out."
+  }
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
