@@ -178,18 +178,21 @@ $(BUILD)/siu_top/final.odb: $(TOP_CLOSED)/6_final.odb
 	cp $< $@
 
 # ROUTED ECO OF THE TOP
-# Flavour swaps and delay cells on the routed top, timed on its extraction
+# Flavour swaps on the routed top, timed on its extraction
 # (flow/lib/route_eco.tcl), written as a flow variant of its own, which the
-# flow then reports and streams to GDS.
+# flow then reports and streams to GDS. Swaps keep every wire. With delay
+# cells as well, detailed routing stopped twice on a pin without an access
+# point in top run 14 (runs/10_top_closure.rst), so the top takes swaps only.
 TOP_ECO = $(TOP) FLOW_VARIANT=closure
 
 $(TOP_CLOSED)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_CLOSED)
 	$(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco \
 	  SIU_ECO_START=$(TOP_RESULTS)/6_final.odb SIU_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  SIU_ECO_EDITS= SIU_ECO_REPAIR="flavour hold"
+	  SIU_ECO_EDITS= SIU_ECO_REPAIR=flavour
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_CLOSED)/6_1_fill.sdc
 	$(TOP_ECO) do-6_report do-gds
+	cp $(TOP_CLOSED)/6_1_fill.sdc $(TOP_CLOSED)/6_final.sdc
 
 top-eco: $(TOP_CLOSED)/6_final.odb
 
@@ -325,6 +328,7 @@ lane-eco-route: lane-eco-netlist
 	  SIU_ECO_EDITS=$(LANE_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold"
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
 	$(LANE_ECO) do-6_report do-gds
+	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
 
 lane-eco-final: lane-eco-route
 	for corner in WC BC TC; do \
@@ -349,6 +353,7 @@ top-eco-route: top-eco-netlist lane-eco-final
 	  SIU_ECO_EDITS=$(TOP_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold"
 	cp $(TOP_CLOSED)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_REVISION) do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
 top-eco-final: top-eco-route
 	mkdir -p $(BUILD)/siu_top_eco

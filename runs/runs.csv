@@ -16,3 +16,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 09_top_closure,2026-12-24,siu_top,grt (stopped),,,,0,,,,45006df,run 11: pick restructured; compaction pick 80.1 ps at global route (placement parasitics); M7 on the partitions; pin registers moved
 09_top_closure,2026-12-25,siu_top,sign-off,-8.2,-21.8,-16.1,0,0,5010,31004,760555c,run 12: pick 158.6 ps routed; drop 1.28%; FAIL gatesim (checker arming; passes after e481efa); open ir slack clocks (3 pins 130.5 ps); identical in make signoff from a clean checkout
 09_top_closure,2026-12-25,siu_top,routed ECO (failed),-4.2,,-14.6,,0,,,e481efa,run 13: ECO stage on run 12 (2076 cells changed; flow extraction); fill stopped on DPL-0033; stage taken out
+10_top_closure,2026-12-25,siu_top,cts (stopped),-87.7,-8943.8,-109.8,,,,,a827793,run 14a: register files and far registers joined clock gate leaves; repair after the tree could not close setup at the register files; stopped
+10_top_closure,2026-12-25,siu_top,routed ECO trial,-11.3,-41.3,5.0,,0,,,a827793,variant eco12 on run 12 with a draft of the stage of 9a2a4ef: 347 HB4xp67 delay cells; fillers out first so legalization passed (no DPL-0033); 0 router markers after 54 min on 3 threads; flow extraction
+10_top_closure,2026-12-25,siu_top,route,7.0,0,-21.1,0,0,,,9a2a4ef,run 14 base: M7 5.328 um; 1731 port and 320 memory delay cells; flow extraction; hold misses at register files 2 and 0 and q_ready; drop VDD 1.32% VSS 0.90% (sign-off ir only)
+10_top_closure,2026-12-25,siu_top,routed ECO (failed),7.0,0,1.3,,,,,9a2a4ef,closure variant of run 14: 236 flavour swaps and 51 delay cells (estimate before routing); detailed route stopped on DRT-1231 in its second pass
