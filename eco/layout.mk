@@ -19,6 +19,7 @@
 # final.gds, synth.v, siu_lane.lef, siu_lane_WC.lib, siu_lane_TC.lib and
 # siu_lane_BC.lib), which signoff/siu_top_eco.toml reads as the top's block.
 ECO_SOURCE       ?= build/eco/source
+LANE_ECO_BUILD   ?= $(BUILD)/siu_lane_eco
 LANE_ECO_RESULTS := $(WORK)/results/asap7/siu_lane/eco
 TOP_ECO_RESULTS  := $(WORK)/results/asap7/siu_top/eco
 
@@ -27,13 +28,43 @@ TOP_ECO_RESULTS  := $(WORK)/results/asap7/siu_top/eco
 lane-eco-synth: RTL_DIR = $(CURDIR)/$(ECO_SOURCE)/rtl
 lane-eco-synth:
 	$(LANE) synth FLOW_VARIANT=eco
-	mkdir -p $(BUILD)/siu_lane_eco
-	cp $(LANE_ECO_RESULTS)/1_2_yosys.v $(BUILD)/siu_lane_eco/synth.v
+	mkdir -p $(LANE_ECO_BUILD)
+	cp $(LANE_ECO_RESULTS)/1_2_yosys.v $(LANE_ECO_BUILD)/synth.v
 
-lane-eco-netlist: lane-eco-synth
+# The edit is matched against a second synthesis of the revision, in which
+# siu_fp_mult forms the truncated result as the base does and rounds by
+# correcting it (flow/siu_lane/eco2_fp_mult.sv). Synthesized as written, the
+# rounding remaps the whole of stage 3 and the edit copies it. The edited
+# database is still proved against the revision's own synthesis.
+LANE_ECO_GUIDE := $(WORK)/eco_guide/siu_lane
+
+.PHONY: lane-eco-guide-source lane-eco-guide
+
+lane-eco-guide-source:
+	rm -rf $(LANE_ECO_GUIDE)
+	mkdir -p $(LANE_ECO_GUIDE)
+	cp -r $(ECO_SOURCE)/rtl $(LANE_ECO_GUIDE)/rtl
+	cp flow/siu_lane/eco2_fp_mult.sv $(LANE_ECO_GUIDE)/rtl/siu_fp_mult.sv
+
+# The truncated result is a module of its own through mapping, so that the
+# rounding logic cannot be folded into it, and the netlist is flattened after.
+LANE_GUIDE_RESULTS := $(WORK)/results/asap7/siu_lane/eco_guide
+GUIDE_LIBERTY      := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*) \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+
+lane-eco-guide: RTL_DIR = $(LANE_ECO_GUIDE)/rtl
+lane-eco-guide: lane-eco-guide-source
+	$(LANE) synth FLOW_VARIANT=eco_guide SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/siu_lane/eco2_guide_keep.tcl
+	yosys -q -l $(LANE_ECO_GUIDE)/flatten.log -p "$(foreach lib,$(GUIDE_LIBERTY),read_liberty -lib $(lib);) \
+	  read_verilog $(LANE_GUIDE_RESULTS)/1_2_yosys.v; hierarchy -top siu_lane; setattr -mod -unset keep_hierarchy; flatten; \
+	  write_verilog -noattr $(LANE_GUIDE_RESULTS)/guide.v"
+
+lane-eco-netlist: lane-eco-synth lane-eco-guide
 	$(LANE) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
 	  SIU_ECO_START=$(BUILD)/siu_lane/final.odb SIU_ECO_BASE_NETLIST=$(BUILD)/siu_lane/synth.v \
-	  SIU_ECO_NETLIST=$(BUILD)/siu_lane_eco/synth.v SIU_ECO_OUT=$(LANE_ECO_RESULTS)/eco_netlist.odb
+	  SIU_ECO_NETLIST=$(LANE_GUIDE_RESULTS)/guide.v SIU_ECO_OUT=$(LANE_ECO_RESULTS)/eco_netlist.odb \
+	  SIU_ECO_MATCH="--match-database --patch"
 
 # The top is synthesized against the base partition's views, as its base
 # was, so that both netlists come from the same settings.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import gzip
 import os
 import random
@@ -274,6 +275,26 @@ class Netlist:
                     bits.extend(self.expand_name(wire))
                     index += 1
         return bits
+
+
+class DatabaseNetlist:
+    """The database's own netlist in the form of a Netlist, so that nets that
+    repair made or renamed can be matched too. Cells without signal pins
+    (taps, fill) are left out."""
+
+    def __init__(self, layout):
+        self.path = "database"
+        self.cells = {instance: [master, dict(layout.pins[instance])]
+                      for instance, master in layout.masters.items() if layout.pins.get(instance)}
+        self.ranges = {}
+        self.ports = {}
+        self.port_alias = {}
+        for port, direction in layout.port_direction.items():
+            net = layout.port_net.get(port)
+            if net is None or direction not in ("INPUT", "OUTPUT"):
+                continue
+            self.ports[port] = direction.lower()
+            self.port_alias[port] = net
 
 
 # DATABASE DUMP
@@ -835,6 +856,9 @@ class Editor:
         self.register_clock = {}        # database instance -> revised clock net
         self.chain_neighbour = {}
         self.location = {}
+        self.building = set()           # revised cells that the plan builds
+        self.proved = {}                # proof results carried over from an earlier editor
+        self.prepared = None
 
     # DATABASE EDITS
     # Each edit is applied to the layout model too, so that later steps see
@@ -978,6 +1002,32 @@ class Editor:
     # keep their wires where the inputs pair up too) or else new.
 
     def run(self):
+        if self.prepared is None:
+            self.prepared = self.prepare()
+        changed, new_registers, gone_registers = self.prepared
+        revised = self.revised
+
+        # EDITS
+        for instance in new_registers:
+            self.add_register(instance)
+        for (instance, pin), net in changed:
+            self.rewire_sink(instance, pin, net)
+        for instance in new_registers:
+            created = self.created_register[instance]
+            for pin, net in revised.inputs(instance):
+                if pin not in CLOCK_PINS:
+                    self.connect(created, pin, self.realize(net))
+        for instance in gone_registers:
+            if instance in self.layout.masters and instance not in self.removed:
+                self.unstitch(instance)
+                self.remove(instance)
+        self.sweep()
+        self.place()
+        for instance in sorted(self.register_clock):
+            self.join_clock_and_chain(instance)
+        return new_registers, gone_registers, changed
+
+    def prepare(self):
         base, revised = self.base, self.revised
         base_registers = {name for name, kind in base.kind.items() if kind != "logic"}
         revised_registers = {name for name, kind in revised.kind.items() if kind != "logic"}
@@ -1052,6 +1102,7 @@ class Editor:
         revised_ids = revised.structure(names, table)
         self.prover = Prover(self.library, (base, revised), (base_ids, revised_ids), self.args.work, self.args.jobs,
                              table)
+        self.prover.results.update(self.proved)
         self.revised_ids = revised_ids
         self.by_id = defaultdict(list)
         for net in sorted(base.driver):
@@ -1069,43 +1120,32 @@ class Editor:
             changed, new_registers, gone_registers = self.plan(base_registers, revised_registers)
             if not self.prover.prove_pending():
                 break
+        # Simulation can pair a register whose next state changes only in rare
+        # cases. The pair stands where both carry the same RTL name, and its
+        # inputs are then sinks like those of any register kept by name.
         for name, base_name in sorted(names.items()):
             if name in self.renamed_by_name:
                 continue
             base_pins = base.netlist.cells[base_name][1]
             for pin, net in revised.inputs(name):
-                if not self.prover.equal(base_pins.get(pin), net):
-                    raise SystemExit("eco_cones: %s is paired with %s, but its %s is not proved equal"
-                                     % (name, base_name, pin))
+                if self.prover.equal(base_pins.get(pin), net):
+                    continue
+                if stem(name) == stem(base_name):
+                    self.renamed_by_name.add(name)
+                    break
+                raise SystemExit("eco_cones: %s is paired with %s, but its %s is not proved equal"
+                                 % (name, base_name, pin))
         self.plan_only = False
         self.realized = {}
         self.matches = {}
-
-        # EDITS
-        for instance in new_registers:
-            self.add_register(instance)
-        for (instance, pin), net in changed:
-            self.rewire_sink(instance, pin, net)
-        for instance in new_registers:
-            created = self.created_register[instance]
-            for pin, net in revised.inputs(instance):
-                if pin not in CLOCK_PINS:
-                    self.connect(created, pin, self.realize(net))
-        for instance in gone_registers:
-            if instance in self.layout.masters and instance not in self.removed:
-                self.unstitch(instance)
-                self.remove(instance)
-        self.sweep()
-        self.place()
-        for instance in sorted(self.register_clock):
-            self.join_clock_and_chain(instance)
-        return new_registers, gone_registers, changed
+        return changed, new_registers, gone_registers
 
     def plan(self, base_registers, revised_registers):
         base, revised, names = self.base, self.revised, self.names
         self.matches = {}
         self.realized = {}
         self.used = set()
+        self.building = set()
         self.plan_only = True
 
         # SINKS
@@ -1188,7 +1228,7 @@ class Editor:
         return found
 
     def register_signature(self, model, name, values):
-        return tuple((pin, values.get(net)) for pin, net in sorted(model.inputs(name)))
+        return tuple((pin, values.get(net)) for pin, net in sorted(model.inputs(name)) if pin not in SCAN_PINS)
 
     def realize(self, net):
         """A database net that carries the revised net's value."""
@@ -1266,6 +1306,7 @@ class Editor:
         revised = self.revised
         cell_type, pins = revised.netlist.cells[instance]
         if self.plan_only:
+            self.building.add(instance)
             for input_pin, net in revised.inputs(instance):
                 self.realize(net)
             return "plan"
@@ -1542,7 +1583,192 @@ class Editor:
             self.location[instance] = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
 
 
+# PATCH
+# The revised cells that the plan would copy are mapped again as one patch,
+# for few cells, over the base nets and registers that they read. An input
+# matched to a base net of the other polarity enters the patch in the base's
+# polarity, so that the mapper absorbs the inverter. The revision keeps its
+# own cells beside the patch and only its sinks move to the patch outputs,
+# which leaves its function unchanged.
+
+# The patch is balanced before mapping, because mapped straight from the
+# revised cells the rounding increment became a ripple.
+PATCH_SCRIPT = """strash
+&get -n
+&fraig -x
+&st
+&if -g -K 6
+&synch2
+&nf
+&put
+"""
+
+
+class Patch:
+    def __init__(self, editor, args):
+        self.editor = editor
+        self.args = args
+        self.text = {}          # revised net -> expression in the patch
+        self.inputs = {}        # port -> (revised net, inverted)
+        self.by_source = {}     # base or revised net -> port
+        self.lines = []
+        self.wires = 0
+        self.outputs = {}       # port -> revised net of the sinks
+
+    def input(self, revised_net, key, inverted):
+        port = self.by_source.get(key)
+        if port is None:
+            port = "i%d" % len(self.inputs)
+            self.by_source[key] = port
+            self.inputs[port] = (revised_net, inverted)
+        elif self.inputs[port][1] and not inverted:
+            self.inputs[port] = (revised_net, False)
+        return "~" + port if inverted else port
+
+    def wire(self, net):
+        if net in self.text:
+            return self.text[net]
+        editor, revised, library = self.editor, self.editor.revised, self.editor.library
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.text:
+                stack.pop()
+                continue
+            source = revised.driver.get(current)
+            if current in (CONST0, CONST1) or (source and editor.is_tie(source[0])):
+                self.text[current] = "1'b1" if editor.revised_values.get(current) == MASK else "1'b0"
+            elif source is None:
+                raise SystemExit("eco_cones: revised net %s has no driver" % current)
+            elif source[0] == "$port" or revised.kind[source[0]] != "logic":
+                self.text[current] = self.input(current, ("revised", current), False)
+            else:
+                found = editor.match(current)
+                cell_type = revised.netlist.cells[source[0]][0]
+                if found:
+                    self.text[current] = self.input(current, ("base", found[0]), found[1])
+                elif library.unary(cell_type) == "buffer":
+                    inner = revised.inputs(source[0])[0][1]
+                    if inner not in self.text:
+                        stack.append(inner)
+                        continue
+                    self.text[current] = self.text[inner]
+                else:
+                    missing = [n for p, n in revised.inputs(source[0]) if n not in self.text]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    self.text[current] = "w%d" % self.wires
+                    self.wires += 1
+                    self.lines.append("  assign %s = %s;" % (self.text[current], self.expression(*source)))
+            stack.pop()
+        return self.text[net]
+
+    def expression(self, instance, pin):
+        revised, library = self.editor.revised, self.editor.library
+        cell_type, pins = revised.netlist.cells[instance]
+        words = []
+        for token in re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()&|~]", library.outputs[cell_type][pin]):
+            if token in ("!", "~"):
+                words.append("~")
+            elif token in ("*", "&"):
+                words.append("&")
+            elif token in ("+", "|"):
+                words.append("|")
+            elif token in ("0", "1"):
+                words.append("1'b" + token)
+            elif token in ("^", "(", ")"):
+                words.append(token)
+            else:
+                words.append("(%s)" % self.text[pins[token]])
+        return " ".join(words)
+
+    def build(self, sinks):
+        """The revised netlist with the patch in place of the cells that it maps, or None."""
+        self.editor.plan_only = True
+        for net in sorted(set(sinks)):
+            text = self.wire(net)
+            if re.match(r"^w\d+$", text):
+                port = "o%d" % len(self.outputs)
+                self.outputs[port] = net
+                self.lines.append("  assign %s = %s;" % (port, text))
+        self.editor.plan_only = False
+        self.editor.matches = {}
+        if not self.outputs:
+            return None
+        stem = os.path.abspath(os.path.join(self.args.work, "patch"))
+        ports = sorted(self.inputs) + sorted(self.outputs)
+        with open(stem + ".v", "w") as stream:
+            stream.write("module eco_patch(%s);\n" % ", ".join(ports))
+            stream.writelines("  input %s;\n" % port for port in sorted(self.inputs))
+            stream.writelines("  output %s;\n" % port for port in sorted(self.outputs))
+            stream.writelines("  wire w%d;\n" % index for index in range(self.wires))
+            stream.write("\n".join(self.lines) + "\nendmodule\n")
+        with open(stem + ".abc", "w") as stream:
+            stream.write(PATCH_SCRIPT)
+        # Every cell counts alike against the limit of the ECO, so the mapper
+        # reads copies of the views in which each cell has unit area.
+        liberty = []
+        for path in self.args.liberty:
+            name = os.path.basename(path)
+            if "_%s_" % self.args.patch_flavour not in name or "SEQ" in name:
+                continue
+            with (gzip.open if path.endswith(".gz") else open)(path, "rt") as stream:
+                text = re.sub(r"(?m)^(\s*)area\s*:\s*[0-9.]+\s*;?\s*$", r"\1area : 1;", stream.read())
+            unit = os.path.join(os.path.dirname(stem), "unit_" + re.sub(r"\.gz$", "", name))
+            with open(unit, "w") as stream:
+                stream.write(text)
+            liberty.append("-liberty " + unit)
+        liberty = " ".join(liberty)
+        dont_use = " ".join("-dont_use %s" % cell for cell in self.args.dont_use)
+        with open(stem + ".ys", "w") as stream:
+            stream.write("read_verilog %s.v\nhierarchy -top eco_patch\nproc\nopt -fast\ntechmap\nopt -fast\n" % stem)
+            stream.write("abc -script %s.abc %s %s\n" % (stem, liberty, dont_use))
+            stream.write("opt_clean -purge\nstat\nwrite_verilog -noattr %s.mapped.v\n" % stem)
+        result = subprocess.run(["yosys", "-q", "-l", stem + ".log", "-s", stem + ".ys"],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+        if result.returncode != 0:
+            raise SystemExit("eco_cones: patch mapping failed, see %s.log" % stem)
+        mapped = Netlist(stem + ".mapped.v")
+        print("eco_cones: patch of %d revised cells mapped again to %d" % (self.wires, len(mapped.cells)))
+        if len(mapped.cells) >= self.wires:
+            return None
+        return self.apply(mapped)
+
+    def apply(self, mapped):
+        editor, revised = self.editor, self.editor.revised
+        netlist = copy.deepcopy(revised.netlist)
+        nets = {}
+        for port, (net, inverted) in self.inputs.items():
+            if inverted:
+                name = "patch_inverse_%s" % port
+                netlist.cells[name] = [self.args.inverter, {"A": net, "Y": "patch$" + port}]
+                net = "patch$" + port
+            nets[port] = net
+
+        def rename(net):
+            if net in (CONST0, CONST1):
+                return net
+            return nets.get(net, "patch$" + net)
+
+        for index, (instance, (cell_type, pins)) in enumerate(sorted(mapped.cells.items())):
+            netlist.cells["patch_%d" % index] = [cell_type, {pin: rename(net) for pin, net in pins.items()}]
+        moved = {self.outputs[port]: rename(mapped.port_alias[port]) for port in self.outputs}
+        for instance, kind in revised.kind.items():
+            if kind == "logic":
+                continue
+            pins = netlist.cells[instance][1]
+            for pin, net in pins.items():
+                if net in moved and pin not in CLOCK_PINS and not revised.is_output(instance, pin, editor.layout):
+                    pins[pin] = moved[net]
+        for bit, net in netlist.port_alias.items():
+            if net in moved and netlist.ports[bit] == "output":
+                netlist.port_alias[bit] = moved[net]
+        return netlist
+
+
 CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
+SCAN_PINS = ("SE", "SI")            # the database's scan flops have them, the netlists don't
 
 
 def tcl_word(text):
@@ -1568,18 +1794,43 @@ def main():
     parser.add_argument("--no-scan", dest="scan", action="store_false")
     parser.add_argument("--no-spares", dest="spares", action="store_false")
     parser.add_argument("--spare-distance", type=float, default=25.0, help="um")
-    parser.add_argument("--work", default=".", help="folder for the SAT miters")
+    parser.add_argument("--work", default=".", help="folder for the SAT miters and the patch")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--match-database", action="store_true",
+                        help="match against the database's netlist instead of the base netlist")
+    parser.add_argument("--patch", action="store_true", help="map the copied cells again as one patch")
+    parser.add_argument("--patch-flavour", default="RVT", help="threshold voltage of the patch's cells")
+    parser.add_argument("--dont-use", nargs="*", default=[])
     args = parser.parse_args()
 
     library = Library()
     for path in args.liberty:
         library.read(path)
     layout = Layout(args.layout)
-    base = Model(Netlist(args.base), library, layout)
+    base = Model(DatabaseNetlist(layout) if args.match_database else Netlist(args.base), library, layout)
     revised = Model(Netlist(args.revised), library, layout)
     editor = Editor(base, revised, layout, library, args)
+    patched = None
+    if args.patch:
+        changed, new_registers, gone_registers = editor.prepared = editor.prepare()
+        sinks = [net for sink, net in changed]
+        for instance in new_registers:
+            sinks += [net for pin, net in revised.inputs(instance) if pin not in CLOCK_PINS]
+        patched = Patch(editor, args).build(sinks)
     new_registers, gone_registers, changed = editor.run()
+
+    # The patch can leave fewer dead base cells to reuse, so it is taken only
+    # where the whole edit adds fewer cells.
+    if patched is not None:
+        patched_layout = Layout(args.layout)
+        other = Editor(base, Model(patched, library, patched_layout), patched_layout, library, args)
+        other.proved = editor.prover.results
+        result = other.run()
+        print("eco_cones: %d cells added as synthesized, %d with the patch"
+              % (len(editor.new_instances), len(other.new_instances)))
+        if len(other.new_instances) < len(editor.new_instances):
+            editor, layout = other, patched_layout
+            new_registers, gone_registers, changed = result
 
     with open(args.edits, "w") as stream:
         for operation in editor.operations:

@@ -4,8 +4,9 @@
 # left dead are removed. New cells are placed at the centre of their
 # connections, unlegalized and unrouted. SIU_ECO_START is the routed
 # database, SIU_ECO_BASE_NETLIST the netlist synthesized for it,
-# SIU_ECO_NETLIST the revision's from the same settings, and SIU_ECO_OUT the
-# database to write. The nets whose pins changed go to a .nets file beside it.
+# SIU_ECO_NETLIST a synthesis of the revision, SIU_ECO_MATCH further options
+# of the matcher and SIU_ECO_OUT the database to write. The nets whose pins
+# changed go to a .nets file beside it.
 read_db $::env(SIU_ECO_START)
 set block [ord::get_db_block]
 set out $::env(SIU_ECO_OUT)
@@ -58,8 +59,10 @@ foreach lib [expr {[info exists ::env(SIU_ECO_LIBERTY)] ? $::env(SIU_ECO_LIBERTY
 set matcher [file join $::env(SIU_ROOT) scripts eco_cones.py]
 set jobs [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 3}]
 file mkdir $stem.miters
+set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}]
 if {[catch {exec python3 $matcher --base $::env(SIU_ECO_BASE_NETLIST) --revised $::env(SIU_ECO_NETLIST) \
-    --layout $stem.layout --liberty {*}$liberty --edits $stem.edits.tcl --work $stem.miters --jobs $jobs 2>@1} report]} {
+    --layout $stem.layout --liberty {*}$liberty --edits $stem.edits.tcl --work $stem.miters --jobs $jobs \
+    --dont-use {*}$dont_use {*}[expr {[info exists ::env(SIU_ECO_MATCH)] ? $::env(SIU_ECO_MATCH) : {}}] 2>@1} report]} {
   utl::error FLW 980 "Netlist match failed: $report"
 }
 puts $report
