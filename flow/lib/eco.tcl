@@ -142,6 +142,17 @@ proc ::siu::neighbour_nets {cells reach} {
   return [dict values $nets]
 }
 
+# Signal and clock nets with two or more pins and no wire
+proc ::siu::unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}
+
 proc ::siu::footprint {master} {
   regsub {_ASAP7_75t_(SL|L|R)$} $master {} cell
   return $cell

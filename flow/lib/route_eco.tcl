@@ -28,20 +28,27 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 ::siu::eco_report before
 
+# FLAVOUR SWAPS BEFORE ANY EDIT
+# Incremental global routing takes a swapped cell's nets for changed and
+# drops their wires. Without netlist edits the swaps therefore come before
+# its snapshot, and keep every wire (top run 14 lost 352 nets' wires
+# otherwise).
+set edit_files $::env(SIU_ECO_EDITS)
+if {"flavour" in $repairs && ![llength $edit_files]} {
+  ::siu::swap_flavours $hold_margin $setup_margin 8
+  ::siu::eco_report flavours
+}
+
 # CELLS BEFORE
 remove_fillers
 set before [::siu::cell_states]
-
-# Incremental global routing takes its snapshot before the first edit.
 global_route -start_incremental
 
 # NETLIST EDITS
-foreach edits $::env(SIU_ECO_EDITS) {
+foreach edits $edit_files {
   source $edits
 }
-
-# FLAVOUR SWAPS
-if {"flavour" in $repairs} {
+if {"flavour" in $repairs && [llength $edit_files]} {
   ::siu::swap_flavours $hold_margin $setup_margin 8
   ::siu::eco_report flavours
 }
@@ -85,8 +92,10 @@ global_route -end_incremental
 # DETAILED ROUTING
 # A pin without an access point (DRT-1231) stops the router. The wires of
 # the nets within a wider reach of the changed cells then go as well, and
-# routing starts again.
-if {[llength $cells]} {
+# routing starts again. Nets left without wires are routed in any case.
+set unrouted [::siu::unrouted_nets]
+utl::info FLW 978 "ECO: $unrouted signal nets without wires before detailed routing."
+if {[llength $cells] || $unrouted} {
   set drc $::env(REPORTS_DIR)/5_eco_drc.rpt
   set reach 1.0
   while {[catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]} {
