@@ -123,11 +123,13 @@ global_connect
 check_placement
 
 # RESULT
-# Timed again on the extraction of the changed layout.
+# The database is written before extraction, which drops the router's
+# patches (on top run 14, 16,572 M2 minimum-area markers at sign-off).
+# The result is then timed on the extraction of the changed layout.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef_after $::env(RESULTS_DIR)/6_1_fill_eco.spef
 write_spef $spef_after
 read_spef $spef_after
 ::siu::eco_report after
 ::siu::eco_counts $before
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
