@@ -388,11 +388,11 @@ why an M7 pair is centred on every partition. The analysis therefore used:
      - its own run
      - 43.7 each
 
-The figures are those of partition run 7 (43.7 mW in all) and top run 12
-(231.1 mW with the partitions), and they rest on the memories' typical
-views, so they are estimates. Partition run 7 read 0.95% and top run 12
-1.28% on ``VDD`` and 1.26% on ``VSS``, so the top's share is not met yet
-(``signoff/pending``).
+The figures are those of partition run 7 (43.7 mW in all) and top run 14
+(231.2 mW with the partitions), and they rest on the memories' typical
+views, so they are estimates. Partition run 7 read 0.95%, top run 12 1.28%
+on ``VDD`` and 1.26% on ``VSS``, and top run 14 1.32% on ``VDD`` and 0.90%
+on ``VSS``, so the top's share is not met yet (``signoff/pending``).
 
 Scan
 ----
@@ -783,10 +783,9 @@ Results
 -------
 
 We ran the checks on the routed partition of run 7 and the routed top of
-run 12 (``runs/09_top_closure.rst``), with the netlists and extracted
-parasitics of each level's sign-off run, in the end-to-end ``make signoff``
-from a clean checkout. The fault runs were made earlier, on the placed
-databases.
+run 14 (``runs/10_top_closure.rst``), with the netlists and extracted
+parasitics of each level's sign-off run. They were run one by one, not in
+an end-to-end ``make signoff``. The fault runs were made earlier.
 
 .. list-table::
    :header-rows: 1
@@ -796,28 +795,28 @@ databases.
      - Figures
    * - Scan shift
      - pass
-     - 12 top chains (2,515 shift cycles) and 2 partition chains (2,150)
+     - 12 top chains and 2 partition chains
    * - Flat timing, func SS
-     - fail
-     - setup -8.2 ps at five drain endpoints, hold +15.2 ps
+     - pass
+     - setup +7.0 ps, hold +20.8 ps
    * - Flat timing, func FF
      - fail
-     - setup +174.4 ps, hold -19.4 ps at registers that capture inputs
+     - setup +158.2 ps, hold -11.6 ps at register file 2's write data
    * - Flat timing, shift SS
      - pass
-     - setup +79.8 ps, hold +35.7 ps
+     - setup +61.0 ps, hold +31.4 ps
    * - Flat timing, shift FF
-     - fail
-     - setup +374.4 ps, hold -8.5 ps
+     - pass
+     - setup +367.9 ps, hold +4.8 ps
    * - Targets
-     - fail
-     - cells as placed only
+     - pass
+     - every target, cells as placed within 5% of the corrected plan
    * - ECO reserves
      - pass
-     - compaction pick 158.6 ps, multiply stage 2 189.6 ps, against 140 ps
+     - compaction pick 154.7 ps, multiply stage 2 189.6 ps, against 140 ps
 
-The partitions' registers arrive within 28.2 ps of the top's mean arrival
-at SS and 17.9 ps at FF (limit 30 ps), so the top's tree meets the
+The partitions' registers arrive within 18.6 ps of the top's mean arrival
+at SS and 12.8 ps at FF (limit 30 ps), so the top's tree meets the
 partitions' insertion delay as the views give it.
 
 The targets as measured:
@@ -828,9 +827,9 @@ The targets as measured:
    * - Target
      - ``siu_lane``
      - ``siu_top``
-   * - Cells as placed (specification's estimate)
-     - 36,256 (27,000)
-     - 31,004 (18,000)
+   * - Cells as placed (plan, specification's estimate)
+     - 36,256 (36,300, 27,000)
+     - 32,081 (31,000, 18,000)
    * - Starting utilization
      - 51.4%
      -
@@ -842,7 +841,7 @@ The targets as measured:
      - 11.772 um, no cells
    * - SLVT share
      - 11.3%
-     - 4.1%
+     - 3.6%
    * - Top layer of signals, supply and pins
      - M6
      - M7

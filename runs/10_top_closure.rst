@@ -121,3 +121,103 @@ On run 14 the stage read::
    [INFO FLW-0973] ECO flavours: setup 7.0 ps (TNS 0.0), hold -8.6 ps (TNS -83.1).
    [INFO FLW-0976] ECO hold pass 0: 41 delay cells, 1 paths without room for one.
    [INFO FLW-0973] ECO delays: setup 7.0 ps (TNS 0.0), hold 1.3 ps (TNS 0.0).
+
+Detailed routing then stopped in its second pass on a pin that the stage
+had not touched::
+
+   [ERROR DRT-1231] Pin g_port\[1\].u_transport.iss_tag\[5\]$_DFF_P_/SI does not have access point
+
+The partition's revision stopped the same way (below). The stage now also
+takes out the wires of every net on a cell within 1 um of a changed cell,
+and on DRT-1231 widens that reach and routes again. On run 14 that took
+out 1,048 wires for 60 changed cells, and routing stopped on the same pin
+once more::
+
+   [WARNING FLW-0977] Detailed routing stopped (DRT-1231), 1316 more wires within 3.0 um taken out.
+
+The second try was stopped in its first pass, since it would have ended too
+late for sign-off in this session. The top's ECO therefore makes flavour
+swaps only (variant ``closure``, which ``make top-final`` builds). The pin
+keeps no access point with a delay cell beside it, so the next step is to
+keep new cells a site or more away from pins of old cells (placement
+padding on the new cells only) before any delay cell goes back into the
+top's ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow extraction
+     - Run 14 routed
+     - After flavour swaps
+   * - Setup at SS
+     - +7.0 ps
+     - +7.0 ps
+   * - Hold at FF
+     - -21.1 ps (TNS -491.6)
+     - -8.8 ps (TNS -116.7)
+   * - Cells swapped
+     -
+     - 178 (no cell added, moved or resized)
+
+The compaction pick keeps 154.7 ps (``make top-reserves``, limit 140 ps).
+
+Two faults of the stage showed only at sign-off. Incremental global routing
+takes a swapped cell's nets for changed and drops their wires, and the
+first swaps-only database had 352 open nets (``lvs`` and ``parasitics``
+failed). Without netlist edits the swaps now come before its snapshot. And
+the stage wrote its database after extraction, which drops the router's
+patches: sign-off's rule check then found 16,572 M2 minimum-area and 2,424
+corner-spacing markers. The database is now written first.
+
+Sign-off of top run 14
+----------------------
+
+``signoff run signoff/siu_top.toml -j 10 --record`` on the closure variant::
+
+   SIGNOFF OPEN siu_top (not signed off): 26 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 12
+     - Run 14
+   * - Setup at SS
+     - -8.2 ps (5 endpoints)
+     - +7.0 ps
+   * - Hold at FF
+     - -16.1 ps (47 endpoints)
+     - -11.6 ps (31 endpoints, register file 2 write data)
+   * - Clock-pin slew at TT
+     - 130.5 ps on 3 pins
+     - 85.6 ps on 1 pin (lane 3 ``res_pop``)
+   * - Port skew at SS
+     - 25.9 ps
+     - 63.7 ps on 17 port registers (``u_setup_buffer.s_ready``)
+   * - Static drop VDD / VSS
+     - 1.28% / 1.26%
+     - 1.32% / 0.90%
+   * - Routing, DRC, LVS
+     - pass
+     - pass (62,439 markers in 15 rules that stock blocks break, not judged)
+   * - Cells as placed
+     - 31,004
+     - 32,081
+
+The slew pins fell from three to one and VSS now passes, but the port
+registers of the setup interface are now clocked 64 to 73 ps after the
+mean arrival, which run 12 did not show. The static drop of VDD rose, with
+its peak in the channel between register files 2 and 3 (drop map
+``runs/siu_top_drop_VDD.png``). The sign-off command draws each register
+file at its own Liberty power plus the locked 2 mW, 7.85 mW a file, where
+the specification gives 2 mW per 1R1W macro (``signoff/pending``).
+
+What is open
+------------
+
+Hold at FF on the register file inputs, the setup interface's port skew and
+one clock pin, and the static drop at the register file row. Each next step
+needs a new run of the top from its tree: the memory inputs and port
+registers need the same margin before routing as the input registers
+(30 ps), new delay cells must keep a site from old pins so the ECO can route
+them, and the channel between the files needs supply straps of its own.

@@ -20,3 +20,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 10_top_closure,2026-12-25,siu_top,routed ECO trial,-11.3,-41.3,5.0,,0,,,a827793,variant eco12 on run 12 with a draft of the stage of 9a2a4ef: 347 HB4xp67 delay cells; fillers out first so legalization passed (no DPL-0033); 0 router markers after 54 min on 3 threads; flow extraction
 10_top_closure,2026-12-25,siu_top,route,7.0,0,-21.1,0,0,,,9a2a4ef,run 14 base: M7 5.328 um; 1731 port and 320 memory delay cells; flow extraction; hold misses at register files 2 and 0 and q_ready; drop VDD 1.32% VSS 0.90% (sign-off ir only)
 10_top_closure,2026-12-25,siu_top,routed ECO (failed),7.0,0,1.3,,,,,9a2a4ef,closure variant of run 14: 236 flavour swaps and 51 delay cells (estimate before routing); detailed route stopped on DRT-1231 in its second pass
+10_top_closure,2026-12-25,siu_top,sign-off,7.0,0,-11.6,0,0,5113,32081,d5f0763,run 14 closure variant (178 flavour swaps): SIGNOFF OPEN 26 pass; open slack (FF hold 31 endpoints) clocks (port skew 63.7 ps on 17 registers; slew 85.6 ps on 1 pin) ir (VDD 1.32%); pick 154.7 ps
+11_eco_revision,2026-12-25,siu_lane_eco,sign-off,-513.5,-13540.2,6.2,,2432,4849,,d5f0763,revised partition from partition run 7 (474-cell netlist edit; 496 cells changed): SIGNOFF FAIL 23 pass; failed routing drc lvs slack clocks goals; database written after extraction (router patches dropped)

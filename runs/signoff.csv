@@ -15,20 +15,38 @@ siu_lane,setup_slack_ns,0.016472
 siu_lane,synth_cells,31834
 siu_lane,timed_endpoints,15954
 siu_lane,wire_length_um,173982
+siu_lane_eco,bench_cycles,1097
+siu_lane_eco,bench_pixel_samples_per_kcycle,3000
+siu_lane_eco,bench_quad_latency_cycles,26
+siu_lane_eco,bench_samples_per_kcycle,4000
+siu_lane_eco,bench_sparse_samples_per_kcycle,1000
+siu_lane_eco,cell_area_um2,4848.84
+siu_lane_eco,core_area_um2,11818.7
+siu_lane_eco,die_area_um2,12311.9
+siu_lane_eco,eco_cells,496
+siu_lane_eco,excepted_endpoints,0
+siu_lane_eco,exceptions,2
+siu_lane_eco,hold_slack_ns,0.006226
+siu_lane_eco,period_ns,0.941
+siu_lane_eco,power_mw,44.012
+siu_lane_eco,setup_slack_ns,-0.513505
+siu_lane_eco,synth_cells,32166
+siu_lane_eco,timed_endpoints,16022
+siu_lane_eco,wire_length_um,184198
 siu_top,bench_cycles,1097
 siu_top,bench_quad_latency_cycles,26
 siu_top,bench_samples_per_kcycle,4000
 siu_top,bench_sparse_samples_per_kcycle,1000
-siu_top,cell_area_um2,5009.99
+siu_top,cell_area_um2,5112.78
 siu_top,core_area_um2,82889
 siu_top,die_area_um2,84214.1
 siu_top,excepted_endpoints,1070
 siu_top,exceptions,16
-siu_top,hold_slack_ns,-0.01611
+siu_top,hold_slack_ns,-0.011602
 siu_top,max_delays_ns,0.941
 siu_top,period_ns,0.941
-siu_top,power_mw,231.106
-siu_top,setup_slack_ns,-0.008235
+siu_top,power_mw,231.22
+siu_top,setup_slack_ns,0.007032
 siu_top,synth_cells,24389
 siu_top,timed_endpoints,32287
-siu_top,wire_length_um,363879
+siu_top,wire_length_um,371286
