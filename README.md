@@ -45,7 +45,10 @@ failing test, and the two ECOs go in as patches in `eco/`.
 
 Figures name the run that made them: partition run 7, top run 14 and the
 first build of the revised partition, each timed by the sign-off command on
-extracted parasitics unless marked. Paths through the register files and
+extracted parasitics unless marked. Top run 14 is the flow of commit
+9a2a4ef up to routing and the routed ECO stage of commit 8a9e3d8; it was
+built stage by stage in one work folder, and no clean-checkout `make
+signoff` has rebuilt it yet. Paths through the register files and
 the IR figures rest on typical-only or specified macro models, so they are
 estimates. Bench figures come from `signoff run --only bench`.
 
