@@ -61,7 +61,7 @@ index 44ebd9e..8e6aa70 100644
  Accuracy
  ~~~~~~~~
 diff --git a/rtl/siu_fp_mult.sv b/rtl/siu_fp_mult.sv
-index 5e19b36..40fc10c 100644
+index 5e19b36..0abc805 100644
 --- a/rtl/siu_fp_mult.sv
 +++ b/rtl/siu_fp_mult.sv
 @@ -1,6 +1,7 @@
@@ -73,34 +73,68 @@ index 5e19b36..40fc10c 100644
    input  logic [31:0] operand_a,      // Booth recoded
    input  logic [31:0] operand_b,
    output logic [31:0] product
-@@ -73,12 +74,11 @@ module siu_fp_mult (
+@@ -55,11 +56,34 @@ module siu_fp_mult (
+     .carry        (partial_carry)
+   );
  
-   // The adder is split at bit 24. The upper half is formed for both values of the low
-   // half's carry, and stage 3 selects one with the registered carry, so that the long
--  // carry path ends here. All 48 product bits are formed, so a rounding mode can reuse them.
-+  // carry path ends here.
-   logic [24:0] low_sum;             // carry out and product bits 23:0
++  // Product bits 21:0 are all clear exactly when the trailing zeros of the two
++  // significands add up to 22 or more, so the sticky bit is taken from the
++  // operands here and registered as one bit.
++  logic [22:0] clear_a;         // bit k: significand bits k-1:0 of a clear
++  logic [22:0] clear_b;
++  logic [22:0] clear_both;
++  logic        sticky_low;
++
++  assign clear_a[0] = 1'b1;
++  assign clear_b[0] = 1'b1;
++
++  for (genvar bit_index = 1; bit_index < 23; bit_index++) begin : g_clear
++    assign clear_a[bit_index] = operand_a[bit_index - 1:0] == '0;
++    assign clear_b[bit_index] = operand_b[bit_index - 1:0] == '0;
++  end
++
++  for (genvar bit_index = 0; bit_index < 23; bit_index++) begin : g_pair
++    assign clear_both[bit_index] = clear_a[bit_index] && clear_b[22 - bit_index];
++  end
++
++  assign sticky_low = clear_both == '0;
++
+   logic [47:0] partial_sum_s1;
+   logic [47:0] partial_carry_s1;
+   logic        sign_s1;
+   logic [1:0]  kind_s1;
+   logic [9:0]  exponent_s1;     // e(a) + e(b) - 127, two's complement
++  logic        sticky_s1;       // OR of product bits 21:0
+ 
+   always_ff @(posedge stage_clk[0]) begin
+     partial_sum_s1 <= partial_sum;
+@@ -67,6 +91,7 @@ module siu_fp_mult (
+     sign_s1 <= operand_a[31] ^ operand_b[31];
+     kind_s1 <= kind;
+     exponent_s1 <= {2'd0, exponent_a} + {2'd0, exponent_b} - 10'd127;
++    sticky_s1 <= sticky_low;
+   end
+ 
+   // STAGE 2 FINAL ADDER
+@@ -78,7 +103,7 @@ module siu_fp_mult (
    logic [23:0] upper_sum;
    logic [24:0] upper_sum_wide;      // bit 0 only holds the carry in
    logic [23:0] upper_sum_carry;
 -  logic [22:0] unused_product_low;
++  logic [21:0] unused_product_low;
    logic        unused_carry_bit;
  
    // The low half keeps its prefix tree through mapping. Mapped freely it was
-@@ -110,7 +110,11 @@ module siu_fp_mult (
+@@ -110,7 +135,7 @@ module siu_fp_mult (
    );
  
    assign {upper_sum_carry, unused_carry_bit} = upper_sum_wide;
 -  assign unused_product_low = low_sum[22:0];
-+
-+  // The sticky OR of product bits 21:0 is taken here, so only one bit of it is registered.
-+  logic sticky_low;
-+
-+  assign sticky_low = |low_sum[21:0];
++  assign unused_product_low = low_sum[21:0];
  
    logic [9:0] exponent_high;
  
-@@ -119,7 +123,8 @@ module siu_fp_mult (
+@@ -119,7 +144,8 @@ module siu_fp_mult (
    logic [23:0] upper_sum_s2;        // product bits 47:24 without the low carry
    logic [23:0] upper_sum_carry_s2;  // product bits 47:24 with the low carry
    logic        low_carry_s2;
@@ -110,17 +144,17 @@ index 5e19b36..40fc10c 100644
    logic        sign_s2;
    logic [1:0]  kind_s2;
    logic [7:0]  exponent_low_s2;
-@@ -133,7 +138,8 @@ module siu_fp_mult (
+@@ -133,7 +159,8 @@ module siu_fp_mult (
      upper_sum_s2 <= upper_sum;
      upper_sum_carry_s2 <= upper_sum_carry;
      low_carry_s2 <= low_sum[24];
 -    low_top_s2 <= low_sum[23];
 +    low_top_s2 <= low_sum[23:22];
-+    sticky_s2 <= sticky_low;
++    sticky_s2 <= sticky_s1;
      sign_s2 <= sign_s1;
      kind_s2 <= kind_s1;
      exponent_low_s2 <= exponent_s1[7:0];
-@@ -144,10 +150,17 @@ module siu_fp_mult (
+@@ -144,10 +171,17 @@ module siu_fp_mult (
      overflow_high_s2 <= !exponent_high[9] && exponent_high >= 10'd255;
    end
  
@@ -140,7 +174,7 @@ index 5e19b36..40fc10c 100644
    logic [22:0] mantissa;
    logic [7:0] exponent;
    logic underflow;
-@@ -156,11 +169,27 @@ module siu_fp_mult (
+@@ -156,11 +190,27 @@ module siu_fp_mult (
  
    assign product_high = {low_carry_s2 ? upper_sum_carry_s2 : upper_sum_s2, low_top_s2};
  

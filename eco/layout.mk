@@ -37,6 +37,7 @@ lane-eco-synth:
 # rounding remaps the whole of stage 3 and the edit copies it. The edited
 # database is still proved against the revision's own synthesis.
 LANE_ECO_GUIDE := $(WORK)/eco_guide/siu_lane
+ECO2_GUIDE     ?= flow/siu_lane/eco2_fp_mult.sv
 
 .PHONY: lane-eco-guide-source lane-eco-guide
 
@@ -44,7 +45,7 @@ lane-eco-guide-source:
 	rm -rf $(LANE_ECO_GUIDE)
 	mkdir -p $(LANE_ECO_GUIDE)
 	cp -r $(ECO_SOURCE)/rtl $(LANE_ECO_GUIDE)/rtl
-	cp flow/siu_lane/eco2_fp_mult.sv $(LANE_ECO_GUIDE)/rtl/siu_fp_mult.sv
+	cp $(ECO2_GUIDE) $(LANE_ECO_GUIDE)/rtl/siu_fp_mult.sv
 
 # The truncated result is a module of its own through mapping, so that the
 # rounding logic cannot be folded into it, and the netlist is flattened after.
@@ -60,7 +61,45 @@ lane-eco-guide: lane-eco-guide-source
 	  read_verilog $(LANE_GUIDE_RESULTS)/1_2_yosys.v; hierarchy -top siu_lane; setattr -mod -unset keep_hierarchy; flatten; \
 	  write_verilog -noattr $(LANE_GUIDE_RESULTS)/guide.v"
 
-lane-eco-netlist: lane-eco-synth lane-eco-guide
+# The guide's multiplier is proved equal to the patched one before it is
+# used, register for register, with the Liberty functions of the cells that
+# it instantiates. Internal wires of the same name but another meaning are
+# kept out of the matching.
+GUIDE_PROOF := $(LANE_ECO_GUIDE)/proof
+GUIDE_CELLS := $(foreach group,AO SIMPLE INVBUF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz))
+MULT_SOURCES = siu_booth_mult.sv siu_prefix_adder.sv siu_compressor_4to2.sv
+
+.PHONY: lane-eco-guide-proof
+
+lane-eco-guide-proof:
+	rm -rf $(GUIDE_PROOF)
+	mkdir -p $(GUIDE_PROOF)
+	for lib in $(GUIDE_CELLS); do zcat $$lib > $(GUIDE_PROOF)/$$(basename $$lib .gz); done
+	printf '%s\n' ones_low underflow overflow carry > $(GUIDE_PROOF)/blacklist
+	yosys -q -l $(GUIDE_PROOF)/proof.log -p "\
+	  read_slang --top siu_fp_mult $(ECO_SOURCE)/rtl/siu_fp_mult.sv $(addprefix $(ECO_SOURCE)/rtl/,$(MULT_SOURCES)); \
+	  hierarchy -top siu_fp_mult; proc; flatten; opt_clean; rename siu_fp_mult gold; design -stash gold; \
+	  $(foreach lib,$(GUIDE_CELLS),read_liberty -ignore_miss_func $(GUIDE_PROOF)/$(notdir $(lib:.gz=));) \
+	  read_slang --top siu_fp_mult $(ECO2_GUIDE) $(addprefix $(ECO_SOURCE)/rtl/,$(MULT_SOURCES)); \
+	  hierarchy -top siu_fp_mult; proc; flatten; opt_clean; rename siu_fp_mult gate; design -stash gate; \
+	  design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
+	  equiv_make -blacklist $(GUIDE_PROOF)/blacklist gold gate equiv; hierarchy -top equiv; \
+	  equiv_simple -seq 1; equiv_induct; equiv_status -assert"
+	@echo "lane-eco-guide-proof: the guide's multiplier equals the patched one"
+
+# The proof on a guide whose increment reads the wrong bit must fail.
+.PHONY: lane-eco-guide-proof-fault
+
+lane-eco-guide-proof-fault:
+	mkdir -p $(BUILD)/eco_fault
+	sed 's/u_flip_2 (.A(group_flip\[group\]), .B(truncated\[BASE\]), .C(truncated\[BASE + 1\])/u_flip_2 (.A(group_flip[group]), .B(truncated[BASE]), .C(truncated[BASE + 2])/' $(ECO2_GUIDE) \
+	  > $(BUILD)/eco_fault/eco2_fp_mult.sv
+	! cmp -s $(ECO2_GUIDE) $(BUILD)/eco_fault/eco2_fp_mult.sv
+	! $(MAKE) --no-print-directory lane-eco-guide-proof ECO2_GUIDE=$(BUILD)/eco_fault/eco2_fp_mult.sv \
+	  GUIDE_PROOF=$(BUILD)/eco_fault/proof
+	@echo "lane-eco-guide-proof-fault: the wrong increment is caught"
+
+lane-eco-netlist: lane-eco-synth lane-eco-guide lane-eco-guide-proof
 	$(LANE) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
 	  SIU_ECO_START=$(BUILD)/siu_lane/final.odb SIU_ECO_BASE_NETLIST=$(BUILD)/siu_lane/synth.v \
 	  SIU_ECO_NETLIST=$(LANE_GUIDE_RESULTS)/guide.v SIU_ECO_OUT=$(LANE_ECO_RESULTS)/eco_netlist.odb \

@@ -1346,7 +1346,7 @@ class Editor:
                 master = self.layout.masters.get(instance)
                 if (kind != "logic" or instance in self.live or master is None
                         or not self.library.known(master) or self.library.unary(master) == "buffer"
-                        or not self.library.inputs[master]):
+                        or not self.library.inputs[master] or self.on_clock(instance)):
                     continue
                 function = self.library.function_key(master)
                 if function == self.library.function_key(self.base.netlist.cells[instance][0]):
@@ -1372,6 +1372,12 @@ class Editor:
         self.paired_base[best] = cell_type
         return best
 
+    # The tree's dummy loads (clkload) drive nothing and read as dead logic,
+    # but they belong to the frozen clock tree. In the first ECO 2 edit 58 of
+    # them were taken as spare inverters.
+    def on_clock(self, instance):
+        return any(net in self.layout.clock_nets for net in self.layout.pins.get(instance, {}).values())
+
     def needs_cell(self, net):
         return self.match(net) is None
 
@@ -1391,7 +1397,8 @@ class Editor:
         if self.base.kind[base_instance] != "logic" or base_instance in self.live:
             return
         master = self.layout.masters.get(base_instance)
-        if master is None or base_instance in self.removed or not self.library.known(master):
+        if (master is None or base_instance in self.removed or not self.library.known(master)
+                or self.on_clock(base_instance)):
             return
         function = self.library.function_key(self.revised.netlist.cells[revised_instance][0])
         if function != self.library.function_key(self.base.netlist.cells[base_instance][0]):
@@ -1501,13 +1508,37 @@ class Editor:
                     stack.append(self.single_output(load))
         return None
 
+    # A new register that captures an input port joins the leaf of the
+    # nearest register that captures one too, since port registers are held
+    # to the port skew limit. The new ECO 2 mode flop joined the leaf of a
+    # register in its cone and stood 92 ps before the mean arrival.
+    def revised_port_fed(self, net):
+        for _ in range(64):
+            source = self.revised.driver.get(net)
+            if source is None:
+                return False
+            if source[0] == "$port":
+                return True
+            if self.library.unary(self.revised.netlist.cells[source[0]][0]) != "buffer":
+                return False
+            net = self.revised.inputs(source[0])[0][1]
+        return False
+
+    def layout_port_fed(self, instance):
+        net = self.root(self.layout.pins[instance].get("D"))
+        return bool(net and self.layout.net_ports.get(net))
+
     def join_clock_and_chain(self, created):
         neighbours = self.base_registers_on(self.register_clock[created])
         if not neighbours:
             raise SystemExit("eco_cones: no register shares the clock of %s" % created)
         x, y = self.location[created]
         neighbours.sort(key=lambda name: abs(self.layout.centre(name)[0] - x) + abs(self.layout.centre(name)[1] - y))
-        self.connect(created, "CLK", self.layout.pins[neighbours[0]]["CLK"])
+        revised = next(name for name, instance in self.created_register.items() if instance == created)
+        leaf_neighbours = neighbours
+        if self.revised_port_fed(self.revised.netlist.cells[revised][1].get("D")):
+            leaf_neighbours = [name for name in neighbours if self.layout_port_fed(name)] or neighbours
+        self.connect(created, "CLK", self.layout.pins[leaf_neighbours[0]]["CLK"])
         if not self.args.scan:
             return
         for neighbour in neighbours[:64]:
@@ -1731,6 +1762,11 @@ class Patch:
             raise SystemExit("eco_cones: patch mapping failed, see %s.log" % stem)
         mapped = Netlist(stem + ".mapped.v")
         print("eco_cones: patch of %d revised cells mapped again to %d" % (self.wires, len(mapped.cells)))
+        # A script that leaves the network unmapped gives $lut cells, and the
+        # patch would then drop its logic.
+        unmapped = sorted({cell_type for cell_type, _ in mapped.cells.values() if not self.editor.library.known(cell_type)})
+        if unmapped or not mapped.cells:
+            raise SystemExit("eco_cones: the patch is not mapped to library cells (%s)" % (", ".join(unmapped) or "no cells"))
         if len(mapped.cells) >= self.wires:
             return None
         return self.apply(mapped)

@@ -48,10 +48,6 @@ global_route -start_incremental
 foreach edits $edit_files {
   source $edits
 }
-if {"flavour" in $repairs && [llength $edit_files]} {
-  ::siu::swap_flavours $hold_margin $setup_margin 8
-  ::siu::eco_report flavours
-}
 
 # DELAY CELLS
 if {"hold" in $repairs} {
@@ -88,6 +84,18 @@ foreach net [concat $changed $neighbours] {
 }
 utl::info FLW 972 "ECO: [llength $cells] cells changed, [llength $changed] nets on them and [llength $neighbours] on their neighbours, $rerouted wires taken out."
 global_route -end_incremental
+
+# FLAVOUR SWAPS AFTER THE EDITS
+# With netlist edits the swaps wait for the new cells' places and global
+# routes. Taken before legalization, on unplaced cells at the centres of
+# their connections, they read -912 ps where the edit alone read -200 ps and
+# went to the wrong cells (first build of the revised partition). The swapped
+# cells keep their wires, since incremental global routing has ended.
+if {"flavour" in $repairs && [llength $edit_files]} {
+  estimate_parasitics -global_routing
+  ::siu::swap_flavours $hold_margin $setup_margin 8
+  ::siu::eco_report flavours
+}
 
 # DETAILED ROUTING
 # A pin without an access point (DRT-1231) stops the router. The wires of
