@@ -48,3 +48,21 @@ eco-bench-fault:
 	grep "BENCH PASS" $(ECO_FAULT)_round/signoff_bench/bench/run.test=workload,*.log
 	sed -n '/INFO rounding cases/,$$p' $(ECO_FAULT)_round/signoff_bench/bench/run.test=special,seed=9,*.log | grep -m3 "ERROR"
 	@echo "eco-bench-fault: both faults caught"
+
+# The ECO 2 sticky bit is taken from the operands' trailing zeros, in place
+# of the OR of product bits 21:0. The identity is proved for every pair of
+# significands, and the proof must fail with the comparison reversed.
+.PHONY: eco-sticky-proof eco-sticky-proof-fault
+
+STICKY_CHECK ?= eco/sticky_check.sv
+
+eco-sticky-proof:
+	yosys -q -p "read_slang --top sticky_check $(STICKY_CHECK); prep -top sticky_check; sat -prove same 1 -verify"
+	@echo "eco-sticky-proof: the trailing-zero sticky equals the product's"
+
+eco-sticky-proof-fault:
+	mkdir -p $(ECO_DIR)/fault
+	sed "s/(clear_both == '0)/(clear_both != '0)/" $(STICKY_CHECK) > $(ECO_DIR)/fault/sticky_check.sv
+	! cmp -s $(STICKY_CHECK) $(ECO_DIR)/fault/sticky_check.sv
+	! $(MAKE) --no-print-directory eco-sticky-proof STICKY_CHECK=$(ECO_DIR)/fault/sticky_check.sv
+	@echo "eco-sticky-proof-fault: the reversed sticky is caught"

@@ -45,6 +45,11 @@ step top_mutants signoff_step build/ci/top_mutants.log signoff/siu_top.toml --on
 step top_coverage signoff_step build/ci/top_coverage.log signoff/siu_top.toml --only coverage --out build/signoff/ci_top_coverage
 step lane_coverage signoff_step build/ci/lane_coverage.log signoff/siu_lane.toml --only coverage --out build/signoff/ci_lane_coverage
 
+# ECO REVISION
+# The rounding ECO's sticky identity, and its matching guide against the patched RTL.
+step eco_sticky_proof make eco-sticky-proof
+step eco_guide_proof make eco-source lane-eco-guide-proof
+
 # FLOW
 step lane_place make ci-flow
 step lane_early signoff_step build/ci/lane_early.log signoff/siu_lane.toml --early build/siu_lane/placed.odb --out build/signoff/ci_lane_early

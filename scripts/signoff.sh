@@ -66,6 +66,7 @@ item signoff-siu_top_eco "^SIGNOFF " signoff_level siu_top_eco
 item scan-shift "^scan-shift: " make --no-print-directory scan-shift
 item xcheck "^xcheck: " make --no-print-directory xcheck
 item internal-checks "^internal-checks: " make --no-print-directory internal-checks
+item eco-sticky-proof "^eco-sticky-proof: " make --no-print-directory eco-sticky-proof
 item flat-timing "^flat timing: " make --no-print-directory flat-timing
 item targets "^targets: " make --no-print-directory targets
 item eco-reserves-lane "" make --no-print-directory lane-reserves
