@@ -387,8 +387,10 @@ read -16.1 ps at FF on six of its pins (top run 10).
 The port registers are clocked up to 70 ps after the mean arrival that the
 input delays count from, and their hold read 26 ps worse at FF on the routed
 top than on the tree's placement estimate (top run 12). The delay cells at
-input ports therefore aim at 30 ps of hold, against 10 ps for the memory
-inputs and the stock repair. The routed ECO takes what is left.
+input ports therefore aim at 30 ps of hold, against 10 ps for the stock
+repair. The register files' write pins lost about as much in top run 14
+(-21.1 ps routed from a 10 ps margin, at file 2's write data) and aim at
+30 ps as well since top run 15. The routed ECO takes what is left.
 
 Leaf balance at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,8 +399,8 @@ At the top nearly every register sits behind one of 60 clock gates, and the
 tree builder balances the gates' inputs on a tree of their own without the
 subtrees below them. The top's registers arrived from 310 to 406 ps at SS,
 and hold repair after the tree met over 3,400 failing endpoints.
-``::siu::balance_leaves`` (``flow/lib/clock.tcl``) runs after the tree and
-before the partitions' pins and the memories are joined:
+``::siu::balance_leaves`` (``flow/lib/clock.tcl``) runs after the tree, once
+the memories are joined and before the partitions' pins are:
 
 * The target is the 95th percentile of the leaf means. Leaves more than
   20 ps earlier take delay buffers in front of their driving buffer or gate.
@@ -427,9 +429,33 @@ a clock's gates share its root but stand a gated subtree earlier. The first
 version of the step took any leaf of the same root, and registers moved
 onto gate leaves.
 
+A register with no leaf of its tree within the 40 um gets repeaters
+(``BUFx4``) on the way from its leaf, one every 40 um or less. In top run 14
+a lone return FIFO register 78 um from its leaf read 86 ps of slew at TT.
+The leaf balance delays such a repeater with its leaf's registers, and does
+not move the leaf's registers behind a buffer of their own for it.
+
 The register files join the nearest leaf of their clock's register tree in
 the same way. Left to pick any leaf of the root, four files joined a gate
 leaf in a first try of top run 14 and missed setup by 170 ps after the tree.
+The files near one leaf share a feed buffer (``BUFx12``) beside that leaf,
+on its input net, and each file has a ``BUFx12`` of its own at its clock
+pins. In top run 14 the files' own buffers hung straight on that input net,
+whose wire then reached 40 um further west. The leaves at its far end read
+257 ps of slew at their inputs, and 17 setup port registers on them were
+clocked 64 ps after the mean arrival, against the specification's 47 ps. The
+memories are joined before the leaf balance, so that the balance sees their
+load, while the partitions' pins stay off the tree until their own feeds are
+built. Hung on leaves in between, they had made the balance move four
+leaves' registers behind buffers of their own, 47 ps later.
+
+A memory's clock buffer draws more current than any other cell of the
+strip (53 uA), and in top run 14 one stood 4.7 um along the rails from the
+nearest M5 strap, at the end of a short rail between two files: sign-off
+read 9.25 mV there. Each such buffer now stands centred on the nearest VDD
+strap of M5 over a row (``::siu::nearest_strap``), and the second buffer of
+a mirrored pair four rows higher, so that the two do not share one rail and
+its vias.
 Registers that serve several partitions, such as the merged ``grd_valid``
 flop of the gradient writes, are not moved under a partition's pins, since
 one moved under lane 3 drove 300 um to lane 0.

@@ -18,15 +18,20 @@ proc ::siu::detach_clock_pins {master_pins} {
 }
 
 # Each detached pin joins the leaf buffer of its old clock nearest to it.
-# Where the block names a memory clock buffer, a memory instead gets a buffer
-# of its own on the leaf buffer's input net, midway between the two, so that
-# it arrives with the leaf's registers. Hung on the leaf itself, the top's
+# Where the block names a memory clock buffer, the memories near one leaf
+# instead share a feed buffer beside that leaf, on the leaf buffer's input
+# net, and each memory has a buffer of its own at its clock pins, so that it
+# arrives with the leaf's registers. Hung on the leaf itself, the top's
 # register files arrived 270 ps after the leaf buffer, which also drives the
-# leaf's flops, and missed hold by 213 ps.
+# leaf's flops, and missed hold by 213 ps. With their own buffers hung
+# straight on the leaf's input net (top run 14), that net's wire reached
+# 40 um further west and its far leaves read 257 ps of slew at their inputs,
+# which clocked the setup port registers 64 ps late.
 proc ::siu::attach_clock_pins {} {
   if {![info exists ::siu::detached]} { return }
   set block [ord::get_db_block]
-  set shared {}
+  set memory_pins {}
+  set memory_leaf {}
   foreach entry $::siu::detached {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -49,13 +54,16 @@ proc ::siu::attach_clock_pins {} {
         set best_distance $distance
       }
     }
+    # The partitions' clk pins stay off until their own feeds are built
+    # (::siu::balance_partitions). Hung on leaves meanwhile, they made the
+    # leaf balance move those leaves' registers behind buffers of their own.
     set name [[$iterm getInst] getName]
-    set partition [expr {[info exists ::siu::lane_instances] && $name in $::siu::lane_instances}]
+    if {[info exists ::siu::lane_instances] && $name in $::siu::lane_instances} { continue }
     if {$best eq ""} {
       $iterm connect [$block findNet $root_name]
-    } elseif {[info exists ::siu::memory_clock_buffer] && !$partition} {
-      $iterm connect [[$best findITerm A] getNet]
-      dict lappend shared $name [list $iterm $best]
+    } elseif {[info exists ::siu::memory_clock_buffer]} {
+      dict lappend memory_pins $name $iterm
+      dict set memory_leaf $name [$best getName]
       continue
     } else {
       $iterm connect [[$best findITerm Y] getNet]
@@ -63,22 +71,77 @@ proc ::siu::attach_clock_pins {} {
     utl::info FLW 931 "$name/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]."
   }
 
-  # Own buffers of the memories
-  if {![dict size $shared]} { return }
-  estimate_parasitics -placement
+  # Feed buffers and own buffers of the memories
   set units [$block getDbUnitsPerMicron]
-  dict for {name entries} $shared {
-    lassign [lindex $entries 0] iterm leaf
-    set pins {}
-    foreach entry $entries { lappend pins [get_pins $name/[[[lindex $entry 0] getMTerm] getName]] }
-    lassign [$iterm getAvgXY] found pin_x pin_y
+  foreach leaf_name [lsort -unique [dict values $memory_leaf]] {
+    set leaf [$block findInst $leaf_name]
     lassign [$leaf getLocation] leaf_x leaf_y
-    set location [list [expr {($pin_x + $leaf_x) / 2.0 / $units}] [expr {($pin_y + $leaf_y) / 2.0 / $units}]]
-    regsub -all {[^A-Za-z0-9]+} $name _ label
-    insert_buffer -buffer_cell $::siu::memory_clock_buffer -net [[$iterm getNet] getName] -load_pins $pins \
-      -location $location -buffer_name clkmem_$label -net_name clkmem_${label}_net
-    utl::info FLW 931 "$name on its own buffer from the input of [$leaf getName]."
+    set half [expr {[[[ord::get_db] findMaster $::siu::memory_clock_buffer] getWidth] / 2}]
+    set x [expr {[::siu::nearest_strap VDD M5 $leaf_x $leaf_y] - $half}]
+    set location [list [expr {double($x) / $units}] [expr {double($leaf_y) / $units}]]
+    set feed [::siu::clock_buffer $::siu::memory_clock_buffer $location {} clkmem_feed_$leaf_name \
+      [[$leaf findITerm A] getNet]]
+    set taken {}
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set feed_net [[$feed findITerm Y] getNet]
+    dict for {name pins} $memory_pins {
+      if {[dict get $memory_leaf $name] ne $leaf_name} { continue }
+      lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+      regsub -all {[^A-Za-z0-9]+} $name _ label
+      # A memory's buffer draws more current than any other cell of the strip
+      # and stood 4.7 um along the rails from the nearest strap in top run 14
+      # (9.25 mV), so it stands on the nearest power strap. The buffers of a
+      # mirrored pair would share one rail and its vias there, so the second
+      # stands four rows higher.
+      set x [expr {[::siu::nearest_strap VDD M5 $pin_x $pin_y] - $half}]
+      set y $pin_y
+      foreach other $taken {
+        lassign $other other_x other_y
+        if {$other_x == $x && abs($other_y - $y) < 4 * $row_height} { set y [expr {$other_y + 4 * $row_height}] }
+      }
+      lappend taken [list $x $y]
+      set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      ::siu::clock_buffer $::siu::memory_clock_buffer $location $pins clkmem_$label $feed_net
+      utl::info FLW 931 "$name on its own buffer, fed beside $leaf_name."
+    }
   }
+  estimate_parasitics -placement
+}
+
+# The x in database units of the centre of the strap of the net on the layer
+# nearest to the point, among the straps that pass it over a row, where a
+# cell can stand.
+proc ::siu::nearest_strap {net_name layer x y} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] - [$box dy] && $y <= [$box yMax] + [$box dy]} {
+      lappend rows [list [$box xMin] [$box xMax]]
+    }
+  }
+  set best $x
+  set best_distance -1
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} { continue }
+      if {$y < [$box yMin] || $y > [$box yMax]} { continue }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set over 0
+      foreach row $rows {
+        lassign $row left right
+        if {$centre > $left + 500 && $centre < $right - 500} { set over 1 }
+      }
+      if {!$over} { continue }
+      set distance [expr {abs($centre - $x)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $centre
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
 }
 
 # The tree that the builder made a leaf buffer for, from its name
@@ -109,6 +172,7 @@ proc ::siu::rehome_far_sinks {reach} {
   }
 
   set moved 0
+  set repeaters 0
   foreach leaf $leaves {
     lassign $leaf inst net tree leaf_x leaf_y
     foreach iterm [$net getITerms] {
@@ -121,6 +185,8 @@ proc ::siu::rehome_far_sinks {reach} {
       set distance [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
       if {$distance <= $reach * $units} { continue }
       set best ""
+      set from_x $leaf_x
+      set from_y $leaf_y
       foreach other $leaves {
         lassign $other other_inst other_net other_tree x y
         if {$other_tree ne $tree} { continue }
@@ -128,17 +194,39 @@ proc ::siu::rehome_far_sinks {reach} {
         if {$other_distance < $distance} {
           set best $other_net
           set distance $other_distance
+          set from_x $x
+          set from_y $y
         }
       }
-      if {$best eq ""} { continue }
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-      utl::info FLW 938 [format "%s moves to %s, %.1f um from its buffer." [$sink getName] [$best getName] \
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        utl::info FLW 938 [format "%s moves to %s, %.1f um from its buffer." [$sink getName] [$best getName] \
+          [expr {double($distance) / $units}]]
+      }
+
+      # Repeaters
+      # A register with no leaf of its tree within the reach gets repeaters
+      # on the way from its leaf, one every reach or less. In top run 14 a
+      # lone return FIFO register 78 um from its leaf read 86 ps of slew at
+      # TT against 60.
+      if {$distance <= $reach * $units || ![info exists ::siu::leaf_repeater_cell]} { continue }
+      set count [expr {int(ceil(double($distance) / ($reach * $units))) - 1}]
+      set load $iterm
+      for {set index $count} {$index >= 1} {incr index -1} {
+        set x [expr {($from_x + ($pin_x - $from_x) * $index / ($count + 1.0)) / $units}]
+        set y [expr {($from_y + ($pin_y - $from_y) * $index / ($count + 1.0)) / $units}]
+        set repeater [::siu::clock_buffer $::siu::leaf_repeater_cell [list $x $y] [list $load] \
+          clkleaf_repeat_$repeaters]
+        set load [$repeater findITerm A]
+        incr repeaters
+      }
+      utl::info FLW 936 [format "%s takes %d repeaters over %.1f um from its leaf." [$sink getName] $count \
         [expr {double($distance) / $units}]]
     }
   }
-  utl::info FLW 939 "$moved registers moved to a nearer leaf."
+  utl::info FLW 939 "$moved registers moved to a nearer leaf, $repeaters repeaters."
 }
 
 # LEAF BALANCE
@@ -149,10 +237,10 @@ proc ::siu::rehome_far_sinks {reach} {
 # flat names of the tree's cells carry escaped brackets that get_pins reads
 # as patterns.
 
-proc ::siu::clock_buffer {cell location loads name} {
+proc ::siu::clock_buffer {cell location loads name {net ""}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set net [[lindex $loads 0] getNet]
+  if {$net eq ""} { set net [[lindex $loads 0] getNet] }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $buffer setLocation [expr {round([lindex $location 0] * $units)}] [expr {round([lindex $location 1] * $units)}]
   $buffer setPlacementStatus PLACED
@@ -188,7 +276,8 @@ proc ::siu::balance_leaves {clock corner window delay_cells split_cell} {
 
   # The registers of a net that also drives further tree cells move to a
   # buffer of their own, so that a delay there does not move the leaves below.
-  # The tree builder's dummy loads (clkload) drive nothing and stay.
+  # The tree builder's dummy loads (clkload) drive nothing and stay, and a
+  # repeater to a far register is delayed with the leaf's registers.
   set split 0
   dict for {net iterms} $leaves {
     set registers [lmap iterm $iterms { [$iterm getInst] getName }]
@@ -196,6 +285,7 @@ proc ::siu::balance_leaves {clock corner window delay_cells split_cell} {
     foreach iterm [[$block findNet $net] getITerms] {
       set name [[$iterm getInst] getName]
       if {[$iterm getIoType] ne "INPUT" || $name in $registers || [string match clkload* $name]} { continue }
+      if {[string match clkleaf_repeat_* $name]} { continue }
       incr tree_loads
     }
     if {!$tree_loads} { continue }

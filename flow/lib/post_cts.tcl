@@ -16,6 +16,12 @@ if {[info exists ::siu::leaf_reach]} {
   estimate_parasitics -placement
 }
 
+# MEMORY CLOCK PINS
+# The memories join before the leaves are balanced, so that the balance sees
+# the load that they add to the tree.
+::siu::attach_clock_pins
+estimate_parasitics -placement
+
 # LEAF BALANCE
 if {[info exists ::siu::leaf_window]} {
   foreach clock [all_clocks] {
@@ -23,10 +29,6 @@ if {[info exists ::siu::leaf_window]} {
       $::siu::leaf_split_cell
   }
 }
-
-# MEMORY CLOCK PINS
-::siu::attach_clock_pins
-estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
 # Balanced at the slow corner against the partition's slow view.
@@ -43,7 +45,7 @@ if {[info exists ::siu::port_hold_cell]} {
     set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ $::siu::hold_memories"] -filter "direction == input"]
     lappend selectors [list -to $inputs]
   }
-  set margins [list $::siu::port_hold_margin $::env(HOLD_SLACK_MARGIN)]
+  set margins [list $::siu::port_hold_margin $::siu::memory_hold_margin]
   foreach selector $selectors margin $margins {
     ::siu::delay_hold_endpoints $selector $::siu::port_hold_cell $margin $::env(SETUP_SLACK_MARGIN) 8
   }

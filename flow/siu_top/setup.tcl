@@ -23,6 +23,7 @@ set ::siu::leaf_window       20.0   ;# ps below the latest registers that a leaf
 set ::siu::leaf_reach        40.0   ;# um from a register to its leaf buffer before it moves
 set ::siu::leaf_delay_cells  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set ::siu::leaf_split_cell   BUFx4_ASAP7_75t_L
+set ::siu::leaf_repeater_cell BUFx4_ASAP7_75t_L
 set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
 
 # PORT AND MEMORY HOLD
@@ -32,8 +33,11 @@ set ::siu::memory_clock_buffer BUFx12_ASAP7_75t_L
 set ::siu::port_hold_cell HB4xp67_ASAP7_75t_R
 # Registers that capture inputs read 26 ps less hold at FF on the routed top
 # than on the tree's placement estimate (top run 12: -16.1 ps at sign-off),
-# so they are delayed to 30 ps here. The routed ECO takes what is left.
-set ::siu::port_hold_margin 30.0
+# so they are delayed to 30 ps here. The register files' write pins lost as
+# much in top run 14 (-21.1 ps routed from a 10 ps margin) and take the same.
+# The routed ECO takes what is left.
+set ::siu::port_hold_margin   30.0
+set ::siu::memory_hold_margin 30.0
 set ::siu::hold_memories  fakeregfile_64x64
 
 # REGISTER FILE ROW
