@@ -320,12 +320,21 @@ include eco/layout.mk
 # reported, streamed and given its views, one corner a session.
 LANE_ECO = $(LANE) FLOW_VARIANT=eco
 
-.PHONY: lane-eco-route lane-eco-final
+.PHONY: lane-eco-route lane-eco-swaps lane-eco-final
 
+# A second pass swaps flavours on the routed edit's own extraction, where
+# the first pass had only global routes for the new nets (ECO 2 read
+# -51.7 ps after the first pass, on the rounding increment).
 lane-eco-route: lane-eco-netlist
 	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco \
 	  SIU_ECO_START=$(BUILD)/siu_lane/final.odb SIU_ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
 	  SIU_ECO_EDITS=$(LANE_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold"
+	$(MAKE) --no-print-directory lane-eco-swaps
+
+lane-eco-swaps:
+	$(LANE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco_swaps \
+	  SIU_ECO_START=$(LANE_ECO_RESULTS)/6_1_fill.odb SIU_ECO_SPEF=$(LANE_ECO_RESULTS)/6_1_fill_eco.spef \
+	  SIU_ECO_EDITS= SIU_ECO_REPAIR=flavour
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
 	$(LANE_ECO) do-6_report do-gds
 	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
@@ -345,12 +354,23 @@ lane-eco-final: lane-eco-route
 # routed with the revised partition's views.
 TOP_ECO_REVISION = $(TOP) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ECO_RESULTS)
 
-.PHONY: top-eco-route top-eco-final
+.PHONY: top-eco-route top-eco-swaps top-eco-final
 
-top-eco-route: top-eco-netlist lane-eco-final
+# The revised partition's views are made once, by lane-eco-final, so that
+# make signoff does not route the revised partition a second time here.
+$(LANE_ECO_BUILD)/siu_lane_WC.lib:
+	$(MAKE) --no-print-directory lane-eco-final
+
+top-eco-route: top-eco-netlist $(LANE_ECO_BUILD)/siu_lane_WC.lib
 	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco \
 	  SIU_ECO_START=$(BUILD)/siu_top/final.odb SIU_ECO_SPEF=$(TOP_CLOSED)/6_final.spef \
 	  SIU_ECO_EDITS=$(TOP_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold"
+	$(MAKE) --no-print-directory top-eco-swaps
+
+top-eco-swaps:
+	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco_swaps \
+	  SIU_ECO_START=$(TOP_ECO_RESULTS)/6_1_fill.odb SIU_ECO_SPEF=$(TOP_ECO_RESULTS)/6_1_fill_eco.spef \
+	  SIU_ECO_EDITS= SIU_ECO_REPAIR=flavour
 	cp $(TOP_CLOSED)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_REVISION) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -760,6 +760,19 @@ leave out one RTL patch, and passes only when both fail at the new checks:
   fail. The first miss of the rounding case is a halfway case,
   ``got ... i 1f79f889 ..., expected ... i 1f79f88a``.
 
+The rounding takes its sticky bit from the operands: product bits 21:0 are
+all clear exactly when the trailing zeros of the two 24-bit significands add
+up to 22 or more, since the trailing zeros of a product are the sum of its
+factors'. ``make eco-sticky-proof`` proves that identity with a SAT solver
+for every pair of significands (``eco/sticky_check.sv``), and fails with
+the comparison reversed (``make eco-sticky-proof-fault``). The same
+reversal in the RTL patch was caught by the revision's bench, with 12
+errors in the special run. ``make lane-eco-guide-proof`` proves the
+multiplier that guides the partition's netlist edit
+(``flow/siu_lane/eco2_fp_mult.sv``) equal to the patched one, register for
+register, and its fault target catches an increment that reads the wrong
+fraction bit. CI runs both proofs.
+
 Not covered in the revision:
 
 * Beat sizes are compared with the model's grouping only for fully covered
