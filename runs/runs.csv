@@ -22,3 +22,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 10_top_closure,2026-12-25,siu_top,routed ECO (failed),7.0,0,1.3,,,,,9a2a4ef,closure variant of run 14: 236 flavour swaps and 51 delay cells (estimate before routing); detailed route stopped on DRT-1231 in its second pass
 10_top_closure,2026-12-25,siu_top,sign-off,7.0,0,-11.6,0,0,5113,32081,d5f0763,run 14 closure variant (178 flavour swaps): SIGNOFF OPEN 26 pass; open slack (FF hold 31 endpoints) clocks (port skew 63.7 ps on 17 registers; slew 85.6 ps on 1 pin) ir (VDD 1.32%); pick 154.7 ps
 11_eco_revision,2026-12-25,siu_lane_eco,sign-off,-513.5,-13540.2,6.2,,2432,4849,,d5f0763,revised partition from partition run 7 (474-cell netlist edit; 496 cells changed): SIGNOFF FAIL 23 pass; failed routing drc lvs slack clocks goals; database written after extraction (router patches dropped)
+12_top_run15,2026-12-25,siu_top,global route,10.1,0,8.9,0,,,,0261040,run 15 from run 14's placement: memory feed buffer beside its leaf; memory clock buffers on M5 VDD straps; 4 repeaters; 380 memory delay cells to 30 ps
+12_top_run15,2026-12-25,siu_top,sign-off,9.5,0,6.0,0,0,5106,,0261040,closure variant (flavour swaps): every check passes; port skew 29.6 ps; slew 52.2 ps; drop VDD 0.83% VSS 0.92%; verdict FAIL only on three stale pending rows
