@@ -103,7 +103,7 @@ lane-eco-netlist: lane-eco-synth lane-eco-guide lane-eco-guide-proof
 	$(LANE) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
 	  SIU_ECO_START=$(BUILD)/siu_lane/final.odb SIU_ECO_BASE_NETLIST=$(BUILD)/siu_lane/synth.v \
 	  SIU_ECO_NETLIST=$(LANE_GUIDE_RESULTS)/guide.v SIU_ECO_OUT=$(LANE_ECO_RESULTS)/eco_netlist.odb \
-	  SIU_ECO_MATCH="--match-database --patch"
+	  SIU_ECO_MATCH="--match-database --patch --inserted-port scan_out*"
 
 # The top is synthesized against the base partition's views, as its base
 # was, so that both netlists come from the same settings.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import fnmatch
 import gzip
 import os
 import random
@@ -1167,6 +1168,10 @@ class Editor:
         for bit, direction in sorted(revised.netlist.ports.items()):
             if direction != "output":
                 continue
+            # Matched against the database, the scan outputs differ from the
+            # revision's netlist, which has no chains, and were tied low.
+            if any(fnmatch.fnmatchcase(bit, pattern) for pattern in self.args.inserted_port):
+                continue
             net = revised.netlist.port_alias[bit]
             base_net = base.netlist.port_alias.get(bit)
             if base_net is not None and self.same(base_net, net):
@@ -1835,6 +1840,8 @@ def main():
     parser.add_argument("--match-database", action="store_true",
                         help="match against the database's netlist instead of the base netlist")
     parser.add_argument("--patch", action="store_true", help="map the copied cells again as one patch")
+    parser.add_argument("--inserted-port", action="append", default=[],
+                        help="output ports that the layout stage drives (scan outputs), left as they are")
     parser.add_argument("--patch-flavour", default="RVT", help="threshold voltage of the patch's cells")
     parser.add_argument("--dont-use", nargs="*", default=[])
     args = parser.parse_args()

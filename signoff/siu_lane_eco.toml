@@ -84,10 +84,8 @@ reason = "the partition takes its reset from a retiming flop of the top and has 
 [frozen]
 start = "build/siu_lane/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["round_mode*", "u_mult_*.low_top_s2[0]*", "u_mult_*.sticky_s2*",
-          "u_mult_*.partial_sum_s1[0]*", "u_mult_*.partial_sum_s1[1]*", "u_mult_*.partial_sum_s1[2]*",
-          "u_mult_*.partial_sum_s1[3]*", "u_mult_*.partial_sum_s1[4]*", "u_mult_*.partial_sum_s1[5]*"]
-reason = "ECO 2 adds 17 flops: the input register of cfg_round, and in each multiplier product bit 22, the sticky bit and the six low partial sums that the sticky bit reads, which the base drops because nothing loads them. Each joins the clock leaf net of the nearest flop on its gated clock and follows that flop in its scan chain"
+except = ["round_mode*", "u_mult_*.low_top_s2[0]*", "u_mult_*.sticky_s1*", "u_mult_*.sticky_s2*"]
+reason = "ECO 2 adds 7 flops: the input register of cfg_round, and in each multiplier product bit 22 and the sticky bit of stages 1 and 2. The input register joins the clock leaf net of the nearest register that captures a port, the others that of the nearest flop on their gated clock, and each follows that flop in its scan chain"
 
 # REVISION TARGETS
 # The ECO adds or moves at most 400 cells, repair buffers included.

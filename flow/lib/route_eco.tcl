@@ -90,9 +90,12 @@ global_route -end_incremental
 # routes. Taken before legalization, on unplaced cells at the centres of
 # their connections, they read -912 ps where the edit alone read -200 ps and
 # went to the wrong cells (first build of the revised partition). The swapped
-# cells keep their wires, since incremental global routing has ended.
+# cells keep their wires, since incremental global routing has ended. The
+# nets of the start keep their extraction: timed on global routes alone the
+# unchanged top read -191 ps and took 1,244 swaps (top revision, first try).
 if {"flavour" in $repairs && [llength $edit_files]} {
   estimate_parasitics -global_routing
+  read_spef $spef
   ::siu::swap_flavours $hold_margin $setup_margin 8
   ::siu::eco_report flavours
 }
