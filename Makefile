@@ -278,6 +278,19 @@ scan-shift-fault:
 flat-timing:
 	FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh
 
+# The own checks on the revision with both ECOs: its databases, sign-off runs
+# and patched RTL copy (make eco-source).
+.PHONY: scan-shift-eco xcheck-eco flat-timing-eco
+
+scan-shift-eco:
+	SIU_REVISION=eco FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run.sh
+
+xcheck-eco:
+	SIU_REVISION=eco FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh
+
+flat-timing-eco:
+	SIU_REVISION=eco FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh
+
 flat-timing-fault:
 	FLOW_HOME=$(FLOW_HOME) scripts/flat_timing.sh --fault
 

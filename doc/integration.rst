@@ -109,7 +109,7 @@ signal pins and the two supply pins. The counts per port come from::
 The AHB-Lite group starts with its single-bit ports and then runs through
 the buses by bit index, so bit 0 of ``ahb_haddr``, ``ahb_hrdata``,
 ``ahb_hsize``, ``ahb_htrans`` and ``ahb_hwdata`` come first, then bit 1 of
-each, and so on. The pins of the routed top of run 14 stand at the same
+each, and so on. The pins of the routed top of run 15 stand at the same
 positions. The ECO revision keeps every pin of the base (see `ECO
 revision`_).
 
@@ -350,7 +350,7 @@ top at its M7 straps, and the top joins the partitions' M6 straps from M7.
 
 Top run 12 still had the M7 pitch of 10.656 um, 38 straps of each net in
 its DEF. The halved pitch gives 77 of each net, as counted in the routed top
-of run 14.
+of runs 14 and 15.
 
 The specification's static drop of 3% per rail is shared between the levels,
 since their drops add: 2.0% for the partition and 1.0% for the top. The
@@ -388,11 +388,11 @@ why an M7 pair is centred on every partition. The analysis therefore used:
      - its own run
      - 43.7 each
 
-The figures are those of partition run 7 (43.7 mW in all) and top run 14
+The figures are those of partition run 7 (43.7 mW in all) and top run 15
 (231.2 mW with the partitions), and they rest on the memories' typical
-views, so they are estimates. Partition run 7 read 0.95%, top run 12 1.28%
-on ``VDD`` and 1.26% on ``VSS``, and top run 14 1.32% on ``VDD`` and 0.90%
-on ``VSS``, so the top's share is not met yet (``signoff/pending``).
+views, so they are estimates. Partition run 7 read 0.95% of its 2.0%, and
+top run 15 0.83% on ``VDD`` and 0.92% on ``VSS`` of its 1.0%
+(``runs/12_top_run15.rst``).
 
 Scan
 ----

@@ -7,9 +7,9 @@ export TMPDIR=/tmp
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_HOME=$flow_home
-out=$root/build/checks/timing
 jobs=${FLAT_JOBS:-3}
 source scripts/levels.sh
+out=$root/build/checks/timing$suffix
 
 usage() {
   echo "usage: scripts/flat_timing.sh [--fault]" >&2
@@ -33,8 +33,8 @@ choose_sources() {
   for level in siu_lane siu_top; do
     if signoff_current $level; then
       kind_of[$level]=signoff
-      netlist_of[$level]=$root/build/signoff/$level/layout/final.v
-      echo "sources: $level from its sign-off run (build/signoff/$level), extracted parasitics"
+      netlist_of[$level]=$root/build/signoff/$level$suffix/layout/final.v
+      echo "sources: $level from its sign-off run (build/signoff/$level$suffix), extracted parasitics"
       continue
     fi
 
@@ -56,8 +56,9 @@ choose_sources() {
 
     local libraries
     libraries="$(liberty_of SS)"
-    if [ "$level" = siu_top ] && [ -f build/flow/results/asap7/siu_lane/base/siu_lane_WC.lib ]; then
-      libraries="$libraries $root/build/flow/results/asap7/siu_lane/base/siu_lane_WC.lib"
+    local views=build/flow/results/asap7/siu_lane/${revision:-base}
+    if [ "$level" = siu_top ] && [ -f $views/siu_lane_WC.lib ]; then
+      libraries="$libraries $root/$views/siu_lane_WC.lib"
     fi
     if ! FLAT_LIBERTY="$libraries" FLAT_ODB="$estimate/$level.odb" FLAT_SPEF="$estimate/$level.spef" \
         FLAT_NETLIST="$estimate/$level.v" openroad -no_splash -exit -threads 1 \
@@ -79,7 +80,7 @@ spef_of() {
   local level=$1
   local corner=$2
   if [ "${kind_of[$level]}" = signoff ]; then
-    echo "$root/build/signoff/$level/parasitics/$corner.spef"
+    echo "$root/build/signoff/$level$suffix/parasitics/$corner.spef"
   else
     echo "$out/estimate/$level.spef"
   fi

@@ -1,5 +1,11 @@
 library_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
+# REVISION
+# SIU_REVISION=eco reads the revision's levels (siu_lane_eco, siu_top_eco),
+# under the same module names.
+revision=${SIU_REVISION:-}
+suffix=${revision:+_$revision}
+
 # DATABASES
 # The final database of a level is read whenever it exists. Before that the
 # placed one stands in, and database_stage says so, so that the caller can
@@ -8,11 +14,11 @@ database_of() {
   local level=$1
   database=""
   database_stage=""
-  if [ -f "build/$level/final.odb" ]; then
-    database=build/$level/final.odb
+  if [ -f "build/$level$suffix/final.odb" ]; then
+    database=build/$level$suffix/final.odb
     database_stage=final
-  elif [ -f "build/$level/placed.odb" ]; then
-    database=build/$level/placed.odb
+  elif [ -f "build/$level$suffix/placed.odb" ]; then
+    database=build/$level$suffix/placed.odb
     database_stage=placed
   fi
 }
@@ -21,16 +27,16 @@ database_of() {
 # only if the run read exactly that file.
 signoff_current() {
   local level=$1
-  local run=build/signoff/$level
+  local run=build/signoff/$level$suffix
   local file
   for file in report.json layout/final.v parasitics/SS.spef parasitics/FF.spef; do
     [ -f "$run/$file" ] || return 1
   done
-  [ -f "build/$level/final.odb" ] || return 1
+  [ -f "build/$level$suffix/final.odb" ] || return 1
   local recorded
   recorded=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
-    "$run/report.json" "build/$level/final.odb" 2>/dev/null)
-  [ -n "$recorded" ] && [ "$recorded" = "$(sha256sum "build/$level/final.odb" | cut -d' ' -f1)" ]
+    "$run/report.json" "build/$level$suffix/final.odb" 2>/dev/null)
+  [ -n "$recorded" ] && [ "$recorded" = "$(sha256sum "build/$level$suffix/final.odb" | cut -d' ' -f1)" ]
 }
 
 # LIBERTY

@@ -69,6 +69,9 @@ item internal-checks "^internal-checks: " make --no-print-directory internal-che
 item eco-sticky-proof "^eco-sticky-proof: " make --no-print-directory eco-sticky-proof
 item flat-timing "^flat timing: " make --no-print-directory flat-timing
 item targets "^targets: " make --no-print-directory targets
+item scan-shift-eco "^scan-shift: " make --no-print-directory scan-shift-eco
+item xcheck-eco "^xcheck: " make --no-print-directory xcheck-eco
+item flat-timing-eco "^flat timing: " make --no-print-directory flat-timing-eco
 item eco-reserves-lane "" make --no-print-directory lane-reserves
 item eco-reserves-top "" make --no-print-directory top-reserves
 

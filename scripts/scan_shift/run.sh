@@ -8,7 +8,6 @@ export TMPDIR=/tmp
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_dir=$flow_home/platforms/asap7/verilog/stdcell
 here=scripts/scan_shift
-out=$root/build/checks/scan
 
 usage() {
   echo "usage: scripts/scan_shift/run.sh [--fault swap|bypass]" >&2
@@ -16,6 +15,7 @@ usage() {
 }
 
 source scripts/levels.sh
+out=$root/build/checks/scan$suffix
 placed_only=()
 
 # The database is copied first, because the flow may rewrite it during the run.
@@ -24,7 +24,7 @@ write_netlist() {
   local work=$2
   database_of "$level"
   if [ -z "$database" ]; then
-    echo "$level: no database under build/$level"
+    echo "$level: no database under build/$level$suffix"
     return 1
   fi
   [ "$database_stage" = final ] || placed_only+=("$level")
@@ -92,7 +92,7 @@ check_design() {
   # sign off the level.
   local level
   for level in "${placed_only[@]}"; do
-    echo "FAIL  $level has no final database, so its chains were checked on build/$level/placed.odb only"
+    echo "FAIL  $level has no final database, so its chains were checked on build/$level$suffix/placed.odb only"
     failed=1
   done
 

@@ -7,7 +7,10 @@ export TMPDIR=/tmp
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_models=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-out=$root/build/checks/xcheck
+revision=${SIU_REVISION:-}
+out=$root/build/checks/xcheck${revision:+_$revision}
+rtl_dir=rtl
+[ -n "$revision" ] && rtl_dir=build/$revision/source/rtl
 verdict=""
 
 usage() {
@@ -73,8 +76,8 @@ run_level() {
 check_design() {
   local failed=0
 
-  run_level siu_top rtl "$out/top" || failed=1
-  run_level siu_lane rtl "$out/lane" || failed=1
+  run_level siu_top "$rtl_dir" "$out/top" || failed=1
+  run_level siu_lane "$rtl_dir" "$out/lane" || failed=1
 
   if [ "$failed" -ne 0 ]; then
     echo "xcheck: FAIL"
