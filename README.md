@@ -11,24 +11,20 @@ and AHB-Lite configuration over four instances of the hardened partition
 
 ![siu_top routed](runs/siu_top_routed.png)
 
-The design is **not signed off** at the top or in the revision with both
-ECOs.
+The base design is signed off at both levels; the revision with both ECOs
+is not signed off yet.
 
 - `siu_lane` (partition run 7) gives SIGNOFF PASS from the sign-off
   command, rebuilt identically by `make signoff` from a clean checkout
   (`runs/07_lane_kept_adder.rst`, `runs/09_top_closure.rst`).
-- `siu_top` (top run 14, `runs/10_top_closure.rst`) is routed with a GDS and
-  signs off on setup, equivalence, gate-level simulation, coverage, mutants,
-  power, DRC and LVS, but three checks stay open: hold at FF (-11.6 ps on
-  31 register file inputs), clocks (port skew of 63.7 ps on 17 port
-  registers against 47.05 ps, and 85.6 ps of clock-pin slew at TT on one
-  pin against 60 ps) and static drop (VDD 1.32% against the top's 1.0%).
-- The revision: the revised partition `siu_lane_eco` is built by a netlist
-  ECO on partition run 7 and routed, and passes bench, gate-level
-  simulation, equivalence and the frozen check, but fails setup by 513.5 ps
-  in the rounding stage, adds 496 cells against 400 and fails routing and
-  DRC (`runs/11_eco_revision.rst`). The revised top `siu_top_eco` is not
-  built.
+- `siu_top` (top run 15, `runs/12_top_run15.rst`) gives SIGNOFF PASS, 29
+  checks passing: setup +9.5 ps at SS, hold +6.0 ps at FF, port skew
+  29.6 ps, clock-pin slew 52.2 ps, static drop 0.83% / 0.92%, DRC and LVS
+  pass. Run 15 was built stage by stage in one work folder; no
+  clean-checkout `make signoff` has rebuilt it yet.
+- The revision (`siu_lane_eco`, `siu_top_eco`) is being rebuilt on these
+  bases; its figures below are those of its first build
+  (`runs/11_eco_revision.rst`).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -43,24 +39,24 @@ failing test, and the two ECOs go in as patches in `eco/`.
 
 ## Targets and measured results
 
-Figures name the run that made them: partition run 7, top run 14 and the
+Figures name the run that made them: partition run 7, top run 15 and the
 first build of the revised partition, each timed by the sign-off command on
-extracted parasitics unless marked. Top run 14 is the flow of commit
-9a2a4ef up to routing and the routed ECO stage of commit 8a9e3d8; it was
-built stage by stage in one work folder, and no clean-checkout `make
+extracted parasitics unless marked. Top run 15 is run 14's placement
+(commit 9a2a4ef) with the tree and everything after it from commit 0261040;
+it was built stage by stage in one work folder, and no clean-checkout `make
 signoff` has rebuilt it yet. Paths through the register files and
 the IR figures rest on typical-only or specified macro models, so they are
 estimates. Bench figures come from `signoff run --only bench`.
 
 | Target | Limit | siu_lane | siu_top | siu_lane_eco | Run |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (28 checks) | OPEN (hold at FF, clocks, ir) | FAIL (23 pass) | partition run 7, top run 14, `runs/11_eco_revision.rst` |
-| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +7.0 ps | -513.5 ps (64 endpoints) | sign-off `slack` |
-| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +24.0 / -11.6 ps (31 endpoints) | +6.2 ps at FF | sign-off `slack` |
-| Port skew at SS | <= 47.05 ps | 13.8 ps | 63.7 ps on 17 registers | 92.0 ps on `round_mode` | sign-off `clocks` |
-| Clock-pin slew at TT | <= 60 ps | pass | 85.6 ps on 1 of 7,080 pins | pass | sign-off `clocks` |
+| Sign-off command | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | FAIL (23 pass) | partition run 7, top run 15, `runs/11_eco_revision.rst` |
+| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +9.5 ps | -513.5 ps (64 endpoints) | sign-off `slack` |
+| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +25.9 / +6.0 ps | +6.2 ps at FF | sign-off `slack` |
+| Port skew at SS | <= 47.05 ps | 13.8 ps | 29.6 ps | 92.0 ps on `round_mode` | sign-off `clocks` |
+| Clock-pin slew at TT | <= 60 ps | pass | 52.2 ps | pass | sign-off `clocks` |
 | Router markers, DRC, LVS | 0, pass | 0, pass | 0, pass, pass | markers, fail | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop, VDD / VSS | 2.0% / 1.0% | 0.95% | 1.32% / 0.90% | pass | sign-off `ir`, estimates |
+| Static IR drop, VDD / VSS | 2.0% / 1.0% | 0.95% | 0.83% / 0.92% | pass | sign-off `ir`, estimates |
 | Power at TT (workload) | | 43.7 mW | 231.2 mW with the partitions | 44.0 mW | sign-off `power`, estimates |
 | Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | 4000 (revision bench) | bench `+test=workload` |
 | Latency, acceptance to first sample | <= 28 cycles | | 26 | 26 (revision bench) | bench `+test=latency` |
