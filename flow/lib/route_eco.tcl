@@ -57,10 +57,17 @@ if {"hold" in $repairs} {
 
 # LEGALIZATION
 # Fillers are out, so new cells find the gaps. Old cells are locked, so
-# only new and resized ones move.
+# only new and resized ones move. Where the block asks for it, new cells
+# keep sites clear on either side: in the top revision's first try a new
+# cell beside a transport flop left that flop's scan input without an access
+# point (DRT-1231), however many wires around it were taken out.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $before [$inst getName]]} {
+    if {[info exists ::siu::eco_padding]} { dpl::set_padding_inst $inst $::siu::eco_padding $::siu::eco_padding }
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

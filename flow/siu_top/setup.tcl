@@ -92,3 +92,4 @@ set ::siu::eco_delay_margin 3.0    ;# ps of hold below which an input takes a de
 set ::siu::eco_delay_setup  10.0   ;# ps of setup that an input must keep behind its delay cell
 set ::siu::eco_setup_margin 40.0   ;# ps of setup that a cell made slower must keep
 set ::siu::eco_hold_cell    BUFx2_ASAP7_75t_R
+set ::siu::eco_padding      1      ;# sites kept clear beside each new cell
