@@ -507,19 +507,35 @@ The stage works in this order:
 * Fillers come out, every cell is recorded, and incremental global routing
   takes its snapshot.
 * Netlist edits are applied.
-* Flavour swaps. On every failing hold path the cell with the most setup
-  slack (at least 40 ps) moves to the next slower flavour, and on every
-  failing setup path each cell whose hold slack allows moves to a faster one.
-  The kit's flavours share footprint and pins, so no wire changes.
-  Registers and clock tree cells keep theirs.
+* Flavour swaps, here only when there are no edits. On every failing hold
+  path the cell with the most setup slack (at least 40 ps) moves to the
+  next slower flavour, and on every failing setup path each cell whose hold
+  slack allows moves to a faster one. The kit's flavours share footprint and
+  pins, so no wire changes. Registers and clock tree cells keep theirs.
 * Delay cells (``BUFx2``) for hold misses that remain below 3 ps. Each goes
   in front of the input pin on the hold path nearest the endpoint whose
   setup slack allows it, and comes out again when that pin's setup slack
   falls under 10 ps.
 * Legalization with every recorded cell locked, so that only new cells
-  move. The wires of the nets on new or moved cells are taken out, and
-  global and detailed routing route those nets again, with antenna repair.
+  move. At the top each new cell keeps a site clear on either side
+  (``::siu::eco_padding``), because a new cell beside a transport flop left
+  that flop's scan input without an access point in the revision's first
+  try. The wires of the nets on new or moved cells and their neighbours are
+  taken out and global routing routes them again.
+* With edits, the flavour swaps come now, timed on the start's extraction
+  for unchanged nets and on global routes for the new ones. Before
+  legalization they read -912 ps for an edit that read -200 ps alone, and
+  on global routes for every net the unchanged top read -191 ps and took
+  1,244 swaps.
+* Detailed routing with antenna repair. A pin without an access point
+  (DRT-1231) stops the router, and the wires of nets within a wider reach
+  are taken out before it starts again.
 * Fillers go back in, and the result is extracted and timed again.
+
+With edits, a second run of the stage without edits swaps flavours on the
+first run's own extraction (``make lane-eco-swaps``, ``make top-eco-swaps``).
+In the revised partition the first run ended at -52.2 ps on the rounding
+increment, and 43 swaps brought it to +4.4 ps in the flow's extraction.
 
 Run 13 stopped on an overlapping cell (DPL-0033) because the fillers were
 still in place when new cells were legalized. A trial of the stage on top
