@@ -20,19 +20,19 @@ siu_lane_eco,bench_pixel_samples_per_kcycle,3000
 siu_lane_eco,bench_quad_latency_cycles,26
 siu_lane_eco,bench_samples_per_kcycle,4000
 siu_lane_eco,bench_sparse_samples_per_kcycle,1000
-siu_lane_eco,cell_area_um2,4848.84
+siu_lane_eco,cell_area_um2,4838.77
 siu_lane_eco,core_area_um2,11818.7
 siu_lane_eco,die_area_um2,12311.9
-siu_lane_eco,eco_cells,496
+siu_lane_eco,eco_cells,348
 siu_lane_eco,excepted_endpoints,0
 siu_lane_eco,exceptions,2
-siu_lane_eco,hold_slack_ns,0.006226
+siu_lane_eco,hold_slack_ns,0.005204
 siu_lane_eco,period_ns,0.941
-siu_lane_eco,power_mw,44.012
-siu_lane_eco,setup_slack_ns,-0.513505
-siu_lane_eco,synth_cells,32166
-siu_lane_eco,timed_endpoints,16022
-siu_lane_eco,wire_length_um,184198
+siu_lane_eco,power_mw,43.797
+siu_lane_eco,setup_slack_ns,0.004379
+siu_lane_eco,synth_cells,31971
+siu_lane_eco,timed_endpoints,15982
+siu_lane_eco,wire_length_um,176616
 siu_top,bench_cycles,1097
 siu_top,bench_quad_latency_cycles,26
 siu_top,bench_samples_per_kcycle,4000

@@ -1,0 +1,128 @@
+ECO revision: second build of both levels
+=========================================
+
+The first build of the revision (``runs/11_eco_revision.rst``) left the
+revised partition 513.5 ps short of setup, 96 cells over its limit and
+unrouted after a faulty write, and the revised top unbuilt. This build
+makes ECO 2 again on partition run 7 and ECO 1 on top run 15
+(``runs/12_top_run15.rst``).
+
+ECO 2, the rounding in the partition
+------------------------------------
+
+Three changes brought the netlist edit from 474 cells to 339:
+
+* The sticky bit comes from the operands in stage 1. Product bits 21:0 are
+  all clear exactly when the two significands' trailing zeros add up to 22
+  or more, which ``make eco-sticky-proof`` proves for every operand pair.
+  The base drops partial sums 5:0 and the low adder's sum bits, since
+  nothing reads them, and the edit no longer has to build them back: 12
+  flops and about 80 cells a multiply fewer. The patch in ``eco/`` carries
+  the change, and the revision's bench passes with it (16 of 16). With the
+  comparison reversed the bench failed its special run with 12 errors.
+* The rounding increment is given in cells
+  (``flow/siu_lane/eco2_fp_mult.sv``, module ``siu_fp_round_increment``):
+  AND trees of four fraction bits, a chain over the groups with the round
+  decision at its root, and one XOR a bit. Mapped by the flow, the same
+  logic had taken about 130 cells more.
+* The guide's multiplier is proved equal to the patched one before it is
+  used (``make lane-eco-guide-proof``).
+
+Three faults of the edit itself were found and fixed on the way. 58 of the
+clock tree's dummy loads (``clkload``) had been taken as spare inverters,
+since nothing reads their outputs; the tree's cells are now left out. The
+mode flop had joined a clock gate's early input net, 90 ps before the mean
+arrival; clock gates no longer count as registers to join. Matched against
+the database, the revision's netlist, which has no scan chains, tied the
+partition's two scan outputs low, which the sign-off command reported as
+constant outputs; the scan outputs are now left as the layout drives them
+(``--inserted-port``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - First build
+     - This build
+   * - Netlist edit, cells added / new flops
+     - 474 / 17
+     - 339 / 7
+   * - After legalization and routing, cells added
+     - 496
+     - 348 (9 hold delay cells)
+   * - Setup at SS after the first pass (flow extraction)
+     - -513.5 ps
+     - -52.2 ps, on the rounding increment
+   * - After the second pass of flavour swaps
+     - none
+     - +4.4 ps (43 swaps)
+
+The first pass's miss was in the increment, which the edit places after the
+packed fraction::
+
+   ^ place4873/Y (BUFx2_ASAP7_75t_L)                          827.0
+   ^ _40379_/Y (OA21x2_ASAP7_75t_R)                            910.8
+   ^ eco_u_mult_j_u_increment_g_group_0__u_ones/Y (AND4x1)     984.1
+   ^ eco_u_mult_j_u_increment_u_group_4/Y (AND5x1)            1077.5
+   ^ eco_u_mult_j_u_increment_u_group_5/Y (AND2x2)            1131.2
+   ^ eco_u_mult_j_u_increment_g_flip_5__u_flip_2/Y (AND3x1)   1184.3
+   ^ eco_u_mult_j_u_increment_g_correct_22__u_correct/Y       1222.6
+   -51.7 slack (VIOLATED)
+
+The routed ECO stage therefore takes a second pass of flavour swaps on the
+first pass's own extraction (``make lane-eco-swaps``).
+
+Sign-off of the revised partition
+---------------------------------
+
+``signoff run signoff/siu_lane_eco.toml -j 4 --record`` passed every check.
+Its verdict was FAIL only because the six pending rows of the first build
+had nothing left to fail under; they were removed and the command run
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First build
+     - This build
+   * - Setup at SS / hold at FF
+     - -513.5 / +6.2 ps
+     - +4.4 / +5.2 ps
+   * - Port skew at SS
+     - 92.0 ps on ``round_mode``
+     - 13.6 ps
+   * - Clock-pin slew at TT
+     - pass
+     - 48.9 ps
+   * - ``eco_cells`` (added plus moved)
+     - 496
+     - 348 (limit 400)
+   * - Routing, DRC, LVS
+     - fail
+     - 0 markers, pass, pass
+   * - Static drop VDD / VSS
+     - pass
+     - 0.95% / 0.93% (limit 2.0%)
+   * - Power at TT
+     - 44.0 mW
+     - 43.8 mW
+   * - Frozen (ports, pins, order, outline, clock tree)
+     - pass
+     - pass, with the 7 new flops excepted
+
+ECO 1, the whole-pixel issue at the top
+---------------------------------------
+
+The netlist edit of ECO 1 on top run 15 adds 340 cells and removes 288.
+Its first routed try stopped three times in detailed routing on one pin::
+
+   [ERROR DRT-1231] Pin g_port\[1\].u_transport.iss_origin_w\[2\]$_DFF_P_/SI does not have access point
+
+with the wires of the changed cells' neighbours taken out to 1, 3 and 9 um.
+The pin belongs to an unchanged flop, and the wires around it did not
+matter: a new cell legalized beside it had left the pin no access. The
+stage now keeps a site clear beside each new cell at the top, and the try
+was stopped. That try also swapped 1,244 cells to faster flavours on the
+global routes' estimate of every net (-191 ps where the extraction read
++9.5 ps before the edit).
