@@ -783,7 +783,7 @@ Results
 -------
 
 We ran the checks on the routed partition of run 7 and the routed top of
-run 14 (``runs/10_top_closure.rst``), with the netlists and extracted
+run 15 (``runs/12_top_run15.rst``), with the netlists and extracted
 parasitics of each level's sign-off run. They were run one by one, not in
 an end-to-end ``make signoff``. The fault runs were made earlier.
 
@@ -795,29 +795,29 @@ an end-to-end ``make signoff``. The fault runs were made earlier.
      - Figures
    * - Scan shift
      - pass
-     - 12 top chains and 2 partition chains
+     - 12 top chains and 2 partition chains, 2,515 cycles
    * - Flat timing, func SS
      - pass
-     - setup +7.0 ps, hold +20.8 ps
+     - setup +9.5 ps, hold +20.8 ps
    * - Flat timing, func FF
-     - fail
-     - setup +158.2 ps, hold -11.6 ps at register file 2's write data
+     - pass
+     - setup +168.4 ps, hold +5.6 ps
    * - Flat timing, shift SS
      - pass
-     - setup +61.0 ps, hold +31.4 ps
+     - setup +54.6 ps, hold +32.4 ps
    * - Flat timing, shift FF
      - pass
-     - setup +367.9 ps, hold +4.8 ps
+     - setup +365.3 ps, hold +8.0 ps
    * - Targets
      - pass
      - every target, cells as placed within 5% of the corrected plan
    * - ECO reserves
      - pass
-     - compaction pick 154.7 ps, multiply stage 2 189.6 ps, against 140 ps
+     - compaction pick 176.6 ps, multiply stage 2 189.6 ps, against 140 ps
 
-The partitions' registers arrive within 18.6 ps of the top's mean arrival
-at SS and 12.8 ps at FF (limit 30 ps), so the top's tree meets the
-partitions' insertion delay as the views give it.
+The partitions' registers arrive within 24.5 ps of the top's mean arrival
+(limit 30 ps), so the top's tree meets the partitions' insertion delay as
+the views give it.
 
 The targets as measured:
 
@@ -829,7 +829,7 @@ The targets as measured:
      - ``siu_top``
    * - Cells as placed (plan, specification's estimate)
      - 36,256 (36,300, 27,000)
-     - 32,081 (31,000, 18,000)
+     - 31,950 (31,000, 18,000)
    * - Starting utilization
      - 51.4%
      -
@@ -841,7 +841,7 @@ The targets as measured:
      - 11.772 um, no cells
    * - SLVT share
      - 11.3%
-     - 3.6%
+     - 3.8%
    * - Top layer of signals, supply and pins
      - M6
      - M7
