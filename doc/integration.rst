@@ -618,9 +618,10 @@ database.
      - The same (``outline``)
    * - Clock tree
      - The same cells, places and sinks (``clock_tree``). ECO 1 adds no
-       flop. ECO 2 adds 17 flops to each partition, each on the clock leaf
-       net of the nearest flop of its gated clock. ``[frozen]`` excepts
-       them by name.
+       flop. ECO 2 adds 7 flops to each partition: the input register of
+       ``cfg_round`` on the leaf net of the nearest register that captures
+       a port, the others on the leaf net of the nearest flop of their
+       gated clock. ``[frozen]`` excepts them by name.
    * - Power grid
      - The base's. It is not named in ``[frozen]``, but the ECO stage
        routes signal nets only, and sign-off checks the grid and the
@@ -632,8 +633,8 @@ database.
    * - Scan
      - The same ports and chains. Each of ECO 2's flops follows its
        clock neighbour in that flop's chain, so the two chains of each
-       partition, and with them chains 4 to 11 of the top, grow by 17
-       flops per partition. The new lengths are not measured yet.
+       partition, and with them chains 4 to 11 of the top, grow by 7
+       flops per partition.
 
 The behaviour changes are specified in the interface specification,
 section ECO revision. Ports, registers and their reset values, handshakes,

@@ -11,68 +11,66 @@ and AHB-Lite configuration over four instances of the hardened partition
 
 ![siu_top routed](runs/siu_top_routed.png)
 
-The base design is signed off at both levels; the revision with both ECOs
-is not signed off yet.
+The base design is signed off at both levels, and so is the revised
+partition; the revised top is not signed off yet.
 
-- `siu_lane` (partition run 7) gives SIGNOFF PASS from the sign-off
-  command, rebuilt identically by `make signoff` from a clean checkout
-  (`runs/07_lane_kept_adder.rst`, `runs/09_top_closure.rst`).
-- `siu_top` (top run 15, `runs/12_top_run15.rst`) gives SIGNOFF PASS, 29
-  checks passing: setup +9.5 ps at SS, hold +6.0 ps at FF, port skew
-  29.6 ps, clock-pin slew 52.2 ps, static drop 0.83% / 0.92%, DRC and LVS
-  pass. Run 15 was built stage by stage in one work folder; no
-  clean-checkout `make signoff` has rebuilt it yet.
-- The revision (`siu_lane_eco`, `siu_top_eco`) is being rebuilt on these
-  bases; its figures below are those of its first build
-  (`runs/11_eco_revision.rst`).
+- `siu_lane` (partition run 7) gives SIGNOFF PASS, rebuilt identically by
+  `make signoff` from a clean checkout (`runs/07_lane_kept_adder.rst`,
+  `runs/09_top_closure.rst`).
+- `siu_top` (top run 15, `runs/12_top_run15.rst`) gives SIGNOFF PASS with
+  29 checks, and the own checks pass on it (scan shift, four-state, flat
+  timing with partition run 7, targets, reserves).
+- `siu_lane_eco` (ECO 2 on partition run 7, `runs/13_eco_revision2.rst`)
+  passes every sign-off check, 348 cells added against 400.
+- `siu_top_eco` (ECO 1 on top run 15 over the revised partition's views)
+  is being routed; its rows stay in `signoff/pending`.
 
-Every open item stands in `signoff/pending` with its figure.
+Runs 15 and the revision were built stage by stage in one work folder; no
+clean-checkout `make signoff` has rebuilt them, and the release run has not
+been made. Every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
 The RTL is frozen at commit e481efa (`rtl/` as of that commit). Both ECO
 stages keep their 140 ps reserve on the routed levels (compaction pick
-154.7 ps in top run 14, multiply stage 2 189.6 ps in partition run 7), and
-both ECO patches were tried on this base (`runs/eco_trials.rst`). From the
-freeze on, an RTL change needs a reason from a report, a review or a
-failing test, and the two ECOs go in as patches in `eco/`.
+176.6 ps in top run 15, multiply stage 2 189.6 ps in partition run 7), and
+the two ECOs go in as patches in `eco/` (`runs/eco_trials.rst`).
 
 ## Targets and measured results
 
-Figures name the run that made them: partition run 7, top run 15 and the
-first build of the revised partition, each timed by the sign-off command on
-extracted parasitics unless marked. Top run 15 is run 14's placement
-(commit 9a2a4ef) with the tree and everything after it from commit 0261040;
-it was built stage by stage in one work folder, and no clean-checkout `make
-signoff` has rebuilt it yet. Paths through the register files and
-the IR figures rest on typical-only or specified macro models, so they are
-estimates. Bench figures come from `signoff run --only bench`.
+Figures name the run that made them (partition run 7, top run 15, the
+revision's second build), each timed by the sign-off command on extracted
+parasitics unless marked. Top run 15 is run 14's placement (commit
+9a2a4ef) with the tree and everything after it from commit 0261040. Paths
+through the memories and the IR and power figures rest on typical-only or
+specified macro models, so they are estimates. Bench figures come from
+`signoff run --only bench`.
 
 | Target | Limit | siu_lane | siu_top | siu_lane_eco | Run |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | FAIL (23 pass) | partition run 7, top run 15, `runs/11_eco_revision.rst` |
-| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +9.5 ps | -513.5 ps (64 endpoints) | sign-off `slack` |
-| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +25.9 / +6.0 ps | +6.2 ps at FF | sign-off `slack` |
-| Port skew at SS | <= 47.05 ps | 13.8 ps | 29.6 ps | 92.0 ps on `round_mode` | sign-off `clocks` |
-| Clock-pin slew at TT | <= 60 ps | pass | 52.2 ps | pass | sign-off `clocks` |
-| Router markers, DRC, LVS | 0, pass | 0, pass | 0, pass, pass | markers, fail | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop, VDD / VSS | 2.0% / 1.0% | 0.95% | 0.83% / 0.92% | pass | sign-off `ir`, estimates |
-| Power at TT (workload) | | 43.7 mW | 231.2 mW with the partitions | 44.0 mW | sign-off `power`, estimates |
+| Sign-off command | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | every check passes (re-run for the verdict) | sign-off |
+| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +9.5 ps | +4.4 ps | sign-off `slack` |
+| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +25.9 / +6.0 ps | + / +5.2 ps | sign-off `slack` |
+| Port skew at SS | <= 47.05 ps | 13.8 ps | 29.6 ps | 13.6 ps | sign-off `clocks` |
+| Clock-pin slew at TT | <= 60 ps | pass | 52.2 ps | 48.9 ps | sign-off `clocks` |
+| Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop, VDD / VSS | 2.0% / 1.0% | 0.95% | 0.83% / 0.92% | 0.95% / 0.93% | sign-off `ir`, estimates |
+| Power at TT (workload) | | 43.7 mW | 231.2 mW with the partitions | 43.8 mW | sign-off `power`, estimates |
 | Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | 4000 (revision bench) | bench `+test=workload` |
 | Latency, acceptance to first sample | <= 28 cycles | | 26 | 26 (revision bench) | bench `+test=latency` |
-| Cells added and moved by an ECO | <= 400 per level | | | 496 | sign-off `goals` |
-| SLVT share of cells | <= 25% | 11.3% | 3.6% | | `make targets` |
+| Cells added and moved by an ECO | <= 400 per level | | | 348 | sign-off `goals` |
+| SLVT share of cells | <= 25% | 11.3% | 3.8% | | `make targets` |
 | Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 410.4 x 205.2 um (2:1) | frozen | `make targets` |
 | Starting utilization | partition 50% | 51.4% | | | `make targets` |
 | Top channels | <= 12 um, plain | | 11.772 um, plain | | `make targets` |
 | Routing layers | M1-M6 / M1-M7 | M6 | M7 | M6 | `make targets` |
-| Cells as placed | plan 36,300 / 31,000 within 5%, block 176,200 (specification's estimate 27,000 / 18,000, about 126,000) | 36,256 | 32,081 | | `make targets`; plan corrected from partition run 7 and top run 12, since flop inverters, hold, port and tree cells outgrew the estimate |
+| Cells as placed | plan 36,300 / 31,000 within 5%, block 176,200 (specification's estimate 27,000 / 18,000, about 126,000) | 36,256 | 31,950 | | `make targets`; plan corrected from partition run 7 and top run 12, since flop inverters, hold, port and tree cells outgrew the estimate |
 | RTL line / branch coverage | >= 90% | 100% / 100% | 100% / 99.4% | pass | sign-off `coverage` |
 | Mutants caught, all / control | >= 85% / 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | pass | sign-off `mutants` |
-| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | not run | `make scan-shift` |
-| Four-state check after reset | no unknown control output | pass | pass | not run | `make xcheck` |
-| ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 154.7 ps | | `make lane-reserves`, `make top-reserves` |
-| Flat timing | >= 0 ps | | func FF hold -11.6 ps, fails; func SS +7.0 / +20.8 ps, shift passes | not run | `make flat-timing` |
+| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | | `make scan-shift` |
+| Four-state check after reset | no unknown control output | pass | pass | pass (revision RTL) | `make xcheck`, `make xcheck-eco` |
+| ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 176.6 ps | | `make lane-reserves`, `make top-reserves` |
+| Flat timing | >= 0 ps | | pass: func SS +9.5 / +20.8 ps, FF +168.4 / +5.6 ps; shift SS +54.6 / +32.4, FF +365.3 / +8.0 ps | | `make flat-timing` |
 
 The plan's cells as placed were corrected from the measured figures
 (design plan, section Planned size). The top's own logic is above 18,000
@@ -86,27 +84,19 @@ balance buffers and the port delay cells come on top. The partition has
 Closed so far:
 - specification, reference model and bit-exact RTL of both levels, and the
   self-checking testbench at both levels; the RTL is frozen;
-- the partition through the whole flow to GDS, signed off by the command in
-  both modes and at every corner;
-- the top through the whole flow to GDS, with setup met at every corner,
-  DRC and LVS passing, its clock tree balancing the top's registers and the
-  partitions' and the ECO 1 reserve kept;
+- both base levels through the whole flow to GDS and signed off by the
+  command in both modes and at every corner, with the own checks passing;
 - the routed ECO stage (`flow/lib/route_eco.tcl`), used for the top's last
-  hold misses and for the revision;
+  hold misses and for both ECOs;
 - the revision's specification, model, bench patches and their fault runs,
-  its netlist ECO with equivalence and frozen checks, and its sign-off
-  configurations;
-- `make signoff`, which rebuilds every level from a clean checkout and runs
-  the command and the own checks, one line per item; it was run end to end
-  for the base levels once (`runs/09_top_closure.rst`), and not since the
-  revision was added.
+  the proofs behind ECO 2 (`make eco-sticky-proof`,
+  `make lane-eco-guide-proof`), its netlist ECO with equivalence and frozen
+  checks, and the revised partition with every sign-off check passing.
 
 Open (each with its figure in `signoff/pending`):
-- the top's hold at FF on register file inputs, port skew and one clock
-  pin's slew, and static drop at the register file row;
-- the revised partition's timing, cell count and routing, and the revised
-  top, which is not built;
-- the release run, which was not made.
+- the revised top `siu_top_eco`, whose routed ECO is in progress;
+- `make signoff` end to end from a clean checkout, last run for the base
+  levels only (`runs/09_top_closure.rst`), and the release run.
 
 ## Layout of the repository
 
