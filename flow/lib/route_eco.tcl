@@ -107,6 +107,22 @@ if {"flavour" in $repairs && [llength $edit_files]} {
   ::siu::eco_report flavours
 }
 
+# EVERY SIGNAL NET
+# Where the block asks for it, after netlist edits every signal net but the
+# clock's that has guides loses its wires and is routed again. In the top
+# revision a transport flop's scan input had no access point in three
+# tries, with wires taken out to 9 um around the changed cells and with a
+# site kept clear beside each new cell.
+if {[llength $edit_files] && [info exists ::siu::eco_route_all] && $::siu::eco_route_all} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET} || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} { continue }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  utl::info FLW 979 "ECO: every signal net is routed again, $rerouted wires taken out."
+}
+
 # DETAILED ROUTING
 # A pin without an access point (DRT-1231) stops the router. The wires of
 # the nets within a wider reach of the changed cells then go as well, and

@@ -93,3 +93,4 @@ set ::siu::eco_delay_setup  10.0   ;# ps of setup that an input must keep behind
 set ::siu::eco_setup_margin 40.0   ;# ps of setup that a cell made slower must keep
 set ::siu::eco_hold_cell    BUFx2_ASAP7_75t_R
 set ::siu::eco_padding      1      ;# sites kept clear beside each new cell
+set ::siu::eco_route_all    1      ;# every signal net routed again after an edit
