@@ -77,8 +77,10 @@ Sign-off of the revised partition
 
 ``signoff run signoff/siu_lane_eco.toml -j 4 --record`` passed every check.
 Its verdict was FAIL only because the six pending rows of the first build
-had nothing left to fail under; they were removed and the command run
-again.
+had nothing left to fail under; they were removed, and the command run
+again gave ``SIGNOFF PASS siu_lane_eco: 29 passed``. Coverage of the
+partition's revised RTL is 100% of lines and branches, and mutants 29 of 30
+(one set aside by the command) and 20 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +88,9 @@ again.
    * - Check
      - First build
      - This build
-   * - Setup at SS / hold at FF
-     - -513.5 / +6.2 ps
-     - +4.4 / +5.2 ps
+   * - Setup at SS / hold at SS / hold at FF
+     - -513.5 ps / pass / +6.2 ps
+     - +4.4 / +20.0 / +5.2 ps
    * - Port skew at SS
      - 92.0 ps on ``round_mode``
      - 13.6 ps

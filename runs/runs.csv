@@ -24,3 +24,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 11_eco_revision,2026-12-25,siu_lane_eco,sign-off,-513.5,-13540.2,6.2,,2432,4849,,d5f0763,revised partition from partition run 7 (474-cell netlist edit; 496 cells changed): SIGNOFF FAIL 23 pass; failed routing drc lvs slack clocks goals; database written after extraction (router patches dropped)
 12_top_run15,2026-12-25,siu_top,global route,10.1,0,8.9,0,,,,0261040,run 15 from run 14's placement: memory feed buffer beside its leaf; memory clock buffers on M5 VDD straps; 4 repeaters; 380 memory delay cells to 30 ps
 12_top_run15,2026-12-25,siu_top,sign-off,9.5,0,6.0,0,0,5106,,0261040,closure variant (flavour swaps): every check passes; port skew 29.6 ps; slew 52.2 ps; drop VDD 0.83% VSS 0.92%; verdict FAIL only on three stale pending rows
+13_eco_revision2,2026-12-25,siu_lane_eco,sign-off,4.4,0,5.2,,0,4839,,62baaab,ECO 2 on partition run 7: 339-cell edit (sticky from trailing zeros; increment in cells); 348 added with 9 hold delay cells; second pass 43 flavour swaps; SIGNOFF PASS 29 checks
+13_eco_revision2,2026-12-25,siu_top_eco,routed ECO (failed),,,,,,,,a768162,ECO 1 on top run 15 (340 added 288 removed): detailed routing stopped on DRT-1231 at g_port[1].u_transport.iss_origin_w[2]/SI in two tries (wires to 9 um; then a site kept clear)

@@ -21,7 +21,7 @@ partition; the revised top is not signed off yet.
   29 checks, and the own checks pass on it (scan shift, four-state, flat
   timing with partition run 7, targets, reserves).
 - `siu_lane_eco` (ECO 2 on partition run 7, `runs/13_eco_revision2.rst`)
-  passes every sign-off check, 348 cells added against 400.
+  gives SIGNOFF PASS with 29 checks, 348 cells added against 400.
 - `siu_top_eco` (ECO 1 on top run 15 over the revised partition's views)
   is being routed; its rows stay in `signoff/pending`.
 
@@ -48,9 +48,9 @@ specified macro models, so they are estimates. Bench figures come from
 
 | Target | Limit | siu_lane | siu_top | siu_lane_eco | Run |
 |---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | every check passes (re-run for the verdict) | sign-off |
+| Sign-off command | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (29 checks) | sign-off |
 | Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +9.5 ps | +4.4 ps | sign-off `slack` |
-| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +25.9 / +6.0 ps | + / +5.2 ps | sign-off `slack` |
+| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +25.9 / +6.0 ps | +20.0 / +5.2 ps | sign-off `slack` |
 | Port skew at SS | <= 47.05 ps | 13.8 ps | 29.6 ps | 13.6 ps | sign-off `clocks` |
 | Clock-pin slew at TT | <= 60 ps | pass | 52.2 ps | 48.9 ps | sign-off `clocks` |
 | Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
@@ -65,8 +65,8 @@ specified macro models, so they are estimates. Bench figures come from
 | Top channels | <= 12 um, plain | | 11.772 um, plain | | `make targets` |
 | Routing layers | M1-M6 / M1-M7 | M6 | M7 | M6 | `make targets` |
 | Cells as placed | plan 36,300 / 31,000 within 5%, block 176,200 (specification's estimate 27,000 / 18,000, about 126,000) | 36,256 | 31,950 | | `make targets`; plan corrected from partition run 7 and top run 12, since flop inverters, hold, port and tree cells outgrew the estimate |
-| RTL line / branch coverage | >= 90% | 100% / 100% | 100% / 99.4% | pass | sign-off `coverage` |
-| Mutants caught, all / control | >= 85% / 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | pass | sign-off `mutants` |
+| RTL line / branch coverage | >= 90% | 100% / 100% | 100% / 99.4% | 100% / 100% | sign-off `coverage` |
+| Mutants caught, all / control | >= 85% / 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | sign-off `mutants` |
 | Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | | `make scan-shift` |
 | Four-state check after reset | no unknown control output | pass | pass | pass (revision RTL) | `make xcheck`, `make xcheck-eco` |
 | ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 176.6 ps | | `make lane-reserves`, `make top-reserves` |
