@@ -131,9 +131,11 @@ The test command is
     make ci
 
 which runs the model's unit tests, the four-state reset check and its fault
-run, the bench with internal checkers (`make internal-checks`), `signoff run --only lock,design,bench` on both levels, the mutant check
-of the top bench, coverage of both levels, the partition's flow through placement with its floorplan
-checks, the top's synthesis, and `signoff run --early` on both levels. It
+run, the bench with internal checkers (`make internal-checks`), `signoff
+run --only lock,design,bench` on both levels, the mutant check of the top
+bench, coverage of both levels, the two ECO 2 proofs, the partition's flow
+through placement with its floorplan checks, the top's synthesis, and
+`signoff run --early` on both levels. It
 ends with one line, `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels and the revision to GDS from a clean
@@ -151,7 +153,10 @@ whose inputs changed in content run again.
 Other targets: `make lane` and `make top` (flow through placement and
 checks), `make images`, `make xcheck`, `make bench`, `make scan-shift`,
 `make flat-timing`, `make targets` (each own check with a `-fault` twin
-that must catch a deliberate fault), and `make lane-reserves` and
+that must catch a deliberate fault; `xcheck-eco`, `scan-shift-eco` and
+`flat-timing-eco` run the same checks on the revision),
+`make eco-sticky-proof` and `make lane-eco-guide-proof` (the proofs behind
+ECO 2, with `-fault` twins), and `make lane-reserves` and
 `make top-reserves`, which time the stages of the two ECOs on the routed
 levels against their 140 ps reserve. The reserve check has no fault twin;
 it was seen to fail on partition run 6 (84.8 ps) and on top run 10
