@@ -23,6 +23,7 @@ class Library:
         self.inputs = {}       # cell -> input pins
         self.outputs = {}      # cell -> {pin: function text or None}
         self.sequential = set()
+        self.clock_gates = set()
         self.macros = set()             # cells with buses, whose pins come from the database
         self.compiled = {}
 
@@ -44,6 +45,7 @@ class Library:
                     self.sequential.add(cell)
                 elif cell and text.startswith("clock_gating_integrated_cell"):
                     self.sequential.add(cell)
+                    self.clock_gates.add(cell)
                 elif cell and re.match(r"bus\s*\(", text):
                     self.macros.add(cell)
                 elif cell and re.match(r"pin\s*\(", text):
@@ -1486,11 +1488,15 @@ class Editor:
                 self.realized[pins[pin]] = output
         self.register_clock[created] = pins.get("CLK")
 
+    # Clock gates read as registers of their input clock, and the mode flop of
+    # ECO 2 joined one's early input net, 90 ps before the mean arrival.
     def base_registers_on(self, clock_net):
         value = self.revised_values.get(clock_net)
         found = []
         for instance, kind in self.base.kind.items():
             if kind != "register" or instance not in self.layout.masters or instance in self.removed:
+                continue
+            if self.layout.masters[instance] in self.library.clock_gates:
                 continue
             base_clock = self.base.netlist.cells[instance][1].get("CLK")
             if base_clock is not None and self.base_values.get(base_clock) == value:
