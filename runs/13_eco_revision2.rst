@@ -128,3 +128,34 @@ stage now keeps a site clear beside each new cell at the top, and the try
 was stopped. That try also swapped 1,244 cells to faster flavours on the
 global routes' estimate of every net (-191 ps where the extraction read
 +9.5 ps before the edit).
+
+The third try routed with no marker left, past the pin access that had
+stopped the first two::
+
+   [INFO FLW-0979] ECO: every signal net is routed again, 29181 wires taken out.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0973] ECO after: setup -556.7 ps (TNS -80660.4), hold -4.9 ps (TNS -10.7).
+   [INFO FLW-0974] ECO cells: added 340, removed 288, resized 0, swapped 944, moved 0.
+
+The second pass of flavour swaps (762 cells) brought it only to -552.4 ps
+and -1.0 ps of hold. The worst path runs through the compaction pick, where
+the edit hung revised logic straight on nets that the base had buffered::
+
+   71   61.0  659.8  285.3 1032.1 ^ _37280_/Y (AND3x1_ASAP7_75t_SL)
+    8   10.0  121.2   67.6 1099.7 ^ _36756_/Y (OR3x1_ASAP7_75t_SL)
+   10   13.3   84.3   60.5 1160.2 ^ eco_37171/Y (OR2x2_ASAP7_75t_SL)
+   80   96.5  779.3  334.8 1495.0 v _30078_/Y (NOR2x1_ASAP7_75t_SL)
+    1    3.8   61.7  256.6 1751.6 v _36744_/Y (OR3x1_ASAP7_75t_SL)
+               127.1    0.1 1765.3 ^ u_compact.entry_left[0][1]$_DFFE_PP_/D
+   -412.4 slack (VIOLATED)
+
+A reused base gate with one load in the base (``_37280_``, ``_30078_``)
+drives 71 and 80 loads after the edit, with 660 and 779 ps of slew. The
+edit takes the revision's synthesized netlist, which has no buffer trees,
+and the routed ECO stage has no buffering step. Both are the next change:
+buffer the changed nets to the flow's fanout and slew limits before
+legalization, counted in the top's 400 cells, or let the edit keep the
+base's buffer trees where a revised net matches a buffered base net.
+
+Not run on the revised top: its sign-off run to the end, the scan shift
+simulation and flat timing.

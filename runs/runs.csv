@@ -26,3 +26,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 12_top_run15,2026-12-25,siu_top,sign-off,9.5,0,6.0,0,0,5106,,0261040,closure variant (flavour swaps): every check passes; port skew 29.6 ps; slew 52.2 ps; drop VDD 0.83% VSS 0.92%; verdict FAIL only on three stale pending rows
 13_eco_revision2,2026-12-25,siu_lane_eco,sign-off,4.4,0,5.2,,0,4839,,62baaab,ECO 2 on partition run 7: 339-cell edit (sticky from trailing zeros; increment in cells); 348 added with 9 hold delay cells; second pass 43 flavour swaps; SIGNOFF PASS 29 checks
 13_eco_revision2,2026-12-25,siu_top_eco,routed ECO (failed),,,,,,,,a768162,ECO 1 on top run 15 (340 added 288 removed): detailed routing stopped on DRT-1231 at g_port[1].u_transport.iss_origin_w[2]/SI in two tries (wires to 9 um; then a site kept clear)
+13_eco_revision2,2026-12-25,siu_top_eco,routed ECO,-552.4,-71637.1,-1.0,,0,,,62baaab,ECO 1 on top run 15 (340 added 288 removed): every signal net routed again; 0 markers; swaps 944 then 762; reused pick gates drive 71 and 80 loads unbuffered
