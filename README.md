@@ -23,7 +23,10 @@ partition; the revised top is not signed off yet.
 - `siu_lane_eco` (ECO 2 on partition run 7, `runs/13_eco_revision2.rst`)
   gives SIGNOFF PASS with 29 checks, 348 cells added against 400.
 - `siu_top_eco` (ECO 1 on top run 15 over the revised partition's views)
-  is being routed; its rows stay in `signoff/pending`.
+  is **not signed off**: it routes with no marker but misses setup by
+  552 ps in the flow's extraction, because the edit hangs reused gates of
+  the compaction pick on loads that the base had buffered
+  (`runs/13_eco_revision2.rst`, `signoff/pending`).
 
 Runs 15 and the revision were built stage by stage in one work folder; no
 clean-checkout `make signoff` has rebuilt them, and the release run has not
@@ -94,7 +97,8 @@ Closed so far:
   checks, and the revised partition with every sign-off check passing.
 
 Open (each with its figure in `signoff/pending`):
-- the revised top `siu_top_eco`, whose routed ECO is in progress;
+- the revised top `siu_top_eco`: its netlist edit needs buffering of the
+  nets that it rewires, then a routed ECO and sign-off;
 - `make signoff` end to end from a clean checkout, last run for the base
   levels only (`runs/09_top_closure.rst`), and the release run.
 
