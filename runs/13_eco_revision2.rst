@@ -157,5 +157,10 @@ buffer the changed nets to the flow's fanout and slew limits before
 legalization, counted in the top's 400 cells, or let the edit keep the
 base's buffer trees where a revised net matches a buffered base net.
 
-Not run on the revised top: its sign-off run to the end, the scan shift
-simulation and flat timing.
+``signoff run signoff/siu_top_eco.toml -j 8`` (without ``--record``)
+confirms it: setup -412.4 ps at SS on 96 endpoints and -84.0 ps at TT, 701
+pins over the slew limit and 7 over the capacitance limit, while bench,
+gate-level simulation, equivalence, frozen, clocks, routing, LVS, static
+drop and mutants pass. ``make scan-shift-eco`` passes on the revised
+levels (12 top chains, 2 partition chains). Flat timing was not run on
+the revision.
