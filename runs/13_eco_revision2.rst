@@ -158,9 +158,11 @@ legalization, counted in the top's 400 cells, or let the edit keep the
 base's buffer trees where a revised net matches a buffered base net.
 
 ``signoff run signoff/siu_top_eco.toml -j 8`` (without ``--record``)
-confirms it: setup -412.4 ps at SS on 96 endpoints and -84.0 ps at TT, 701
-pins over the slew limit and 7 over the capacitance limit, while bench,
-gate-level simulation, equivalence, frozen, clocks, routing, LVS, static
-drop and mutants pass. ``make scan-shift-eco`` passes on the revised
+confirms it: ``SIGNOFF FAIL siu_top_eco: 28 passed; failed: slack,
+electrical, record``. Setup misses by 412.4 ps at SS on 96 endpoints and by
+84.0 ps at TT, 701 pins are over the slew limit and 7 over the capacitance
+limit, and ``record`` fails because the run was made without ``--record``.
+Bench, gate-level simulation, equivalence, frozen, clocks, routing, DRC,
+LVS, static drop and mutants pass, and ``eco_cells`` is 340 against 400. ``make scan-shift-eco`` passes on the revised
 levels (12 top chains, 2 partition chains). Flat timing was not run on
 the revision.
