@@ -70,7 +70,7 @@ specified macro models, so they are estimates. Bench figures come from
 | Cells as placed | plan 36,300 / 31,000 within 5%, block 176,200 (specification's estimate 27,000 / 18,000, about 126,000) | 36,256 | 31,950 | | `make targets`; plan corrected from partition run 7 and top run 12, since flop inverters, hold, port and tree cells outgrew the estimate |
 | RTL line / branch coverage | >= 90% | 100% / 100% | 100% / 99.4% | 100% / 100% | sign-off `coverage` |
 | Mutants caught, all / control | >= 85% / 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | sign-off `mutants` |
-| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | | `make scan-shift` |
+| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | 2 chains, pass (12 in the revised top) | `make scan-shift`, `make scan-shift-eco` |
 | Four-state check after reset | no unknown control output | pass | pass | pass (revision RTL) | `make xcheck`, `make xcheck-eco` |
 | ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 176.6 ps | | `make lane-reserves`, `make top-reserves` |
 | Flat timing | >= 0 ps | | pass: func SS +9.5 / +20.8 ps, FF +168.4 / +5.6 ps; shift SS +54.6 / +32.4, FF +365.3 / +8.0 ps | | `make flat-timing` |
