@@ -144,7 +144,10 @@ ends with one line, `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels and the revision to GDS from a clean
 checkout, runs `signoff run` on each and then the own checks, and prints
-one summary line per item. It takes hours and runs outside CI. `make
+one summary line per item. After the partition, the top and the revised
+partition are built side by side, and each sign-off run starts as soon as
+its level is written (about 15 threads at the peak). It takes hours and
+runs outside CI. `make
 handoff` then collects each signed-off level's views (GDS, netlist, SPEF per
 corner, SDC per mode, and the partition's LEF and Liberty per corner) into
 `build/handoff/`.
