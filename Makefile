@@ -364,8 +364,10 @@ lane-eco-final: lane-eco-route
 	  $(LANE_ECO_RESULTS)/siu_lane_BC.lib $(BUILD)/siu_lane_eco/
 
 # The revised top: the signed-off top with ECO 1's netlist edits, timed and
-# routed with the revised partition's views.
-TOP_ECO_REVISION = $(TOP) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ECO_RESULTS)
+# routed with the revised partition's views, and with the compaction pick at
+# the clock's bound, since ECO 1 takes the reserve kept there.
+TOP_ECO_REVISION = $(TOP) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ECO_RESULTS) \
+                   SDC_FILE=$(CURDIR)/constraints/siu_top_eco_flow.sdc
 
 .PHONY: top-eco-route top-eco-swaps top-eco-final
 

@@ -347,3 +347,43 @@ proc ::siu::try_delay_cell {pin master setup_floor} {
   incr ::siu::eco_delay_count
   return 1
 }
+
+# WIDE NETS OF AN EDIT
+# Each changed net with at least $limit loads gets one buffer of the given
+# master at the centre of its loads, which then hang on the buffer. The new
+# nets join the edit's changed nets. Returns the number of buffers.
+proc ::siu::buffer_wide_nets {limit master} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set count 0
+  foreach name [lsort [dict keys $::eco::changed]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { continue }
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend loads $iterm
+      incr x $pin_x
+      incr y $pin_y
+    }
+    if {[llength $loads] < $limit} { continue }
+
+    incr count
+    set buffer [odb::dbInst_create $block $cell eco_fanout_$count]
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block eco_fanout_net_$count]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set ::eco::changed eco_fanout_net_$count 1
+    utl::info FLW 983 "ECO: $name ([llength $loads] loads) buffered by eco_fanout_$count."
+  }
+  return $count
+}

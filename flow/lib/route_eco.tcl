@@ -55,6 +55,32 @@ if {"hold" in $repairs} {
   ::siu::eco_report delays
 }
 
+# BUFFERS ON THE EDITED NETS
+# Where the block asks for it, the nets that the edit changed are buffered
+# for slew, capacitance and fanout, and every other net is kept as it is.
+# The edit copies the revision's synthesized netlist, which has no buffers:
+# in the top revision's first build it hung gates of the compaction pick on
+# 71 and 80 loads that the base had buffered (660 and 779 ps of slew, setup
+# -412 ps at sign-off). This comes after the delay cells, which are timed
+# on the start's extraction, since repair needs placement estimates.
+# Repair alone put four to six small buffers on each of ten nets of 65 to 81
+# loads (64 buffers, over the 400-cell budget with the edit), so a net that
+# wide first takes one strong buffer at the centre of its loads.
+if {[llength $edit_files] && [info exists ::siu::eco_buffer_edits] && $::siu::eco_buffer_edits} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  ::siu::buffer_wide_nets $::siu::eco_fanout_limit $::siu::eco_fanout_buffer
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET} || [dict exists $::eco::changed [$net getName]]} { continue }
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+  estimate_parasitics -placement
+  repair_design
+  foreach net $kept { $net setDoNotTouch 0 }
+  ::siu::eco_counts $before
+}
+
 # LEGALIZATION
 # Fillers are out, so new cells find the gaps. Old cells are locked, so
 # only new and resized ones move. Where the block asks for it, new cells
@@ -100,7 +126,10 @@ global_route -end_incremental
 # cells keep their wires, since incremental global routing has ended. The
 # nets of the start keep their extraction: timed on global routes alone the
 # unchanged top read -191 ps and took 1,244 swaps (top revision, first try).
-if {"flavour" in $repairs && [llength $edit_files]} {
+# The top revision skips this pass: it read -706.7 ps there and made 1,122
+# swaps that its own extraction did not need (second try).
+set early_swaps [expr {![info exists ::siu::eco_early_swaps] || $::siu::eco_early_swaps}]
+if {"flavour" in $repairs && [llength $edit_files] && $early_swaps} {
   estimate_parasitics -global_routing
   read_spef $spef
   ::siu::swap_flavours $hold_margin $setup_margin 8

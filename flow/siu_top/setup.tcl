@@ -94,3 +94,7 @@ set ::siu::eco_setup_margin 40.0   ;# ps of setup that a cell made slower must k
 set ::siu::eco_hold_cell    BUFx2_ASAP7_75t_R
 set ::siu::eco_padding      1      ;# sites kept clear beside each new cell
 set ::siu::eco_route_all    1      ;# every signal net routed again after an edit
+set ::siu::eco_buffer_edits 1      ;# nets of the edit buffered before legalization
+set ::siu::eco_fanout_limit 48     ;# loads from which an edited net takes one strong buffer first
+set ::siu::eco_fanout_buffer BUFx16f_ASAP7_75t_R
+set ::siu::eco_early_swaps  0      ;# no swaps on global-route estimates after an edit
