@@ -382,10 +382,12 @@ top-eco-route: top-eco-netlist $(LANE_ECO_BUILD)/siu_lane_WC.lib
 	  SIU_ECO_EDITS=$(TOP_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold"
 	$(MAKE) --no-print-directory top-eco-swaps
 
+# The second pass at the top also buffers the nets that its extraction finds
+# over their slew limit.
 top-eco-swaps:
 	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco_swaps \
 	  SIU_ECO_START=$(TOP_ECO_RESULTS)/6_1_fill.odb SIU_ECO_SPEF=$(TOP_ECO_RESULTS)/6_1_fill_eco.spef \
-	  SIU_ECO_EDITS= SIU_ECO_REPAIR=flavour
+	  SIU_ECO_EDITS= SIU_ECO_REPAIR="flavour slew"
 	cp $(TOP_CLOSED)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_REVISION) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

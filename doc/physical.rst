@@ -516,24 +516,48 @@ The stage works in this order:
   in front of the input pin on the hold path nearest the endpoint whose
   setup slack allows it, and comes out again when that pin's setup slack
   falls under 10 ps.
+* Buffers for slew, where the repairs ask for them (the revised top's
+  second pass). Each net with a load pin over its slew limit on the start's
+  extraction takes one ``BUFx6f`` at its driver, which then drives the
+  loads. The edit reuses gates of the base where they stand, so some of its
+  nets run far, and the revised top's first routed build had 27 pins on
+  five nets 0.1 to 75 ps over the 320 ps limit at SS.
+* At the top, with edits, buffers on the edited nets
+  (``::siu::eco_buffer_edits``). The edit copies the revision's synthesized
+  netlist, which has no buffers, so its select nets in the compaction pick
+  reach 65 to 81 loads on gates of drive 1 or 2. Each edited net with 48
+  loads or more first takes one ``BUFx16f`` at the centre of its loads, and
+  ``repair_design`` then fixes slew, capacitance and fanout on the edited
+  nets alone, with every other net marked as not to be touched. Repair
+  alone put 64 small buffers on those ten nets, which with the edit's 340
+  cells passes the 400-cell budget.
 * Legalization with every recorded cell locked, so that only new cells
   move. At the top each new cell keeps a site clear on either side
   (``::siu::eco_padding``), because a new cell beside a transport flop left
   that flop's scan input without an access point in the revision's first
   try. The wires of the nets on new or moved cells and their neighbours are
   taken out and global routing routes them again.
-* With edits, the flavour swaps come now, timed on the start's extraction
-  for unchanged nets and on global routes for the new ones. Before
-  legalization they read -912 ps for an edit that read -200 ps alone, and
-  on global routes for every net the unchanged top read -191 ps and took
-  1,244 swaps.
+* With edits, in the partition, the flavour swaps come now, timed on global
+  routes, with the start's extraction read over them for every net that it
+  names. Changed nets that keep their names therefore keep their old
+  parasitics. Before legalization the swaps read -912 ps for an edit that
+  read -200 ps alone, and on global routes for every net the unchanged top
+  read -191 ps and took 1,244 swaps. The top revision skips this pass
+  (``::siu::eco_early_swaps``), since it read -706.7 ps there and made 1,122
+  swaps that its own extraction did not need.
+* At the top, with edits, every signal net with guides loses its wires
+  (``::siu::eco_route_all``), because a transport flop's scan input had no
+  access point in three tries that took out fewer.
 * Detailed routing with antenna repair. A pin without an access point
   (DRT-1231) stops the router, and the wires of nets within a wider reach
-  are taken out before it starts again.
+  (3 and 9 um, then every signal net) are taken out before it starts again.
 * Fillers go back in, and the result is extracted and timed again.
 
 With edits, a second run of the stage without edits swaps flavours on the
 first run's own extraction (``make lane-eco-swaps``, ``make top-eco-swaps``).
+The revised top is timed with ``constraints/siu_top_eco_flow.sdc``, which
+takes the base flow's 801 ps bound off the compaction window's paths,
+since ECO 1 uses that reserve.
 In the revised partition the first run ended at -52.2 ps on the rounding
 increment, and 43 swaps brought it to +4.4 ps in the flow's extraction.
 

@@ -387,3 +387,69 @@ proc ::siu::buffer_wide_nets {limit master} {
   }
   return $count
 }
+
+# Signal nets with wires and global routes
+proc ::siu::routed_signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET} || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} { continue }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# SLEW
+# Every net with a load pin over its slew limit, as timed now, takes one
+# buffer of the given master at its driver, and the loads hang on the
+# buffer. Nets driven by ports or clock nets are left alone. The violators
+# are read from the report written to the given file. Returns the number of
+# buffers.
+proc ::siu::buffer_slew_nets {master report} {
+  report_check_types -max_slew -violators > $report
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set nets [dict create]
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} { continue }
+    set slash [string last / $pin]
+    if {$slash < 0} { continue }
+    set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { utl::error FLW 984 "Slew violator $pin is not in the database." }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { continue }
+    dict set nets [$net getName] $net
+  }
+  close $stream
+
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getType] eq "BLOCK"} { continue }
+
+    incr count
+    lassign [$driver getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $cell eco_slew_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block eco_slew_net_$count]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    utl::info FLW 985 "ECO: $name ([llength $loads] loads) buffered by eco_slew_$count for slew."
+  }
+  return $count
+}

@@ -10,7 +10,7 @@ source $::env(SIU_FLOW)/lib/eco.tcl
 # legalized with every other cell locked, and only the nets on their pins
 # are routed again. Inputs: SIU_ECO_START (database), SIU_ECO_SPEF (its
 # extracted parasitics), SIU_ECO_EDITS (Tcl files of netlist edits, may be
-# empty) and SIU_ECO_REPAIR (any of flavour and hold).
+# empty) and SIU_ECO_REPAIR (any of flavour, hold and slew).
 read_db $::env(SIU_ECO_START)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -53,6 +53,16 @@ foreach edits $edit_files {
 if {"hold" in $repairs} {
   ::siu::delay_hold_inputs $::siu::eco_hold_cell $::siu::eco_delay_margin $::siu::eco_delay_setup 8
   ::siu::eco_report delays
+}
+
+# BUFFERS FOR SLEW
+# Where the repairs ask for it, each net with a load pin over its slew limit
+# on the start's extraction takes one buffer beside its driver, which then
+# drives the loads. The revised top's edit reuses gates of the base where
+# they stand, and 27 pins of its first routed build, on eight nets, were
+# 0.1 to 75 ps over the 320 ps limit at SS.
+if {"slew" in $repairs} {
+  ::siu::buffer_slew_nets $::siu::eco_slew_buffer $::env(REPORTS_DIR)/5_eco_slew.rpt
 }
 
 # BUFFERS ON THE EDITED NETS
@@ -144,8 +154,7 @@ if {"flavour" in $repairs && [llength $edit_files] && $early_swaps} {
 # site kept clear beside each new cell.
 if {[llength $edit_files] && [info exists ::siu::eco_route_all] && $::siu::eco_route_all} {
   set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL RESET} || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} { continue }
+  foreach net [::siu::routed_signal_nets] {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
@@ -155,7 +164,8 @@ if {[llength $edit_files] && [info exists ::siu::eco_route_all] && $::siu::eco_r
 # DETAILED ROUTING
 # A pin without an access point (DRT-1231) stops the router. The wires of
 # the nets within a wider reach of the changed cells then go as well, and
-# routing starts again. Nets left without wires are routed in any case.
+# routing starts again, last with every signal net's wires taken out, as
+# the top revision needed. Nets left without wires are routed in any case.
 set unrouted [::siu::unrouted_nets]
 utl::info FLW 978 "ECO: $unrouted signal nets without wires before detailed routing."
 if {[llength $cells] || $unrouted} {
@@ -163,16 +173,21 @@ if {[llength $cells] || $unrouted} {
   set reach 1.0
   while {[catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]} {
     set reach [expr {$reach * 3.0}]
-    if {$reach > 10.0} { error $message }
+    if {$reach > 30.0} { error $message }
+    if {$reach > 10.0} {
+      set nets [::siu::routed_signal_nets]
+    } else {
+      set nets [::siu::neighbour_nets $cells $reach]
+    }
     set wider 0
-    foreach net [::siu::neighbour_nets $cells $reach] {
+    foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr wider
       }
     }
-    utl::warn FLW 977 "Detailed routing stopped ($message), $wider more wires within $reach um taken out."
+    utl::warn FLW 977 "Detailed routing stopped ($message), $wider more wires taken out (reach $reach um)."
   }
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
