@@ -552,10 +552,12 @@ Note these points when the views are read at the chip:
   place the block from its GDS and time it from its netlist and SPEF.
 
 The make targets below build each level before its sign-off run. ``make
-signoff`` runs them in this order, then the sign-off command on each level,
-and ``make handoff`` follows it. The revision's targets do not depend on the
-base's or on ``eco-source`` in make, so they must be run in this order by
-hand as well.
+signoff`` runs them in this order, with the top and the revised partition
+built side by side once the partition is done, and starts the sign-off
+command on each level as soon as that level and its partition's sign-off
+run are written. ``make handoff`` follows it. The revision's targets do not
+depend on the base's or on ``eco-source`` in make, so they must be run in
+this order by hand as well.
 
 .. list-table::
    :header-rows: 1
@@ -594,9 +596,6 @@ hand as well.
      - ``handoff``
      - ``build/handoff/LEVEL`` for each of the four levels
 
-Not yet built: the revision's routed databases and their sign-off runs, so
-``make handoff`` cannot yet collect ``siu_lane_eco`` and ``siu_top_eco``.
-
 ECO revision
 ------------
 
@@ -627,9 +626,13 @@ database.
        routes signal nets only, and sign-off checks the grid and the
        static drop again.
    * - Clocks, port budgets, SDC
-     - The same limits, port tables and constraint files as the base
+     - The same limits, port tables and constraint files as the base. Only
+       the revised top's own flow times the compaction window's paths at
+       the clock again (``constraints/siu_top_eco_flow.sdc``), where the
+       base flow held them to 801 ps to keep ECO 1's reserve.
    * - Cells
-     - At most 400 added or moved at each level (goal ``eco_cells``)
+     - At most 400 added or moved at each level (goal ``eco_cells``):
+       348 added in the partition and 368 in the top, none moved
    * - Scan
      - The same ports and chains. Each of ECO 2's flops follows its
        clock neighbour in that flop's chain, so the two chains of each

@@ -525,7 +525,7 @@ The stage works in this order:
 * At the top, with edits, buffers on the edited nets
   (``::siu::eco_buffer_edits``). The edit copies the revision's synthesized
   netlist, which has no buffers, so its select nets in the compaction pick
-  reach 65 to 81 loads on gates of drive 1 or 2. Each edited net with 48
+  reach 64 to 80 loads on gates of drive 1 or 2. Each edited net with 48
   loads or more first takes one ``BUFx16f`` at the centre of its loads, and
   ``repair_design`` then fixes slew, capacitance and fanout on the edited
   nets alone, with every other net marked as not to be touched. Repair

@@ -27,3 +27,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 13_eco_revision2,2026-12-25,siu_lane_eco,sign-off,4.4,0,5.2,,0,4839,,62baaab,ECO 2 on partition run 7: 339-cell edit (sticky from trailing zeros; increment in cells); 348 added with 9 hold delay cells; second pass 43 flavour swaps; SIGNOFF PASS 29 checks
 13_eco_revision2,2026-12-25,siu_top_eco,routed ECO (failed),,,,,,,,a768162,ECO 1 on top run 15 (340 added 288 removed): detailed routing stopped on DRT-1231 at g_port[1].u_transport.iss_origin_w[2]/SI in two tries (wires to 9 um; then a site kept clear)
 13_eco_revision2,2026-12-25,siu_top_eco,routed ECO,-552.4,-71637.1,-1.0,,0,,,62baaab,ECO 1 on top run 15 (340 added 288 removed): every signal net routed again; 0 markers; swaps 944 then 762; reused pick gates drive 71 and 80 loads unbuffered
+14_eco_top_buffers,2026-12-25,siu_top_eco,global route (probe),9.5,0,24.8,,,,,e04903c,ECO 1 edit (340 added 288 removed) with one BUFx16f on each of 10 nets of 64-80 loads and repair_design on the edit's nets: 363 added; pick at the clock's bound; no slew or cap pin over
+14_eco_top_buffers,2026-12-25,siu_top_eco,routed ECO,3.7,0,2.7,,0,,,e04903c,every signal net routed again; first pass -382.2 ps; second pass 169 faster and 8 slower swaps; sign-off (stopped): slack pass; electrical 27 slew pins over on 5 nets (worst 394.9 ps)
+14_eco_top_buffers,2026-12-25,siu_top_eco,sign-off,10.0,0,5.7,,0,5120,,5e65b91,second pass with slew repair (5 buffers at drivers) on the first routed build: 368 added 288 removed 0 moved; setup +11.0 func / +10.0 shift at SS; SIGNOFF PASS 30 checks

@@ -11,8 +11,8 @@ and AHB-Lite configuration over four instances of the hardened partition
 
 ![siu_top routed](runs/siu_top_routed.png)
 
-The base design is signed off at both levels, and so is the revised
-partition; the revised top is not signed off yet.
+Both revisions are signed off at both levels, each level by its own
+`SIGNOFF PASS`.
 
 - `siu_lane` (partition run 7) gives SIGNOFF PASS, rebuilt identically by
   `make signoff` from a clean checkout (`runs/07_lane_kept_adder.rst`,
@@ -22,15 +22,10 @@ partition; the revised top is not signed off yet.
   timing with partition run 7, targets, reserves).
 - `siu_lane_eco` (ECO 2 on partition run 7, `runs/13_eco_revision2.rst`)
   gives SIGNOFF PASS with 29 checks, 348 cells added against 400.
-- `siu_top_eco` (ECO 1 on top run 15 over the revised partition's views)
-  is **not signed off**: it routes with no marker but misses setup by
-  552 ps in the flow's extraction, because the edit hangs reused gates of
-  the compaction pick on loads that the base had buffered
-  (`runs/13_eco_revision2.rst`, `signoff/pending`).
-
-Runs 15 and the revision were built stage by stage in one work folder; no
-clean-checkout `make signoff` has rebuilt them, and the release run has not
-been made. Every open item stands in `signoff/pending` with its figure.
+- `siu_top_eco` (ECO 1 on top run 15 over the revised partition's views,
+  `runs/14_eco_top_buffers.rst`) gives SIGNOFF PASS with 30 checks, 368
+  cells added against 400, once the routed ECO stage buffers the edit's
+  wide nets and the nets over their slew limit.
 
 ## RTL freeze
 
