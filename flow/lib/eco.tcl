@@ -348,6 +348,25 @@ proc ::siu::try_delay_cell {pin master setup_floor} {
   return 1
 }
 
+# BUFFERS
+# A buffer of the given master, named NAME and placed at x, y, takes the
+# given loads of the net onto a new net NAME with _net after its stem
+# (eco_slew_1 drives eco_slew_net_1).
+proc ::siu::buffer_loads {net loads master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  regsub {_([0-9]+)$} $name {_net_\1} output_name
+  set output [odb::dbNet_create $block $output_name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+}
+
 # WIDE NETS OF AN EDIT
 # Each changed net with at least $limit loads gets one buffer of the given
 # master at the centre of its loads, which then hang on the buffer. The new
@@ -372,16 +391,7 @@ proc ::siu::buffer_wide_nets {limit master} {
     if {[llength $loads] < $limit} { continue }
 
     incr count
-    set buffer [odb::dbInst_create $block $cell eco_fanout_$count]
-    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block eco_fanout_net_$count]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+    ::siu::buffer_loads $net $loads $cell eco_fanout_$count [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
     dict set ::eco::changed eco_fanout_net_$count 1
     utl::info FLW 983 "ECO: $name ([llength $loads] loads) buffered by eco_fanout_$count."
   }
@@ -439,16 +449,7 @@ proc ::siu::buffer_slew_nets {master report} {
 
     incr count
     lassign [$driver getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $cell eco_slew_$count]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block eco_slew_net_$count]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+    ::siu::buffer_loads $net $loads $cell eco_slew_$count $x $y
     utl::info FLW 985 "ECO: $name ([llength $loads] loads) buffered by eco_slew_$count for slew."
   }
   return $count

@@ -37,38 +37,38 @@ the two ECOs go in as patches in `eco/` (`runs/eco_trials.rst`).
 ## Targets and measured results
 
 Figures name the run that made them (partition run 7, top run 15, the
-revision's second build), each timed by the sign-off command on extracted
+revision's second build for the partition and run 14 for the top), each timed by the sign-off command on extracted
 parasitics unless marked. Top run 15 is run 14's placement (commit
 9a2a4ef) with the tree and everything after it from commit 0261040. Paths
 through the memories and the IR and power figures rest on typical-only or
 specified macro models, so they are estimates. Bench figures come from
 `signoff run --only bench`.
 
-| Target | Limit | siu_lane | siu_top | siu_lane_eco | Run |
-|---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (29 checks) | sign-off |
-| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +9.5 ps | +4.4 ps | sign-off `slack` |
-| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +25.9 / +6.0 ps | +20.0 / +5.2 ps | sign-off `slack` |
-| Port skew at SS | <= 47.05 ps | 13.8 ps | 29.6 ps | 13.6 ps | sign-off `clocks` |
-| Clock-pin slew at TT | <= 60 ps | pass | 52.2 ps | 48.9 ps | sign-off `clocks` |
-| Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop, VDD / VSS | 2.0% / 1.0% | 0.95% | 0.83% / 0.92% | 0.95% / 0.93% | sign-off `ir`, estimates |
-| Power at TT (workload) | | 43.7 mW | 231.2 mW with the partitions | 43.8 mW | sign-off `power`, estimates |
-| Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | 4000 (revision bench) | bench `+test=workload` |
-| Latency, acceptance to first sample | <= 28 cycles | | 26 | 26 (revision bench) | bench `+test=latency` |
-| Cells added and moved by an ECO | <= 400 per level | | | 348 | sign-off `goals` |
-| SLVT share of cells | <= 25% | 11.3% | 3.8% | | `make targets` |
-| Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 410.4 x 205.2 um (2:1) | frozen | `make targets` |
-| Starting utilization | partition 50% | 51.4% | | | `make targets` |
-| Top channels | <= 12 um, plain | | 11.772 um, plain | | `make targets` |
-| Routing layers | M1-M6 / M1-M7 | M6 | M7 | M6 | `make targets` |
-| Cells as placed | plan 36,300 / 31,000 within 5%, block 176,200 (specification's estimate 27,000 / 18,000, about 126,000) | 36,256 | 31,950 | | `make targets`; plan corrected from partition run 7 and top run 12, since flop inverters, hold, port and tree cells outgrew the estimate |
-| RTL line / branch coverage | >= 90% | 100% / 100% | 100% / 99.4% | 100% / 100% | sign-off `coverage` |
-| Mutants caught, all / control | >= 85% / 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | sign-off `mutants` |
-| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | 2 chains, pass (12 in the revised top) | `make scan-shift`, `make scan-shift-eco` |
-| Four-state check after reset | no unknown control output | pass | pass | pass (revision RTL) | `make xcheck`, `make xcheck-eco` |
-| ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 176.6 ps | | `make lane-reserves`, `make top-reserves` |
-| Flat timing | >= 0 ps | | pass: func SS +9.5 / +20.8 ps, FF +168.4 / +5.6 ps; shift SS +54.6 / +32.4, FF +365.3 / +8.0 ps | | `make flat-timing` |
+| Target | Limit | siu_lane | siu_top | siu_lane_eco | siu_top_eco | Run |
+|---|---|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (29 checks) | PASS (30 checks) | sign-off |
+| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +9.5 ps | +4.4 ps | +10.0 ps | sign-off `slack` |
+| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +25.9 / +6.0 ps | +20.0 / +5.2 ps | +25.3 / +5.7 ps | sign-off `slack` |
+| Port skew at SS | <= 47.05 ps | 13.8 ps | 29.6 ps | 13.6 ps | 30.2 ps | sign-off `clocks` |
+| Clock-pin slew at TT | <= 60 ps | pass | 52.2 ps | 48.9 ps | 51.5 ps | sign-off `clocks` |
+| Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop, VDD / VSS | 2.0% / 1.0% | 0.95% | 0.83% / 0.92% | 0.95% / 0.93% | 0.83% / 0.92% | sign-off `ir`, estimates |
+| Power at TT (workload) | | 43.7 mW | 231.2 mW with the partitions | 43.8 mW | 231.7 mW with the partitions | sign-off `power`, estimates |
+| Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | 4000 (revision bench) | 4000 (revision bench) | bench `+test=workload` |
+| Latency, acceptance to first sample | <= 28 cycles | | 26 | 26 (revision bench) | 26 (revision bench) | bench `+test=latency` |
+| Cells added and moved by an ECO | <= 400 per level | | | 348 | 368 | sign-off `goals` |
+| SLVT share of cells | <= 25% | 11.3% | 3.8% | not measured | not measured | `make targets` |
+| Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 410.4 x 205.2 um (2:1) | frozen | frozen | `make targets` |
+| Starting utilization | partition 50% | 51.4% | | | | `make targets` |
+| Top channels | <= 12 um, plain | | 11.772 um, plain | | frozen | `make targets` |
+| Routing layers | M1-M6 / M1-M7 | M6 | M7 | M6 | M7 | `make targets` |
+| Cells as placed | plan 36,300 / 31,000 within 5%, block 176,200 (specification's estimate 27,000 / 18,000, about 126,000) | 36,256 | 31,950 | | | `make targets`; plan corrected from partition run 7 and top run 12, since flop inverters, hold, port and tree cells outgrew the estimate |
+| RTL line / branch coverage | >= 90% | 100% / 100% | 100% / 99.4% | 100% / 100% | 100% / 99.4% | sign-off `coverage` |
+| Mutants caught, all / control | >= 85% / 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | sign-off `mutants` |
+| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | 2 chains, pass | SCANECO | `make scan-shift`, `make scan-shift-eco` |
+| Four-state check after reset | no unknown control output | pass | pass | pass (revision RTL) | pass (revision RTL) | `make xcheck`, `make xcheck-eco` |
+| ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 176.6 ps | | taken by ECO 1 | `make lane-reserves`, `make top-reserves` |
+| Flat timing | >= 0 ps | | pass: func SS +9.5 / +20.8 ps, FF +168.4 / +5.6 ps; shift SS +54.6 / +32.4, FF +365.3 / +8.0 ps | | FLATECO | `make flat-timing` |
 
 The plan's cells as placed were corrected from the measured figures
 (design plan, section Planned size). The top's own logic is above 18,000
