@@ -73,9 +73,9 @@ if {"slew" in $repairs} {
 # 71 and 80 loads that the base had buffered (660 and 779 ps of slew, setup
 # -412 ps at sign-off). This comes after the delay cells, which are timed
 # on the start's extraction, since repair needs placement estimates.
-# Repair alone put four to six small buffers on each of ten nets of 65 to 81
-# loads (64 buffers, over the 400-cell budget with the edit), so a net that
-# wide first takes one strong buffer at the centre of its loads.
+# Repair alone put 64 small buffers on 14 nets, most of them on ten nets of
+# 64 to 80 loads, which took the edit over the 400-cell budget. A net that
+# wide therefore first takes one strong buffer at the centre of its loads.
 if {[llength $edit_files] && [info exists ::siu::eco_buffer_edits] && $::siu::eco_buffer_edits} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   ::siu::buffer_wide_nets $::siu::eco_fanout_limit $::siu::eco_fanout_buffer
