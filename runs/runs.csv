@@ -30,3 +30,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 14_eco_top_buffers,2026-12-25,siu_top_eco,global route (probe),9.5,0,24.8,,,,,e04903c,ECO 1 edit (340 added 288 removed) with one BUFx16f on each of 10 nets of 64-80 loads and repair_design on the edit's nets: 363 added; pick at the clock's bound; no slew or cap pin over
 14_eco_top_buffers,2026-12-25,siu_top_eco,routed ECO,3.7,0,2.7,,0,,,e04903c,every signal net routed again; first pass -382.2 ps; second pass 169 faster and 8 slower swaps; sign-off (stopped): slack pass; electrical 27 slew pins over on 5 nets (worst 394.9 ps)
 14_eco_top_buffers,2026-12-25,siu_top_eco,sign-off,10.0,0,5.7,,0,5120,,5e65b91,second pass with slew repair (5 buffers at drivers) on the first routed build: 368 added 288 removed 0 moved; setup +11.0 func / +10.0 shift at SS; SIGNOFF PASS 30 checks
+15_release,2026-12-25,siu_lane,make signoff,16.5,0,5.2,,0,4802,,012f21c,clean checkout (57db8cf fast-forwarded before reading stages); layout equal to partition run 7; SIGNOFF PASS 29 checks; --release PASS
+15_release,2026-12-25,siu_top,make signoff,9.5,0,6.0,,0,5106,,012f21c,layout equal to top run 15; SIGNOFF PASS 30 checks; --release PASS; flat timing, scan shift, targets, reserves pass
+15_release,2026-12-25,siu_lane_eco,make signoff,4.4,0,5.2,,0,4839,,012f21c,layout equal to the revised partition's second build; 348 cells added; SIGNOFF PASS 30 checks; --release PASS
+15_release,2026-12-25,siu_top_eco,make signoff,10.0,0,5.7,,0,5120,,012f21c,layout equal to run 14's second routed build; 368 cells added; SIGNOFF PASS 31 checks; --release PASS; flat timing and scan shift of the revision pass

@@ -11,21 +11,36 @@ and AHB-Lite configuration over four instances of the hardened partition
 
 ![siu_top routed](runs/siu_top_routed.png)
 
-Both revisions are signed off at both levels, each level by its own
-`SIGNOFF PASS`.
+Both revisions are signed off at both levels: one `make signoff` from a
+clean checkout rebuilt all four levels to GDS and gave `SIGNOFF PASS` at
+each, and every own check passed (Release 1.0 below).
 
-- `siu_lane` (partition run 7) gives SIGNOFF PASS, rebuilt identically by
-  `make signoff` from a clean checkout (`runs/07_lane_kept_adder.rst`,
-  `runs/09_top_closure.rst`).
-- `siu_top` (top run 15, `runs/12_top_run15.rst`) gives SIGNOFF PASS with
-  29 checks, and the own checks pass on it (scan shift, four-state, flat
-  timing with partition run 7, targets, reserves).
-- `siu_lane_eco` (ECO 2 on partition run 7, `runs/13_eco_revision2.rst`)
-  gives SIGNOFF PASS with 29 checks, 348 cells added against 400.
-- `siu_top_eco` (ECO 1 on top run 15 over the revised partition's views,
-  `runs/14_eco_top_buffers.rst`) gives SIGNOFF PASS with 30 checks, 368
-  cells added against 400, once the routed ECO stage buffers the edit's
-  wide nets and the nets over their slew limit.
+- `siu_lane`, the partition (run 7, `runs/07_lane_kept_adder.rst`).
+- `siu_top`, the top (run 15, `runs/12_top_run15.rst`).
+- `siu_lane_eco`, the partition with ECO 2 (`runs/13_eco_revision2.rst`),
+  348 cells added against 400.
+- `siu_top_eco`, the top with ECO 1 over the revised partition
+  (`runs/14_eco_top_buffers.rst`), 368 cells added against 400.
+
+## Release 1.0
+
+Release 1.0 is commit 012f21c (`runs/15_release.rst`). `make signoff` ran
+on a fresh clone with an empty build folder, starting from commit 57db8cf
+and fast-forwarded to 012f21c before any stage that reads the changed
+files; every final layout equals the stage-by-stage build that the figures
+below come from.
+
+| Level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `siu_lane` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| `siu_top` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `siu_lane_eco` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `siu_top_eco` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+
+Own checks in the same run: scan shift of both revisions, four-state check
+of both revisions' RTL, bench with internal checkers, the ECO 2 sticky
+proof, flat timing of both revisions, targets and both ECO reserves, all
+passing.
 
 ## RTL freeze
 
@@ -37,16 +52,17 @@ the two ECOs go in as patches in `eco/` (`runs/eco_trials.rst`).
 ## Targets and measured results
 
 Figures name the run that made them (partition run 7, top run 15, the
-revision's second build for the partition and run 14 for the top), each timed by the sign-off command on extracted
-parasitics unless marked. Top run 15 is run 14's placement (commit
-9a2a4ef) with the tree and everything after it from commit 0261040. Paths
-through the memories and the IR and power figures rest on typical-only or
-specified macro models, so they are estimates. Bench figures come from
-`signoff run --only bench`.
+revision's second build for the partition and run 14 for the top), each
+timed by the sign-off command on extracted parasitics unless marked. Top
+run 15 is run 14's placement (commit 9a2a4ef) with the tree and everything
+after it from commit 0261040. The release run rebuilt each of the four
+layouts identically from a clean checkout. Paths through the memories and
+the IR and power figures rest on typical-only or specified macro models, so
+they are estimates. Bench figures come from `signoff run --only bench`.
 
 | Target | Limit | siu_lane | siu_top | siu_lane_eco | siu_top_eco | Run |
 |---|---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | PASS (29 checks) | PASS (30 checks) | sign-off |
+| Sign-off command | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | PASS (30 checks) | PASS (31 checks) | sign-off, release run |
 | Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +9.5 ps | +4.4 ps | +10.0 ps | sign-off `slack` |
 | Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +25.9 / +6.0 ps | +20.0 / +5.2 ps | +25.3 / +5.7 ps | sign-off `slack` |
 | Port skew at SS | <= 47.05 ps | 13.8 ps | 29.6 ps | 13.6 ps | 30.2 ps | sign-off `clocks` |
@@ -65,10 +81,10 @@ specified macro models, so they are estimates. Bench figures come from
 | Cells as placed | plan 36,300 / 31,000 within 5%, block 176,200 (specification's estimate 27,000 / 18,000, about 126,000) | 36,256 | 31,950 | | | `make targets`; plan corrected from partition run 7 and top run 12, since flop inverters, hold, port and tree cells outgrew the estimate |
 | RTL line / branch coverage | >= 90% | 100% / 100% | 100% / 99.4% | 100% / 100% | 100% / 99.4% | sign-off `coverage` |
 | Mutants caught, all / control | >= 85% / 70% | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | sign-off `mutants` |
-| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | 2 chains, pass | SCANECO | `make scan-shift`, `make scan-shift-eco` |
+| Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | 2 chains, pass | 12 chains, pass | `make scan-shift`, `make scan-shift-eco` |
 | Four-state check after reset | no unknown control output | pass | pass | pass (revision RTL) | pass (revision RTL) | `make xcheck`, `make xcheck-eco` |
 | ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 176.6 ps | | taken by ECO 1 | `make lane-reserves`, `make top-reserves` |
-| Flat timing | >= 0 ps | | pass: func SS +9.5 / +20.8 ps, FF +168.4 / +5.6 ps; shift SS +54.6 / +32.4, FF +365.3 / +8.0 ps | | FLATECO | `make flat-timing` |
+| Flat timing | >= 0 ps | | pass: func SS +9.5 / +20.8 ps, FF +168.4 / +5.6 ps; shift SS +54.6 / +32.4, FF +365.3 / +8.0 ps | | pass: func SS +4.4 / +20.9 ps, FF +168.3 / +5.6 ps; shift SS +5.3 / +32.3, FF +339.0 / +9.5 ps | `make flat-timing`, `make flat-timing-eco` |
 
 The plan's cells as placed were corrected from the measured figures
 (design plan, section Planned size). The top's own logic is above 18,000
@@ -79,23 +95,25 @@ balance buffers and the port delay cells come on top. The partition has
 
 ## Status
 
-Closed so far:
+Closed:
 - specification, reference model and bit-exact RTL of both levels, and the
   self-checking testbench at both levels; the RTL is frozen;
-- both base levels through the whole flow to GDS and signed off by the
-  command in both modes and at every corner, with the own checks passing;
+- both base levels through the whole flow to GDS, signed off in both
+  modes and at every corner, with the own checks passing;
 - the routed ECO stage (`flow/lib/route_eco.tcl`), used for the top's last
-  hold misses and for both ECOs;
+  hold misses and for both ECOs, with buffers for the edit's wide nets and
+  a slew repair on the routed extraction;
 - the revision's specification, model, bench patches and their fault runs,
   the proofs behind ECO 2 (`make eco-sticky-proof`,
-  `make lane-eco-guide-proof`), its netlist ECO with equivalence and frozen
-  checks, and the revised partition with every sign-off check passing.
+  `make lane-eco-guide-proof`), and both revised levels signed off;
+- the end-to-end `make signoff` and the release runs.
 
-Open (each with its figure in `signoff/pending`):
-- the revised top `siu_top_eco`: its netlist edit needs buffering of the
-  nets that it rewires, then a routed ECO and sign-off;
-- `make signoff` end to end from a clean checkout, last run for the base
-  levels only (`runs/09_top_closure.rst`), and the release run.
+Nothing stands in `signoff/pending`. Known weaknesses are listed in the run
+records: the top's two surviving mutants (caught by the internal checkers),
+figures that rest on typical-only macro models (marked as estimates), and
+the sticky proof, which checks the formula of `eco/sticky_check.sv` rather
+than the patched RTL itself (the guide proof and the revision's bench tie
+the two).
 
 ## Layout of the repository
 
