@@ -40,7 +40,8 @@ below come from.
 Own checks in the same run: scan shift of both revisions, four-state check
 of both revisions' RTL, bench with internal checkers, the ECO 2 sticky
 proof, flat timing of both revisions, targets and both ECO reserves, all
-passing.
+passing. `make handoff` then collected the views of all four levels from
+the release's build.
 
 ## RTL freeze
 
