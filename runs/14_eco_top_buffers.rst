@@ -131,8 +131,9 @@ branches, mutants 28 of 30 and 20 of 20, as in the base.
      - electrical failed, run stopped
      - PASS, 30 checks
 
-Not run or left open: the second routed build was made from the first
-build's database by a run of the second pass alone, whereas
-``make top-eco-final`` runs the first pass and then one second pass with
-both swaps and slew repair; the end-to-end run of ``make signoff``
-(``runs/15_release.rst``) builds it that way.
+The second routed build was made from the first build's database by a run
+of the second pass alone, whereas ``make top-eco-final`` runs the first pass
+and then one second pass with both swaps and slew repair. The end-to-end
+run of ``make signoff`` (``runs/15_release.rst``) built it that way and gave
+the same layout (DEF compared without its date line), with the same five
+slew buffers and the same figures at sign-off.
