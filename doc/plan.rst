@@ -266,9 +266,10 @@ We take 5% on either side of the plan at both levels:
   which changed repair margins and one adder, placed 36,587, 36,444 and
   36,256 cells (0.9% apart), and top runs 10 and 12 placed 31,424 and
   31,004 (1.4% apart).
-* The top's hold closure at FF is still open (``signoff/pending``), and its
-  fix adds delay cells in front of registers that capture inputs. The 1%
-  left after the two terms above, about 300 cells at the top, is kept for it.
+* The 1% left after the two terms above, about 300 cells at the top, was
+  kept for the top's hold closure at FF, which adds delay cells in front of
+  registers that capture inputs. Top run 15 closed it and placed 31,950
+  cells, 3.1% above the plan.
 
 A level that comes out more than 5% below its plan has lost logic, so the
 lower bound is checked as well.
