@@ -11,9 +11,15 @@ and AHB-Lite configuration over four instances of the hardened partition
 
 ![siu_top routed](runs/siu_top_routed.png)
 
-Both revisions are signed off at both levels: one `make signoff` from a
-clean checkout rebuilt all four levels to GDS and gave `SIGNOFF PASS` at
-each, and every own check passed (Release 1.0 below).
+The specification's outline goal for the top is now at most 72,300 um2,
+and release 1.0's top (410.4 x 205.2 um, 84,214 um2) misses it. Until a top
+in the smaller outline signs off, main builds release 1.0's outline, both
+tops carry a pending row for `goals:die_area_um2`, and release 1.0 (commit
+012f21c) is the signed-off design.
+
+In release 1.0 both revisions are signed off at both levels: one `make
+signoff` from a clean checkout rebuilt all four levels to GDS and gave
+`SIGNOFF PASS` at each, and every own check passed (Release 1.0 below).
 
 - `siu_lane`, the partition (run 7, `runs/07_lane_kept_adder.rst`).
 - `siu_top`, the top (run 15, `runs/12_top_run15.rst`).
