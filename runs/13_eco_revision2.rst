@@ -72,6 +72,13 @@ packed fraction::
 The routed ECO stage therefore takes a second pass of flavour swaps on the
 first pass's own extraction (``make lane-eco-swaps``).
 
+The stage's log line counts flavour swaps separately and gives resized 0.
+The sign-off command counts them as resized: a base cell that ends in
+another flavour is resized, and a swapped new cell stays among the added
+ones. A comparison of the two databases by cell name gives the same counts.
+For this layout the release run's sign-off (``runs/15_release.rst``) gives
+348 cells added, 0 moved, 0 removed and 18 resized.
+
 Sign-off of the revised partition
 ---------------------------------
 
@@ -99,7 +106,7 @@ partition's revised RTL is 100% of lines and branches, and mutants 29 of 30
      - 48.9 ps
    * - ``eco_cells`` (added plus moved)
      - 496
-     - 348 (limit 400)
+     - 348 (limit 400), with 0 removed and 18 resized in the release run
    * - Routing, DRC, LVS
      - fail
      - 0 markers, pass, pass

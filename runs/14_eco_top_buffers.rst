@@ -50,7 +50,9 @@ First routed build (commit e04903c)
    [INFO FLW-0973] ECO after: setup -382.2 ps (TNS -2827.2), hold -1.8 ps (TNS -1.9).
 
 The second pass swapped 169 cells to faster flavours and 8 to slower ones
-on that extraction and ended at setup +3.7 ps and hold +2.7 ps. A sign-off
+on that extraction and ended at setup +3.7 ps and hold +2.7 ps. The stage's
+log line counts these swaps separately, whereas the sign-off command counts
+each base cell that ends in another flavour as resized. A sign-off
 run on this build (without ``--record``, stopped after 20 checks to free
 its threads) passed ``slack``, ``clocks``, ``frozen``, ``lvs`` and
 ``routing`` and failed ``electrical`` only::
@@ -114,10 +116,10 @@ branches, mutants 28 of 30 and 20 of 20, as in the base.
      - Previous build
      - First routed build
      - Second routed build
-   * - Cells added / removed / moved
-     - 340 / 288 / 0
-     - 363 / 288 / 0
-     - 368 / 288 / 0
+   * - Cells added / moved / removed / resized
+     - 340 / 0 / 288 / not recorded
+     - 363 / 0 / 288 / not recorded
+     - 368 / 0 / 288 / 113 (release run's sign-off)
    * - Setup / hold at SS, flow extraction
      - -552.4 / -1.0 ps
      - +3.7 / +2.7 ps

@@ -112,7 +112,7 @@ on the rows of ``runs/signoff.csv`` and the record checks pass.
      - Port skew at SS
      - Clock-pin slew at TT
      - Power at TT
-     - ECO cells added and moved
+     - ECO cells added / moved / removed / resized
    * - siu_lane
      - 0.95% / 0.93% (limit 2.0%)
      - 13.8 ps
@@ -130,13 +130,13 @@ on the rows of ``runs/signoff.csv`` and the record checks pass.
      - 13.6 ps
      - 48.9 ps
      - 43.8 mW
-     - 348 (limit 400)
+     - 348 / 0 / 0 / 18 (limit 400 added and moved)
    * - siu_top_eco
      - 0.83% / 0.92%
      - 30.2 ps
      - 51.5 ps
      - 231.7 mW
-     - 368
+     - 368 / 0 / 288 / 113
 
 Flat timing of the base (top run 15 with partition run 7): func SS +9.5 /
 +20.8 ps, func FF +168.4 / +5.6 ps, shift SS +54.6 / +32.4 ps, shift FF
@@ -167,5 +167,7 @@ were written by the sign-off run of the same layout.
 ``make handoff`` then collected the views of all four levels from the
 release's build (11 views for each partition, 7 for each top).
 
-Not run: SLVT share of the revised levels (the base's is 11.3% and 3.8%,
-``make targets``).
+Not run in the release: SLVT share of the revised levels (the base's is
+11.3% and 3.8%, ``make targets``). ``make targets`` measured it afterwards on
+databases with the same contents as the release's (sha256 compared):
+11.3% for ``siu_lane_eco`` and 4.1% for ``siu_top_eco``.

@@ -24,13 +24,13 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 11_eco_revision,2026-12-25,siu_lane_eco,sign-off,-513.5,-13540.2,6.2,,2432,4849,,d5f0763,revised partition from partition run 7 (474-cell netlist edit; 496 cells changed): SIGNOFF FAIL 23 pass; failed routing drc lvs slack clocks goals; database written after extraction (router patches dropped)
 12_top_run15,2026-12-25,siu_top,global route,10.1,0,8.9,0,,,,0261040,run 15 from run 14's placement: memory feed buffer beside its leaf; memory clock buffers on M5 VDD straps; 4 repeaters; 380 memory delay cells to 30 ps
 12_top_run15,2026-12-25,siu_top,sign-off,9.5,0,6.0,0,0,5106,,0261040,closure variant (flavour swaps): every check passes; port skew 29.6 ps; slew 52.2 ps; drop VDD 0.83% VSS 0.92%; verdict FAIL only on three stale pending rows
-13_eco_revision2,2026-12-25,siu_lane_eco,sign-off,4.4,0,5.2,,0,4839,,62baaab,ECO 2 on partition run 7: 339-cell edit (sticky from trailing zeros; increment in cells); 348 added with 9 hold delay cells; second pass 43 flavour swaps; SIGNOFF PASS 29 checks
+13_eco_revision2,2026-12-25,siu_lane_eco,sign-off,4.4,0,5.2,,0,4839,,62baaab,ECO 2 on partition run 7: 339-cell edit (sticky from trailing zeros; increment in cells); 348 added with 9 hold delay cells; second pass 43 flavour swaps (the stage's log line counts swaps separately and the sign-off command counts them as resized); 15_release sign-off 348 added 0 moved 0 removed 18 resized; SIGNOFF PASS 29 checks
 13_eco_revision2,2026-12-25,siu_top_eco,routed ECO (failed),,,,,,,,a768162,ECO 1 on top run 15 (340 added 288 removed): detailed routing stopped on DRT-1231 at g_port[1].u_transport.iss_origin_w[2]/SI in two tries (wires to 9 um; then a site kept clear)
 13_eco_revision2,2026-12-25,siu_top_eco,routed ECO,-552.4,-71637.1,-1.0,,0,,,62baaab,ECO 1 on top run 15 (340 added 288 removed): every signal net routed again; 0 markers; swaps 944 then 762; reused pick gates drive 71 and 80 loads unbuffered
 14_eco_top_buffers,2026-12-25,siu_top_eco,global route (probe),9.5,0,24.8,,,,,e04903c,ECO 1 edit (340 added 288 removed) with one BUFx16f on each of 10 nets of 64-80 loads and repair_design on the edit's nets: 363 added; pick at the clock's bound; no slew or cap pin over
 14_eco_top_buffers,2026-12-25,siu_top_eco,routed ECO,3.7,0,2.7,,0,,,e04903c,every signal net routed again; first pass -382.2 ps; second pass 169 faster and 8 slower swaps; sign-off (stopped): slack pass; electrical 27 slew pins over on 5 nets (worst 394.9 ps)
-14_eco_top_buffers,2026-12-25,siu_top_eco,sign-off,10.0,0,5.7,,0,5120,,5e65b91,second pass with slew repair (5 buffers at drivers) on the first routed build: 368 added 288 removed 0 moved; setup +11.0 func / +10.0 shift at SS; SIGNOFF PASS 30 checks
+14_eco_top_buffers,2026-12-25,siu_top_eco,sign-off,10.0,0,5.7,,0,5120,,5e65b91,second pass with slew repair (5 buffers at drivers) on the first routed build: 15_release sign-off 368 added 0 moved 288 removed 113 resized (flavour swaps); setup +11.0 func / +10.0 shift at SS; SIGNOFF PASS 30 checks
 15_release,2026-12-25,siu_lane,make signoff,16.5,0,5.2,,0,4802,,012f21c,clean checkout (57db8cf fast-forwarded before reading stages); layout equal to partition run 7; SIGNOFF PASS 29 checks; --release PASS
 15_release,2026-12-25,siu_top,make signoff,9.5,0,6.0,,0,5106,,012f21c,layout equal to top run 15; SIGNOFF PASS 30 checks; --release PASS; flat timing, scan shift, targets, reserves pass
-15_release,2026-12-25,siu_lane_eco,make signoff,4.4,0,5.2,,0,4839,,012f21c,layout equal to the revised partition's second build; 348 cells added; SIGNOFF PASS 30 checks; --release PASS
-15_release,2026-12-25,siu_top_eco,make signoff,10.0,0,5.7,,0,5120,,012f21c,layout equal to run 14's second routed build; 368 cells added; SIGNOFF PASS 31 checks; --release PASS; flat timing and scan shift of the revision pass
+15_release,2026-12-25,siu_lane_eco,make signoff,4.4,0,5.2,,0,4839,,012f21c,layout equal to the revised partition's second build; sign-off 348 added 0 moved 0 removed 18 resized (flavour swaps); SIGNOFF PASS 30 checks; --release PASS
+15_release,2026-12-25,siu_top_eco,make signoff,10.0,0,5.7,,0,5120,,012f21c,layout equal to run 14's second routed build; sign-off 368 added 0 moved 288 removed 113 resized (flavour swaps); SIGNOFF PASS 31 checks; --release PASS; flat timing and scan shift of the revision pass

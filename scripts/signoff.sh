@@ -88,11 +88,13 @@ base_top_chain() {
   item eco-reserves-lane "" run lane-reserves
   wait
   item flat-timing "^flat timing: " run flat-timing
+  await top-eco-final
   item targets "^targets: " run targets
 }
 
 # The revised top starts from the base top's routed database and reads the
-# revised partition's views.
+# revised partition's views. The targets of the base chain wait for it too,
+# since they measure the SLVT share of all four levels.
 revised_top_chain() {
   await top-final lane-eco-final
   item top-eco-final "" run top-eco-final

@@ -1,4 +1,14 @@
 set limit 0.25
+
+# SLVT_LIMIT can only lower the limit. The fault run of make targets sets it
+# under every level's share to see the check fail.
+if {[info exists ::env(SLVT_LIMIT)]} {
+  if {![string is double -strict $::env(SLVT_LIMIT)] || $::env(SLVT_LIMIT) >= $limit} {
+    utl::error FLW 941 "SLVT_LIMIT $::env(SLVT_LIMIT) is not below the specification's 25%."
+  }
+  set limit $::env(SLVT_LIMIT)
+}
+
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 read_db $database
 

@@ -15,6 +15,9 @@ usage() {
 }
 
 # DATABASE TARGETS
+# TARGETS_LANE_ECO_ODB and TARGETS_TOP_ECO_ODB can name the revised levels'
+# databases for their SLVT share, as TARGETS_LANE_ODB and TARGETS_TOP_ODB do
+# for the base levels.
 check_databases() {
   openroad -no_splash -exit -threads 1 scripts/targets.tcl 2>&1 | tee "$out/targets.log"
   return "${PIPESTATUS[0]}"
@@ -179,6 +182,30 @@ fault_case() {
   return 1
 }
 
+# The SLVT limit is lowered to 1%, under every level's share, and each of the
+# four levels must then fail on its measured share.
+slvt_fault() {
+  SLVT_LIMIT=0.01 openroad -no_splash -exit -threads 1 scripts/targets.tcl > "$fault_dir/slvt_limit.log" 2>&1
+  local status=$?
+  grep -E "SLVT share|^database targets:" "$fault_dir/slvt_limit.log"
+
+  local missed=""
+  local level
+  for level in siu_lane siu_top siu_lane_eco siu_top_eco; do
+    grep -qE "^FAIL +$level: SLVT share [0-9.]+% of [0-9]+ cells, limit 1% " "$fault_dir/slvt_limit.log" \
+      || missed="$missed $level"
+  done
+  if [ -n "$missed" ]; then
+    echo "targets-fault: FAIL, no SLVT share over a 1% limit was reported at$missed"
+    return 1
+  fi
+  if [ "$status" -eq 0 ]; then
+    echo "targets-fault: FAIL, the check passed with a 1% SLVT limit"
+    return 1
+  fi
+  echo "targets-fault: PASS, the check caught the SLVT share over a 1% limit at all four levels"
+}
+
 check_fault() {
   fault_dir=$out/fault
   rm -rf "$fault_dir"
@@ -188,6 +215,7 @@ check_fault() {
     "^FAIL +channel u_lane2 to u_lane3 12\.[0-9]+ um" "the widened channel" || failed=1
   fault_case siu_lane tests/faults/targets_extra_cells.tcl \
     "^FAIL +cells as placed [0-9]+, planned 36300 " "the partition's added cells" || failed=1
+  slvt_fault || failed=1
   return $failed
 }
 

@@ -221,9 +221,21 @@ for {set i 1} {$i < [llength $partitions]} {incr i} {
 
 # SLVT SHARE
 # The project's SLVT script reads its database into the session, so each
-# level runs it in an OpenROAD of its own.
+# level runs it in an OpenROAD of its own. The revised levels have no placed
+# database to stand in, so a level without its final one fails.
 puts ""
-foreach {level file} [list siu_lane $lane_file siu_top $top_file] {
+set slvt_files [list siu_lane $lane_file siu_top $top_file]
+foreach {level variable} {siu_lane_eco TARGETS_LANE_ECO_ODB siu_top_eco TARGETS_TOP_ECO_ODB} {
+  set file [file join $::targets::root build $level final.odb]
+  if {[info exists ::env($variable)]} { set file $::env($variable) }
+  lappend slvt_files $level $file
+}
+
+foreach {level file} $slvt_files {
+  if {![file exists $file]} {
+    ::targets::fail "$level SLVT share: no database at $file"
+    continue
+  }
   set ::env(CHECK_ODB) $file
   set status [catch {exec openroad -no_splash -exit -threads 1 [file join $::targets::root scripts slvt_share.tcl]} output]
   set line [lindex [regexp -inline -line {^SLVT share .*$} $output] 0]
@@ -232,7 +244,7 @@ foreach {level file} [list siu_lane $lane_file siu_top $top_file] {
     puts $output
     continue
   }
-  ::targets::expect {$status == 0} "$level: $line"
+  ::targets::expect {$status == 0} "$level: $line ($file)"
 }
 
 # RESULT

@@ -23,10 +23,13 @@ signoff` from a clean checkout rebuilt all four levels to GDS and gave
 
 - `siu_lane`, the partition (run 7, `runs/07_lane_kept_adder.rst`).
 - `siu_top`, the top (run 15, `runs/12_top_run15.rst`).
-- `siu_lane_eco`, the partition with ECO 2 (`runs/13_eco_revision2.rst`),
-  348 cells added against 400.
+- `siu_lane_eco`, the partition with ECO 2 (`runs/13_eco_revision2.rst`).
+  The release run's sign-off counts 348 cells added, 0 moved, 0 removed and
+  18 resized (flavour swaps), against 400 added and moved.
 - `siu_top_eco`, the top with ECO 1 over the revised partition
-  (`runs/14_eco_top_buffers.rst`), 368 cells added against 400.
+  (`runs/14_eco_top_buffers.rst`). The release run's sign-off counts 368
+  cells added, 0 moved, 288 removed and 113 resized (flavour swaps), against
+  400 added and moved.
 
 ## Release 1.0
 
@@ -79,8 +82,8 @@ they are estimates. Bench figures come from `signoff run --only bench`.
 | Power at TT (workload) | | 43.7 mW | 231.2 mW with the partitions | 43.8 mW | 231.7 mW with the partitions | sign-off `power`, estimates |
 | Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | 4000 (revision bench) | 4000 (revision bench) | bench `+test=workload` |
 | Latency, acceptance to first sample | <= 28 cycles | | 26 | 26 (revision bench) | 26 (revision bench) | bench `+test=latency` |
-| Cells added and moved by an ECO | <= 400 per level | | | 348 | 368 | sign-off `goals` |
-| SLVT share of cells | <= 25% | 11.3% | 3.8% | not measured | not measured | `make targets` |
+| Cells added / moved / removed / resized by an ECO | added and moved <= 400 per level | | | 348 / 0 / 0 / 18 | 368 / 0 / 288 / 113 | sign-off, release run |
+| SLVT share of cells | <= 25% | 11.3% | 3.8% | 11.3% | 4.1% | `make targets` (revisions: on the release run's databases, measured after it) |
 | Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 410.4 x 205.2 um (2:1) | frozen | frozen | `make targets` |
 | Starting utilization | partition 50% | 51.4% | | | | `make targets` |
 | Top channels | <= 12 um, plain | | 11.772 um, plain | | frozen | `make targets` |
