@@ -396,3 +396,17 @@ top-eco-final: top-eco-route
 	mkdir -p $(BUILD)/siu_top_eco
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(BUILD)/siu_top_eco/final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(BUILD)/siu_top_eco/final.gds
+
+# GLOBAL ROUTING CONGESTION MAP
+# Of the top's global routes (GRT_DB), drawn from the GUI's heat map table.
+# The GUI needs a display, which xvfb-run gives.
+GRT_DB         ?= $(TOP_RESULTS)/5_1_grt.odb
+CONGESTION_MAP ?= $(BUILD)/siu_top/congestion
+.PHONY: top-congestion
+top-congestion:
+	mkdir -p $(dir $(CONGESTION_MAP))
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  SIU_GRT_DB=$(GRT_DB) SIU_MAP_STEM=$(CONGESTION_MAP) \
+	  xvfb-run -a openroad -no_splash -threads $(NUM_CORES) -gui $(CURDIR)/flow/lib/congestion_map.tcl
+	$(PYTHON_EXE) scripts/congestion_map.py $(CONGESTION_MAP) --title "siu_top, global routing usage per gcell" \
+	  --out $(CONGESTION_MAP).png

@@ -157,46 +157,32 @@ Top floorplan
 Synthesis of the top gave 25,289 instances: 25,280 standard cells (7,404
 flops and 60 clock gates), the five register files and the four partitions.
 Its own cell area is about 3,640 um2, 4,180 um2 after the scan swap, so the
-strip runs at about 30% and is sized by the partition row rather than by the
-top logic.
+outline is set by the partition row and by the routes across the strip under
+it, not by the top logic.
 
-The top is 410.4 x 205.2 um, exactly 2:1 with the long edge south, routed
-on M1 to M7. The first outline (375.84 x 187.92 um) was as narrow as four
-partitions and three channels allow, which left a strip of 39.42 um under
-the partitions. Global routing of that top overflowed by 5,318 gcell edges,
-every one of them between x = 40 and 80 um, where the register file row
-stands. The files take 28 um of the strip's height and block M1 to M4, so
-their 640 data bits, the ``grd_*`` trunk and lane 0's crossbar bits had
-11.4 um of M2 and M4 beside the row plus M6 over it. The review's count of
-the busiest cut between lanes 1 and 2 had not included the routes out of the
-row. The outline was therefore grown at 2:1 until the strip is 56.7 um high,
-which leaves 28.7 um of M2 and M4 beside the files, 2.5 times as much. The
-partitions stay centred in the width, so the channels keep their width and
-the slivers at both ends stay plain.
-
-The partitions stand on multiples of 0.432 um, the common step of the
-0.054 um sites and the 0.048 um M5 tracks, so that every partition pin lies
-on an M5 track of the top. Equal channels then come to 11.772 um (218
-sites). With the
-first positions, every pin lay 6 or 18 nm off the tracks, and pin access
-found no access point for ``cfg_round`` on any partition (DRT-0073), which
-stopped global routing. The same positions with the partitions on the
-tracks gave every pin its access points.
+The top is 380.16 x 190.08 um (72,260 um2), exactly 2:1 with the long edge
+south, routed on M1 to M7. The partitions take 146.34 um of the height with
+the core margins, which leaves a strip of 41.58 um under them.
 
 * The partitions stand in one row against the north edge of the core, R0
-  with pins facing south, ``u_lane0`` west to ``u_lane3`` east.
-* The rows above the strip are removed, so the channels and the slivers
-  beside the row stay plain and all top logic is placed in the strip.
-* The five ``fakeregfile_64x64`` stand in a row in the strip at its west
-  end, 10.8 um from the west edge for the AHB-Lite slave and at least
-  12.42 um below the partitions for the transport registers of lane 0 and
-  the routes east. The row stands on the nearest row below that puts their
-  pins on the M4 tracks.
-  Orientations run MY, R0, MY, R0, MY from west to east, so files 0 and 1
-  share one 8.64 um pin channel, files 2 and 3 another, and file 4 faces the
-  logic. Back-to-back files stand 0.54 um apart.
-* The register files block M1 to M4, so no route crosses their row. Routes
-  to the partition pins above them use M5 and up.
+  with pins facing south, ``u_lane0`` west to ``u_lane3`` east, centred in
+  the width.
+* They stand on multiples of 0.432 um, the common step of the 0.054 um
+  sites and the 0.048 um M5 tracks, so that every partition pin lies on an
+  M5 track of the top. Equal channels then come to 11.772 um (218 sites).
+  With the partitions off that step, every pin lay 6 or 18 nm off the
+  tracks and pin access found no access point for ``cfg_round`` on any
+  partition (DRT-0073).
+* The rows above the strip are removed, so the channels and the slivers at
+  both ends of the row stay plain and all top logic is placed in the strip.
+  The strip's top is read from the placed partitions (``::siu::strip_top``),
+  by the floorplan, the partitions' clock feeds and the floorplan check.
+* The five ``fakeregfile_64x64`` stand in one row in the north part of the
+  strip, centred on the quad pins, turned to R90 so that their pin edges face
+  south. West to east they hold the order counts (file 4), the sample order
+  (file 3), then the i, j and w origins (files 0, 1 and 2), the order in
+  which their data arrives on the quad pins. They stand 1.08 um apart, with
+  their top edge at least 8.64 um below the partitions.
 * The registers that drive a partition pin or capture one (transport,
   reset retiming, configuration and return registers, 401 for each
   partition) are moved after global placement under the pin that they
@@ -205,6 +191,141 @@ tracks gave every pin its access points.
   wire on either side, and global placement had left twelve transport
   registers of lane 3 near the crossbar, 130 um from their clock leaf and
   200 um from their pin (top run 10).
+
+Routes across the strip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every route between the top's units, and between them and the partitions,
+runs east or west along the strip, so we size the strip by the routes that
+cross each vertical cut of it. The routes are counted from the RTL's nets,
+one per bit, between the planned places of their ends. The partition pins
+lie at fixed offsets in each partition (``iss_`` in its west 23 um, ``grd_``
+in the middle, ``res_`` in its east 18 um), and the south pins are placed
+as described under Top pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routes
+     - Bits
+     - From x (um)
+     - To x (um)
+   * - ``grd_*`` trunk, setup buffer to the four partitions
+     - 199
+     - 48 (lane 0)
+     - 336 (lane 3)
+   * - Crossbar to ``iss_*`` of lanes 0, 1, 2 and 3
+     - 125 each
+     - 16, 112
+     - 168 (crossbar), 207, 303
+   * - ``res_*`` of lanes 0 to 3 to the drain
+     - 78 each
+     - 77, 173, 269
+     - 296 (drain), 365
+   * - Configuration snapshot to the shadow and crossbar
+     - 129
+     - 5
+     - 168
+   * - Queue writes, ingress to files 4, 3, 0, 1 and 2
+     - 20, 64, 44, 34, 32
+     - 113 to 186
+     - 130 to 230
+   * - Queue reads, files to the prefetch register
+     - 5, 64, 44, 34, 32
+     - 121 to 168
+     - 168 to 237
+   * - Queue addresses and enables, setup fence, control
+     - 32
+     - 5 to 100
+     - 168 to 375
+
+The queue counts its 194 written and 179 read bits, not the 640 data pins
+of the five files: bits that are written as constants or never read
+(pixel bases, unused fields) have no route.
+
+Across a cut, the strip offers its horizontal tracks: M2 six per 0.27 um row
+(the seventh lies under the rail), M4 one per 0.048 um and M6 one per
+0.064 um less 13% under the supply straps. The global router keeps 75% of
+each layer (layer adjustment 0.25). A register file blocks M1 to M4 over its
+height, 8.36 um turned and 28 um upright, and M6 passes over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut at x (um)
+     - Routes
+     - Free tracks
+     - Share
+   * - 60 (under lane 0)
+     - 461
+     - 1,767
+     - 26%
+   * - 120 (file 4)
+     - 708
+     - 1,497
+     - 47%
+   * - 150 to 167 (file 3 and file 0, the busiest)
+     - 801
+     - 1,497
+     - 54%
+   * - 190 to 200 (file 1)
+     - 759
+     - 1,497
+     - 51%
+   * - 220 (file 2)
+     - 566
+     - 1,497
+     - 38%
+   * - 280 (under lane 2)
+     - 566
+     - 1,767
+     - 32%
+   * - 320 (under lane 3)
+     - 285
+     - 1,767
+     - 16%
+
+An upright file leaves 862 free tracks across its column, so the same 801
+routes at the busiest cut would fill 93% of it. The same count calibrates
+against the earlier outlines, whose files stood upright at the west end of
+the strip. There the cut beside the row carried the queue both ways (373),
+the trunk, lane 0's crossbar bits and the snapshot, about 836 routes. On
+the first outline's 39.42 um strip that is 836 on 771 free tracks (108%),
+and global routing overflowed by 5,318 gcell edges, all beside the row. On
+release 1.0's 56.7 um strip it is 836 on 1,504 (56%), which routed. We hold
+every cut at about 70% or less, which only turned files allow under the
+quad pins.
+
+The partition row fixes the width. Four partitions and three 11.772 um
+channels take 371.844 um, so the smallest 2:1 outline on the row grid is
+374.22 x 187.11 um, with a 38.61 um strip and 59% at the busiest cut. We
+take 380.16 x 190.08 um, which keeps the cut at 54% and gives the strip 8%
+more rows for the same logic. Static drop on VSS was 0.92% of the top's 1.0%
+in release 1.0, with the same logic spread over 1.4 times the rows.
+
+Release 1.0 was 410.4 x 205.2 um (84,214 um2), with the files upright in a
+row at the west end of the strip. The queue's data then ran from the quad
+pins west to the files and back east to the window, beside the ``grd_*``
+trunk and lane 0's crossbar bits, and the outline had been grown from
+375.84 x 187.92 um until those routes fit. Under the quad pins the queue's
+routes stay within the files' own columns.
+
+Turned files
+~~~~~~~~~~~~
+
+A turned file has its 210 signal pins along one 28 um edge, on M4, 96 nm
+apart, and is reached by vias up to M5. No site and row puts those pins on
+the tracks (the sites, rows and M4 and M5 tracks share only 6 nm), so each
+file is shifted east and north by up to 47 nm from its site and row until
+its pins lie on the M4 tracks and under the M5 tracks
+(``::siu::track_shift``). The check holds every turned macro to that
+instead of to the site grid.
+
+The file's supply pins, M4 bars, then run north to south and meet no M5
+strap, so each file has M6 pairs of its own every 2.7 um, joined to the bars
+by stacked vias and up to the M7 straps. The first pair lies 1.06 um from
+the pin edge, clear of the pins' vias. The core grid's M5 straps stop at
+the file's halo.
 
 Top pins
 --------
@@ -221,10 +342,11 @@ Top pins
      - ``hclk`` and ``hresetn``, ``ahb_*``, ``scan_en`` and ``test_mode``,
        ``scan_in``, ``scan_out``
 
-South pins share the whole edge in proportion to their counts, on M5, so the
-setup packets arrive under the register file row, the quads in the centre
-west and the output lanes under partitions 2 and 3. West pins lie within the
-strip's height, on M4.
+South pins share the whole edge in proportion to their counts, on M5. The
+setup packets arrive at x = 2 to 124 um, under lane 0 and the west of
+lane 1, the quads at 124 to 211 um under the register file row, and the
+output lanes at 214 to 378 um, under lanes 2 and 3. West pins lie within
+the strip's height, on M4.
 
 Top constraints
 ---------------

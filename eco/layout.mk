@@ -117,3 +117,25 @@ top-eco-netlist: top-eco-synth
 	$(TOP) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
 	  SIU_ECO_START=$(BUILD)/siu_top/final.odb SIU_ECO_BASE_NETLIST=$(BUILD)/siu_top/synth.v \
 	  SIU_ECO_NETLIST=$(BUILD)/siu_top_eco/synth.v SIU_ECO_OUT=$(TOP_ECO_RESULTS)/eco_netlist.odb
+
+# ECO 1 PROBE
+# ECO 1's edit on a top that is routed globally but not yet in detail
+# (TOP_PROBE_START, the base's global routing by default): the edit is
+# matched against that database, buffered and legalized as the routed stage
+# does it, and timed on global routes (flow/lib/eco_probe.tcl). Each
+# floorplan of the top is judged by it before detailed routing.
+TOP_PROBE_START   ?= $(TOP_RESULTS)/5_1_grt.odb
+TOP_PROBE_VARIANT ?= eco_probe
+TOP_PROBE_RESULTS := $(WORK)/results/asap7/siu_top/$(TOP_PROBE_VARIANT)
+
+.PHONY: top-eco-probe
+top-eco-probe:
+	mkdir -p $(TOP_PROBE_RESULTS)
+	$(TOP) run FLOW_VARIANT=$(TOP_PROBE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_netlist.tcl \
+	  RUN_LOG_NAME_STEM=eco_netlist SIU_ECO_START=$(TOP_PROBE_START) SIU_ECO_BASE_NETLIST=$(BUILD)/siu_top/synth.v \
+	  SIU_ECO_NETLIST=$(BUILD)/siu_top_eco/synth.v SIU_ECO_OUT=$(TOP_PROBE_RESULTS)/eco_netlist.odb
+	$(TOP) run FLOW_VARIANT=$(TOP_PROBE_VARIANT) LANE_VIEWS=$(LANE_ECO_RESULTS) \
+	  SDC_FILE=$(CURDIR)/constraints/siu_top_eco_flow.sdc RUN_SCRIPT=$(CURDIR)/flow/lib/eco_probe.tcl \
+	  RUN_LOG_NAME_STEM=eco_probe SIU_ECO_START=$(TOP_PROBE_START) \
+	  SIU_ECO_EDITS=$(TOP_PROBE_RESULTS)/eco_netlist.edits.tcl
+	grep -h "FLW-097[34]" $(WORK)/logs/asap7/siu_top/$(TOP_PROBE_VARIANT)/eco_probe.log

@@ -100,8 +100,13 @@ foreach inst $macros {
     "$name lies inside the core"
   set column [expr {($x0 - $core_x0) / 0.054}]
   set row [expr {($y0 - $core_y0) / 0.270}]
-  ::siu::expect {abs($column - round($column)) < 1e-3 && abs($row - round($row)) < 1e-3} \
-    "$name stands on the site grid"
+  # A turned macro is shifted off the sites and rows to put its pins on the tracks.
+  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+    ::siu::expect {[::siu::pin_on_tracks $inst]} "$name has its pins on the tracks"
+  } else {
+    ::siu::expect {abs($column - round($column)) < 1e-3 && abs($row - round($row)) < 1e-3} \
+      "$name stands on the site grid"
+  }
 }
 foreach a $macros {
   foreach b $macros {
@@ -139,7 +144,10 @@ foreach plan $::siu::macro_plan {
     switch $position {
       north { ::siu::expect {$y0 >= $core_middle_y} "$name lies in the north half" }
       south { ::siu::expect {$y0 - $core_y0 <= $::siu::south_reach} "$name lies near the south pins" }
-      strip { ::siu::expect {$y1 <= $::siu::strip_top} "$name lies in the south strip" }
+      strip {
+        set strip_top [::siu::strip_top $::siu::lane_instances]
+        ::siu::expect {$y1 <= $strip_top} [format "%s lies in the south strip, below %.2f um" $name $strip_top]
+      }
     }
     incr index
   }

@@ -3,9 +3,19 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # DESIGN
-# The routed database with its parasitics, or with SIU_STAGE=synth the
-# synthesized netlist with ideal clocks, as the ECO trials time it.
-if {[info exists ::env(SIU_STAGE)] && $::env(SIU_STAGE) eq "synth"} {
+# The routed database with its parasitics, with SIU_STAGE=synth the
+# synthesized netlist with ideal clocks, as the ECO trials time it, or with
+# SIU_STAGE=grt the globally routed database on its global routes, as a
+# floorplan is judged before detailed routing.
+set stage [expr {[info exists ::env(SIU_STAGE)] ? $::env(SIU_STAGE) : "final"}]
+if {$stage eq "grt"} {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(SIU_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} elseif {$stage eq "synth"} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }

@@ -454,3 +454,49 @@ proc ::siu::buffer_slew_nets {master report} {
   }
   return $count
 }
+
+# Buffers on the nets that the edit changed, for slew, capacitance and
+# fanout, with every other net kept as it is. A net of the limit's loads or
+# more first takes one strong buffer at the centre of its loads, since repair
+# alone put 64 small buffers on the top revision's ten pick nets of 64 to 80
+# loads. Repair needs the kit's wire resistance, without which it read the
+# wires as free.
+proc ::siu::buffer_edited_nets {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  ::siu::buffer_wide_nets $::siu::eco_fanout_limit $::siu::eco_fanout_buffer
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET} || [dict exists $::eco::changed [$net getName]]} { continue }
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+  estimate_parasitics -placement
+  repair_design
+  foreach net $kept { $net setDoNotTouch 0 }
+}
+
+# Legalization of the cells that are new or of another footprint since the
+# snapshot, with every other placed cell locked. Repair resizes gates of the
+# edited nets, and a resized gate locked in place overlapped its neighbour on
+# a probe of the top (DPL-0033). Where the block asks for it, new cells keep sites clear
+# on either side: in the top revision's first try a new cell beside a
+# transport flop left that flop's scan input without an access point
+# (DRT-1231), however many wires around it were taken out.
+proc ::siu::legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      if {[info exists ::siu::eco_padding]} { dpl::set_padding_inst $inst $::siu::eco_padding $::siu::eco_padding }
+      continue
+    }
+    set old_master [lindex [dict get $before [$inst getName]] 0]
+    if {[::siu::footprint $old_master] ne [::siu::footprint [[$inst getMaster] getName]]} { continue }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}

@@ -186,3 +186,62 @@ proc ::siu::pins_on_track_x {inst} {
   }
   return 0
 }
+
+# South edge, in um, of the lowest of the named instances: the top of the
+# strip under the partition row.
+proc ::siu::strip_top {instances} {
+  set block [ord::get_db_block]
+  set bottom {}
+  foreach name $instances {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 924 "No instance $name." }
+    lappend bottom [::siu::microns [[$inst getBBox] yMin]]
+  }
+  return [tcl::mathfunc::min {*}$bottom]
+}
+
+# Whether the first signal pin of a placed instance has its centre on a
+# track of its own layer across its preferred direction and on a track of
+# the layer above, so that the router can reach it in the plane or by a via.
+proc ::siu::pin_on_tracks {inst} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+    lassign [lindex [$iterm getGeometries] 0] layer box
+    set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set own [[$block findTrackGrid $layer] getGridY]
+      set cross [[$block findTrackGrid $above] getGridX]
+      return [expr {[lsearch -exact -integer -sorted $own $y] >= 0 && [lsearch -exact -integer -sorted $cross $x] >= 0}]
+    }
+    set own [[$block findTrackGrid $layer] getGridX]
+    set cross [[$block findTrackGrid $above] getGridY]
+    return [expr {[lsearch -exact -integer -sorted $own $x] >= 0 && [lsearch -exact -integer -sorted $cross $y] >= 0}]
+  }
+  return 0
+}
+
+# Distance in database units, 0 or more, that moves the first signal pin of
+# a placed instance east (axis x) or north (axis y) onto the next track that
+# crosses it, of its own layer or the one above, whichever runs across.
+proc ::siu::track_shift {inst axis} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set direction [expr {$axis eq "x" ? "VERTICAL" : "HORIZONTAL"}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+    lassign [lindex [$iterm getGeometries] 0] layer box
+    if {[$layer getDirection] ne $direction} {
+      set layer [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    }
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set centre [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    return [expr {(([lindex $tracks 0] - $centre) % $pitch + $pitch) % $pitch}]
+  }
+  return 0
+}

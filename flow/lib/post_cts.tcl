@@ -1,4 +1,5 @@
 source $::env(BLOCK_FLOW)/setup.tcl
+source $::env(SIU_FLOW)/lib/floorplan.tcl
 source $::env(SIU_FLOW)/lib/clock.tcl
 source $::env(SIU_FLOW)/lib/hold.tcl
 
@@ -31,11 +32,13 @@ if {[info exists ::siu::leaf_window]} {
 }
 
 # PARTITION CLOCK PINS
-# Balanced at the slow corner against the partition's slow view.
+# Balanced at the slow corner against the partition's slow view. The feeds
+# run 2 um below the partitions as placed.
 if {[info exists ::siu::lane_instances]} {
   set view [lsearch -inline $::env(WC_LIB_FILES) *siu_lane_WC.lib]
+  set corridor [expr {[::siu::strip_top $::siu::lane_instances] - 2.0}]
   ::siu::balance_partitions $::siu::lane_instances $view clk WC $::siu::partition_feed_cell \
-    $::siu::partition_feed_spacing [expr {$::siu::strip_top - 2.0}] $::siu::partition_delay_cell
+    $::siu::partition_feed_spacing $corridor $::siu::partition_delay_cell
 }
 
 # PORT AND MEMORY HOLD

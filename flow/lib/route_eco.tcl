@@ -66,51 +66,18 @@ if {"slew" in $repairs} {
 }
 
 # BUFFERS ON THE EDITED NETS
-# Where the block asks for it, the nets that the edit changed are buffered
-# for slew, capacitance and fanout, and every other net is kept as it is.
 # The edit copies the revision's synthesized netlist, which has no buffers:
 # in the top revision's first build it hung gates of the compaction pick on
 # 71 and 80 loads that the base had buffered (660 and 779 ps of slew, setup
 # -412 ps at sign-off). This comes after the delay cells, which are timed
 # on the start's extraction, since repair needs placement estimates.
-# Repair alone put 64 small buffers on 14 nets, most of them on ten nets of
-# 64 to 80 loads, which took the edit over the 400-cell budget. A net that
-# wide therefore first takes one strong buffer at the centre of its loads.
 if {[llength $edit_files] && [info exists ::siu::eco_buffer_edits] && $::siu::eco_buffer_edits} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  ::siu::buffer_wide_nets $::siu::eco_fanout_limit $::siu::eco_fanout_buffer
-  set kept {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL RESET} || [dict exists $::eco::changed [$net getName]]} { continue }
-    $net setDoNotTouch 1
-    lappend kept $net
-  }
-  estimate_parasitics -placement
-  repair_design
-  foreach net $kept { $net setDoNotTouch 0 }
+  ::siu::buffer_edited_nets
   ::siu::eco_counts $before
 }
 
 # LEGALIZATION
-# Fillers are out, so new cells find the gaps. Old cells are locked, so
-# only new and resized ones move. Where the block asks for it, new cells
-# keep sites clear on either side: in the top revision's first try a new
-# cell beside a transport flop left that flop's scan input without an access
-# point (DRT-1231), however many wires around it were taken out.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    if {[info exists ::siu::eco_padding]} { dpl::set_padding_inst $inst $::siu::eco_padding $::siu::eco_padding }
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+::siu::legalize_new_cells $before
 
 # NETS TO ROUTE AGAIN
 # The nets on changed cells and on their neighbours lose their wires.

@@ -34,12 +34,16 @@ export SIU_SDC         = $(SDC_FILE)
 # FLOORPLAN
 # 2:1, with the strip under the partitions tall enough for the routes out of
 # the register file row, derived in doc/physical.rst.
-export DIE_AREA        = 0 0 410.4 205.2
-export CORE_AREA       = 1.08 1.08 409.32 204.12
+export DIE_AREA        = 0 0 380.16 190.08
+export CORE_AREA       = 1.08 1.08 379.08 189.0
 export FOOTPRINT_TCL   = $(BLOCK_FLOW)/floorplan.tcl
 export PDN_TCL         = $(BLOCK_FLOW)/pdn.tcl
+# Rows stop a row further from the macros than the supply straps, whose
+# halo is 1.08 um (pdn.tcl). With both at 1.08 um, the last row under the
+# register files had its VDD rail on the edge of the straps' halo, where no
+# strap reached it for 146 um (75 mV in an estimate of the first turned row).
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 1.35
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -47,6 +51,10 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY   = 0.55
+# The placement optimizer after legalization reads a turned macro with its
+# upright outline and stopped on cells it took to overlap the register files'
+# columns (DPL-0033), so the top is legalized without it.
+export ENABLE_DPO      = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 
 # CLOCK TREE

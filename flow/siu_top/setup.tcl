@@ -13,7 +13,6 @@ set ::siu::power_pin_layer        M7
 # PARTITION ROW
 set ::siu::lane_instances  {u_lane0 u_lane1 u_lane2 u_lane3}
 set ::siu::channel_max     12.0   ;# um between partitions
-set ::siu::strip_top       57.78  ;# um, the partitions' south edge
 set ::siu::partition_feed_cell    BUFx12_ASAP7_75t_L
 set ::siu::partition_feed_spacing 50.0   ;# um between buffers of a partition's clock feed
 set ::siu::partition_delay_cell   BUFx4_ASAP7_75t_L
@@ -41,17 +40,18 @@ set ::siu::memory_hold_margin 30.0
 set ::siu::hold_memories  fakeregfile_64x64
 
 # REGISTER FILE ROW
-# At the west end of the strip, mirrored in pairs so that pin edges face a
-# shared channel: F0 > < F1 F2 > < F3 F4 > logic.
-set ::siu::file_orientations {MY R0 MY R0 MY}
-set ::siu::file_west_gap     10.8   ;# um kept for the AHB slave at the west edge
-set ::siu::file_pin_channel  8.64
-set ::siu::file_back_gap     0.54
-set ::siu::file_north_gap    12.42  ;# um kept under lane 0 for its transport registers and the routes east
+# One row in the north of the strip under the quad pins, west to east in
+# the order of the data they hold (order count, sample order, then the i, j
+# and w origins). Turned to R90, a file blocks 8.36 um of the strip's height
+# on M1 to M4 instead of 28 um, and its pins face the logic to the south.
+set ::siu::file_orientation R90
+set ::siu::file_order      {4 3 0 1 2}   ;# g_macro indices, west to east
+set ::siu::file_gap        1.08
+set ::siu::file_north_gap  8.64   ;# um kept under the partitions for their pin registers, clock leaves and legalization
 
 set ::siu::macro_plan {
-  {siu_lane          R0              north row}
-  {fakeregfile_64x64 {MY R0 MY R0 MY} -    strip}
+  {siu_lane          R0  north row}
+  {fakeregfile_64x64 R90 -     strip}
 }
 
 # PINS
