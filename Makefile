@@ -24,7 +24,7 @@ TOP_CLOSED   := $(WORK)/results/asap7/siu_top/closure
 OPENROAD     := openroad -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: all ci-flow lane lane-synth lane-floorplan lane-place lane-check lane-abstract \
-        lane-cts lane-grt lane-route lane-final lane-timing lane-views lane-reserves top-reserves \
+        lane-cts lane-grt lane-route lane-final lane-timing lane-views lane-reserves top-reserves top-reserves-grt top-ir-estimate \
         lane-trial top-trial eco-trials \
         top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-timing \
         images lane-image top-image clean-lane clean-top
@@ -106,6 +106,17 @@ lane-reserves:
 
 top-reserves:
 	$(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack CORNERS=WC
+
+# The same on the top's global routes, and an estimate of its static drop
+# there, as a floorplan is judged before detailed routing. The partitions
+# draw the power of their own sign-off run (43.7 mW in partition run 7).
+top-reserves-grt:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack_grt SIU_STAGE=grt CORNERS=WC
+
+top-ir-estimate:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lib/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+	  SIU_IR_DB=$(TOP_RESULTS)/5_1_grt.odb SIU_IR_PARTITION_MW=43.7 CORNERS=WC
+	grep -h -A1 "Worstcase IR drop" $(WORK)/logs/asap7/siu_top/base/ir_estimate.log
 
 # ECO trials: synthesis and the same stage timing, with ideal clocks, in a
 # work folder of their own (scripts/eco_trial.sh).

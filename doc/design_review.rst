@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan followed
-(rows S1 to S5). Each row gives the failing case, its severity, the fix
+(rows S1 to S5), and a review of the top's smaller outline after release
+1.0 (rows A1 to A5). Each row gives the failing case, its severity, the fix
 and the test or run that covers it. The status column says what that test
 or run has shown so far.
 
@@ -166,3 +167,53 @@ or run has shown so far.
        stays set until the core has loaded it.
      - bench run ``config``
      - passes
+   * - A1
+     - The released row of upright register files, moved under the quad
+       pins of a 380.16 x 190.08 um top (strip 41.58 um), leaves about 856
+       free tracks across the last file's column, where files 0 to 3 and
+       the through routes would need 890 to 985 (104 to 115%).
+     - serious
+     - The files are turned (R90), so that each blocks 8.36 um of the
+       strip's height, and stand in one row under the quad pins. Every
+       vertical cut of the strip is counted before the first run and held
+       to about 70%.
+     - count in the physical design notes (Routes across the strip), top
+       run 16's global routing and congestion map
+     - busiest cut 801 routes on 1,497 tracks (54%); global routing of
+       top run 16 without overflow
+   * - A2
+     - The revised top adds 368 of its 400 cells, and a denser strip
+       spreads the compaction pick's wide nets, so that repair buffers
+       could take the revision over its budget.
+     - minor
+     - ECO 1's edit is probed at global routing on each floorplan
+       (``make top-eco-probe``) and held to about 380 cells.
+     - the probe on each candidate, the revised top's ``goals`` check
+     - 361 cells on the chosen row (run 16 record), 363 on release 1.0
+   * - A3
+     - Static drop on VSS had 0.56 mV left in release 1.0, and the same
+       top logic moves into about two thirds of the rows.
+     - minor
+     - The drop of both rails, with the register files at 2 mW, is
+       estimated at global routing on each floorplan
+       (``make top-ir-estimate``) and judged at sign-off.
+     - the estimate on each candidate, the top's ``ir`` check
+     - the estimate found a VDD rail under the first turned row fed from
+       its ends only (75 mV); rows now stop a row short of the straps'
+       halo
+   * - A4
+     - The queue's routes were counted as its 640 data pins.
+     - minor
+     - The count takes the queue's routes from the RTL's nets: 194
+       written and 179 read bits.
+     - count in the physical design notes
+     - done
+   * - A5
+     - The strip's top is typed into the top's setup as 57.78 um, and the
+       partitions' clock feeds and the floorplan check read it, so in a
+       new outline they would stand 13 um inside the partitions.
+     - minor
+     - The strip's top is read from the placed partitions
+       (``::siu::strip_top``).
+     - floorplan check on the new outline (it prints the strip's top)
+     - passes on top run 16

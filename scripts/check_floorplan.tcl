@@ -305,12 +305,24 @@ set result [catch {check_placement -verbose} message]
 ::siu::expect {$result == 0} "placement legal $message"
 
 # SCAN CHAINS
+# The net with a scan input among those that a net reaches through at most
+# four buffers, or the net itself. Repair buffers the long hops of a chain
+# and splits a flop's output between its logic and the next scan input, and
+# the port's input buffer leads into the first flop.
 proc ::siu::input_buffer_net {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
+  set nets [list $net]
+  for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach candidate $nets {
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $candidate }
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend next_nets [[$inst findITerm Y] getNet]
+        }
+      }
     }
+    set nets $next_nets
   }
   return $net
 }
@@ -333,12 +345,13 @@ foreach chain $::siu::scan_chains {
     incr length
     set net [[$next findITerm QN] getNet]
     if {$net eq "NULL"} { break }
+    set net [::siu::input_buffer_net $net]
   }
   # The last flop's output can also feed logic and repair buffers, so every
   # buffer branch is followed to the port.
   set reaches 0
   set nets [list $net]
-  for {set depth 0} {[llength $nets] && $depth < 4 && !$reaches} {incr depth} {
+  for {set depth 0} {[llength $nets] && $depth < 16 && !$reaches} {incr depth} {
     set next_nets {}
     foreach net $nets {
       if {$net eq "NULL"} { continue }
@@ -374,6 +387,10 @@ set sdc_log [utl::teeStringEnd]
 set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no objects)} $sdc_log]
 ::siu::expect {$unmatched == 0} "every name in [file tail $::env(SIU_SDC)] matches ($unmatched warnings)"
 
+# The top's flow frees the scan enable so that it is buffered, and takes it
+# out of timing. Both sign-off modes hold it by case analysis, as here, so
+# that its pins do not count as unconstrained endpoints.
+set_case_analysis 0 [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 utl::teeStringBegin
