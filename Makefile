@@ -23,7 +23,7 @@ TOP_RESULTS  := $(WORK)/results/asap7/siu_top/base
 TOP_CLOSED   := $(WORK)/results/asap7/siu_top/closure
 OPENROAD     := openroad -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: all ci-flow lane lane-synth lane-floorplan lane-place lane-check lane-abstract \
+.PHONY: all ci-flow lane lane-synth lane-floorplan lane-place lane-check lane-check-fault lane-abstract \
         lane-cts lane-grt lane-route lane-final lane-timing lane-views lane-reserves top-reserves top-reserves-grt top-ir-estimate \
         lane-trial top-trial eco-trials \
         top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-timing \
@@ -49,6 +49,17 @@ lane-place: lane-floorplan
 lane-check:
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share
+
+# The check on the placed partition with one scan input disconnected must
+# fail on that chain.
+lane-check-fault:
+	mkdir -p $(BUILD)/checks
+	CHECK_SOURCE_ODB=$(LANE_RESULTS)/3_place.odb CHECK_FAULT_ODB=$(BUILD)/checks/broken_chain.odb \
+	  $(OPENROAD) $(CURDIR)/tests/faults/check_broken_chain.tcl
+	! $(LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
+	  CHECK_ODB=$(BUILD)/checks/broken_chain.odb > $(BUILD)/checks/check_floorplan_fault.log 2>&1
+	grep "^FAIL  chain\|^FAIL  every scan flop" $(BUILD)/checks/check_floorplan_fault.log
+	@echo "lane-check-fault: the broken chain is caught"
 
 # Each corner is written in a session of its own, so the fast view keeps its own clock-to-output.
 # Sign-off reads the typical view too.

@@ -52,6 +52,7 @@ step eco_guide_proof make eco-source lane-eco-guide-proof
 
 # FLOW
 step lane_place make ci-flow
+step lane_check_fault make lane-check-fault
 step lane_early signoff_step build/ci/lane_early.log signoff/siu_lane.toml --early build/siu_lane/placed.odb --out build/signoff/ci_lane_early
 step top_synth make top-synth
 step top_early signoff_step build/ci/top_early.log signoff/siu_top.toml --early build/siu_top/synth.v --out build/signoff/ci_top_early
