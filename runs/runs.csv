@@ -34,3 +34,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 15_release,2026-12-25,siu_top,make signoff,9.5,0,6.0,,0,5106,,012f21c,layout equal to top run 15; SIGNOFF PASS 30 checks; --release PASS; flat timing, scan shift, targets, reserves pass
 15_release,2026-12-25,siu_lane_eco,make signoff,4.4,0,5.2,,0,4839,,012f21c,layout equal to the revised partition's second build; sign-off 348 added 0 moved 0 removed 18 resized (flavour swaps); SIGNOFF PASS 30 checks; --release PASS
 15_release,2026-12-25,siu_top_eco,make signoff,10.0,0,5.7,,0,5120,,012f21c,layout equal to run 14's second routed build; sign-off 368 added 0 moved 288 removed 113 resized (flavour swaps); SIGNOFF PASS 31 checks; --release PASS; flat timing and scan shift of the revision pass
+16_top_outline,2026-12-26,siu_top,detailed place (failed),,,,,,,,1f82b4c,380.16 x 190.08 um; files north R90 5.4 um below the partitions; DPL-0033 from the placement optimizer taking turned files as upright (15 overlaps 562 misaligned); also at 8.64 um
+16_top_outline,2026-12-26,siu_top,global route (candidate),-12.4,-46.6,,0,,,,1f82b4c,files north R90 8.64 um below the partitions without the placement optimizer; 3 slew pins; pick 151.0 ps; drop estimate VDD 75.4 mV (rail on the straps' halo edge) VSS 6.6 mV; ECO 1 probe 361 cells -307.6 ps
+16_top_outline,2026-12-26,siu_top,global route (candidate),10.3,0,,0,,,,1f82b4c,files south R270 0.54 um above the core edge; pick 152.8 ps; drop estimate 6.6/6.8 mV; ECO 1 probe 367 cells -537.7 ps hold -81.2 ps (resized gate locked: DPL-0033 until fixed)
+16_top_outline,2026-12-26,siu_top,global route,10.3,0,,0,,,,1f82b4c,run 16: files north R90 and rows 1.35 um from macros; wire 431374 um; pick 154.8 ps; drop estimate 7.3/7.1 mV (release 1.0 by the same estimate 11.3/35.6 mV); ECO 1 probe 357 cells -368.4 ps (release 1.0 363 cells -350.4 ps)
