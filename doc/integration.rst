@@ -1,7 +1,7 @@
 Pyrolusite-SIU integration notes
 ================================
 
-Pyrolusite-SIU is delivered as one hard block, ``siu_top``, 410.4 x 205.2 um
+Pyrolusite-SIU is delivered as one hard block, ``siu_top``, 380.16 x 190.08 um
 and routed on M1 to M7. It holds four copies of the hardened partition
 ``siu_lane`` (``u_lane0`` to ``u_lane3``, 84.132 x 146.34 um, M1 to M6) in
 one row along its north edge, and the top's own logic fills a strip along
@@ -9,6 +9,38 @@ the south edge. Every signal enters on the south or the west edge. The
 ports, registers and resets are specified in the Pyrolusite-SIU interface
 specification, and the floorplan, pins and power grid are described in the
 physical design notes.
+
+The partitions stand at y = 42.66 um, 11.772 um apart, from x = 3.888 um
+(``u_lane0``) to 375.732 um (``u_lane3``), so the strip under them is
+41.58 um high. The five ``fakeregfile_64x64`` of the quad queue stand in
+one row in that strip, turned (R90) with their pins facing south, at
+y = 25.68 to 34.04 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (``u_quad_queue.u_queue_ram``)
+     - Holds
+     - x (um)
+   * - ``g_macro[4].u_regfile``
+     - order counts
+     - 95.768 to 123.768
+   * - ``g_macro[3].u_regfile``
+     - sample order
+     - 124.856 to 152.856
+   * - ``g_macro[0].u_regfile``
+     - i origin, slot and tag
+     - 153.992 to 181.992
+   * - ``g_macro[1].u_regfile``
+     - j origin and setup count
+     - 183.080 to 211.080
+   * - ``g_macro[2].u_regfile``
+     - w origin
+     - 212.168 to 240.168
+
+These positions and the pins below are those of top run 16. Release 1.0
+(commit 012f21c) is 410.4 x 205.2 um with the files upright at the west
+end of the strip.
 
 Pins
 ----
@@ -18,14 +50,15 @@ The pins are placed by ``flow/siu_top/floorplan.tcl`` from the groups of
 west pins on M4 within the height of the strip. Each group takes a stretch
 of its edge in proportion to its pin count, and its pins are spread evenly
 over it on the layer's tracks, in bit order from the west (south edge) or
-from the south (west edge). A south pin is 24 x 96 nm and the pins are 0.576 to 0.624 um
-apart. A west pin is 96 x 24 nm, 0.48 to 0.528 um apart.
+from the south (west edge). A south pin is 24 x 96 nm and the pins are 0.528 to 0.576 um
+apart. A west pin is 96 x 24 nm, 0.336 to 0.384 um apart.
 
-The counts and positions below are read from the PINS section of the routed
-top of run 12 (``build/siu_top/final.def``), which holds 805 pins: 803
-signal pins and the two supply pins. The counts per port come from::
+The counts and positions below are read from the PINS section of top run
+16 (``build/siu_top/placed.def``, written by ``make top-image``), which
+holds 805 pins: 803 signal pins and the two supply pins. The pins do not
+move after placement. The counts per port come from::
 
-   awk '/^PINS/,/^END PINS/' build/siu_top/final.def |
+   awk '/^PINS/,/^END PINS/' build/siu_top/placed.def |
      awk '/^ *- /{n=$2; sub(/\[.*/,"",n)} /LAYER/{l=$3}
           /FIXED|PLACED/{if(n!~/^V(DD|SS)$/) print ($5<=100 ? "south" : "west"), l, n}' |
      sort | uniq -c
@@ -40,35 +73,35 @@ signal pins and the two supply pins. The counts per port come from::
    * - Setup packets
      - ``s_ready``, ``s_valid``, ``s_data[223:0]``
      - 226
-     - 2.268 to 133.692
+     - 2.268 to 123.852
    * - Quads
      - ``q_ready``, ``q_valid``, ``q_data[159:0]``
      - 162
-     - 134.268 to 228.252
+     - 124.428 to 211.452
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - 2
-     - 228.828, 229.452
+     - 211.980, 212.508
    * - Output handshake
      - ``o_valid``, ``o_ready``
      - 2
-     - 230.028, 230.604
+     - 213.036, 213.612
    * - Output lane 0
      - ``o_data[75:0]``
      - 76
-     - 231.180 to 274.956
+     - 214.140 to 254.652
    * - Output lane 1
      - ``o_data[151:76]``
      - 76
-     - 275.580 to 319.356
+     - 255.228 to 295.740
    * - Output lane 2
      - ``o_data[227:152]``
      - 76
-     - 319.932 to 363.708
+     - 296.268 to 336.828
    * - Output lane 3
      - ``o_data[303:228]``
      - 76
-     - 364.332 to 408.108
+     - 337.356 to 377.868
    * - Total
      -
      - 696
@@ -84,23 +117,23 @@ signal pins and the two supply pins. The counts per port come from::
    * - Fabric clock and reset
      - ``hclk``, ``hresetn``
      - 2
-     - 3.324, 3.804
+     - 3.276, 3.612
    * - AHB-Lite
      - ``ahb_*``
      - 79
-     - 4.332 to 42.732
+     - 3.948 to 31.356
    * - Test control
      - ``scan_en``, ``test_mode``
      - 2
-     - 43.212, 43.692
+     - 31.692, 32.076
    * - Scan inputs
      - ``scan_in[11:0]``
      - 12
-     - 44.220 to 49.644
+     - 32.412 to 36.252
    * - Scan outputs
      - ``scan_out[11:0]``
      - 12
-     - 50.124 to 55.548
+     - 36.636 to 40.476
    * - Total
      -
      - 107
@@ -109,8 +142,8 @@ signal pins and the two supply pins. The counts per port come from::
 The AHB-Lite group starts with its single-bit ports and then runs through
 the buses by bit index, so bit 0 of ``ahb_haddr``, ``ahb_hrdata``,
 ``ahb_hsize``, ``ahb_htrans`` and ``ahb_hwdata`` come first, then bit 1 of
-each, and so on. The pins of the routed top of run 15 stand at the same
-positions. The ECO revision keeps every pin of the base (see `ECO
+each, and so on. Release 1.0's top (410.4 x 205.2 um) had the same groups in the same
+order, spread over its longer edges. The ECO revision keeps every pin of the base (see `ECO
 revision`_).
 
 The partition has 411 signal pins, all on its south edge on M5, from
@@ -839,7 +872,7 @@ The targets as measured:
      -
    * - Outline
      - 84.132 x 146.34 um, 1:1.739
-     - 410.4 x 205.2 um, 2:1, long edge south
+     - 380.16 x 190.08 um (72,260 um2), 2:1, long edge south
    * - Channels
      -
      - 11.772 um, no cells
