@@ -325,7 +325,14 @@ The file's supply pins, M4 bars, then run north to south and meet no M5
 strap, so each file has M6 pairs of its own every 2.7 um, joined to the bars
 by stacked vias and up to the M7 straps. The first pair lies 1.06 um from
 the pin edge, clear of the pins' vias. The core grid's M5 straps stop at
-the file's halo.
+the file's halo of 1.08 um, and the rows stop one row further, 1.35 um from
+every macro. With rows and straps both at 1.08 um, the last row under the
+files had its VDD rail on the halo's edge, where no strap reached it for
+146 um, and the drop estimate read 75 mV there (``runs/16_top_outline.rst``).
+
+The placement optimizer that follows legalization takes a turned macro
+with its upright outline, so it saw the cells above the files as
+overlapping them, and the top is placed without it (``ENABLE_DPO = 0``).
 
 Top pins
 --------
