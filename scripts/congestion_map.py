@@ -6,7 +6,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from map_picture import MapPicture
 
 LEVELS = 10
 LONG_SIDE_PX = 1500
@@ -61,46 +62,14 @@ worst = max(gcells, key=lambda gcell: gcell[4])
 over = sum(1 for gcell in gcells if gcell[4] > 100.0)
 
 # PICTURE
-dbu = 0.001
-picture = db.Layout()
-picture.dbu = dbu
-canvas = picture.create_cell("congestion_map")
-styles = []
-
-
-def layer(fill, frame, dither=0, width=1):
-    styles.append((fill, frame, dither, width))
-    return canvas.shapes(picture.layer(len(styles), 0))
-
-
-def um(value):
-    return int(round(value / dbu))
-
-
-def box(left, bottom, right, top):
-    return db.Box(um(left), um(bottom), um(right), um(top))
-
-
-scale_um = max(die[2] - die[0], die[3] - die[1]) / (0.85 * LONG_SIDE_PX)
-text_um = 16 * scale_um
-extent = box(*die)
-heat = [layer(colour, colour) for colour in COLOURS] + [layer(OVERFLOW, OVERFLOW)]
-partitions = layer(0xdddddd, 0x1f4e9c, 0, 2)
-outlines = layer(0xffffff, 0x1f4e9c, 1, 2)
-frame_layer = layer(0xffffff, 0x202020, 1, 1)
-texts = layer(0x202020, 0x202020)
-
-
-def add_text(string, x, y, size_um, halign=db.Text.HAlignCenter):
-    global extent
-    text = db.Text(string, db.Trans(db.Vector(um(x), um(y))))
-    text.size = um(size_um)
-    text.halign = halign
-    text.valign = db.Text.VAlignCenter
-    texts.insert(text)
-    length = 0.8 * size_um * len(string)
-    left = x if halign == db.Text.HAlignLeft else x - length / 2
-    extent += box(left, y - size_um, left + length, y + size_um)
+picture = MapPicture("congestion_map", die, LONG_SIDE_PX, 16)
+box = picture.box
+add_text = picture.add_text
+text_um = picture.text_um
+heat = [picture.layer(colour, colour) for colour in COLOURS] + [picture.layer(OVERFLOW, OVERFLOW)]
+partitions = picture.layer(0xdddddd, 0x1f4e9c, 0, 2)
+outlines = picture.layer(0xffffff, 0x1f4e9c, 1, 2)
+frame_layer = picture.layer(0xffffff, 0x202020, 1, 1)
 
 
 # One merged region per level
@@ -141,27 +110,5 @@ for number in range(LEVELS + 1):
 add_text("% of gcell capacity", bar_right + 3 * text_um, bar_top + 1.4 * text_um, text_um, db.Text.HAlignLeft)
 
 # RENDER
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-font", "2")
-view.set_config("apply-text-trans", "true")
-view.set_config("text-color", "#202020")
-index = view.show_layout(picture, False)
-view.clear_layers()
-for number, (fill, frame, dither, width) in enumerate(styles):
-    node = lay.LayerPropertiesNode()
-    node.source = "%d/0@%d" % (number + 1, index + 1)
-    node.fill_color = fill
-    node.frame_color = frame
-    node.dither_pattern = dither
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-
-frame = extent.enlarged(um(3 * text_um), um(3 * text_um))
-width_px = int(round(frame.width() * dbu / scale_um))
-height_px = int(round(frame.height() * dbu / scale_um))
-view.save_image_with_options(arguments.out, width_px, height_px, 0, 2, 0, frame.to_dtype(dbu), False)
+picture.save(arguments.out)
 print("%s: worst gcell %.0f%%, %d over capacity, %s" % (arguments.title, worst[4], over, arguments.out))

@@ -11,7 +11,8 @@ import tomllib
 
 import numpy
 import klayout.db as db
-import klayout.lay as lay
+
+from map_picture import MapPicture
 
 LEVELS = 20
 BIN_UM = 1.0
@@ -173,48 +174,19 @@ def level(value):
 
 
 # PICTURE
-dbu = 0.001
-picture = db.Layout()
-picture.dbu = dbu
-canvas = picture.create_cell("drop_map")
-styles = []
-
-
-def layer(fill, frame, dither=0, width=1):
-    styles.append((fill, frame, dither, width))
-    return canvas.shapes(picture.layer(len(styles), 0))
-
-
-def um(value):
-    return int(round(value / dbu))
-
-
-def box(left, bottom, right, top):
-    return db.Box(um(left), um(bottom), um(right), um(top))
-
-
-scale_um = max(die[2] - die[0], die[3] - die[1]) / (0.85 * LONG_SIDE_PX)
-text_um = 12 * scale_um
-extent = box(*die)
+picture = MapPicture("drop_map", die, LONG_SIDE_PX, 12)
+layer = picture.layer
+um = picture.um
+box = picture.box
+add_text = picture.add_text
+scale_um = picture.scale_um
+text_um = picture.text_um
 heat = [layer(colour((number + 0.5) / LEVELS), colour((number + 0.5) / LEVELS)) for number in range(LEVELS)]
 empty = layer(0xe4e4e4, 0xc0c0c0, 2, 1)
 straps = layer(0x808080, 0x808080, 0, 0)
 outlines = layer(0xffffff, 0x202020, 5, 2)
 bar_frame = layer(0xffffff, 0x202020, 1, 1)
 marker = layer(0x000000, 0x000000, 1, 3)
-texts = layer(0x202020, 0x202020)
-
-
-def add_text(string, x, y, size_um, halign=db.Text.HAlignCenter, valign=db.Text.VAlignCenter):
-    global extent
-    text = db.Text(string, db.Trans(db.Vector(um(x), um(y))))
-    text.size = um(size_um)
-    text.halign = halign
-    text.valign = valign
-    texts.insert(text)
-    length = 0.8 * size_um * len(string)
-    left = {db.Text.HAlignLeft: x, db.Text.HAlignCenter: x - length / 2, db.Text.HAlignRight: x - length}[halign]
-    extent += box(left, y - size_um, left + length, y + size_um)
 
 
 # Heat map, one merged region per colour level
@@ -317,28 +289,6 @@ for number in range(0, len(unlabelled), 3):
              text_um, db.Text.HAlignLeft)
 
 # RENDER
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-font", "2")
-view.set_config("apply-text-trans", "true")
-view.set_config("text-color", "#202020")
-index = view.show_layout(picture, False)
-view.clear_layers()
-for number, (fill, frame, dither, width) in enumerate(styles):
-    node = lay.LayerPropertiesNode()
-    node.source = "%d/0@%d" % (number + 1, index + 1)
-    node.fill_color = fill
-    node.frame_color = frame
-    node.dither_pattern = dither
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-
-frame = extent.enlarged(um(3 * text_um), um(3 * text_um))
-width_px = int(round(frame.width() * dbu / scale_um))
-height_px = int(round(frame.height() * dbu / scale_um))
-view.save_image_with_options(arguments.out, width_px, height_px, 0, 2, 0, frame.to_dtype(dbu), False)
+picture.save(arguments.out)
 print("%s %s: worst %.2f mV (%.2f%%) at %s (%.1f, %.1f), limit %.2f%%, %s"
       % (design_name, net, worst_mv, worst_mv / supply / 10, worst_name, xs[worst], ys[worst], limit_pct, arguments.out))
