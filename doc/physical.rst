@@ -177,12 +177,15 @@ the core margins, which leaves a strip of 41.58 um under them.
   both ends of the row stay plain and all top logic is placed in the strip.
   The strip's top is read from the placed partitions (``::siu::strip_top``),
   by the floorplan, the partitions' clock feeds and the floorplan check.
-* The five ``fakeregfile_64x64`` stand in one row in the north part of the
-  strip, centred on the quad pins, turned to R90 so that their pin edges face
-  south. West to east they hold the order counts (file 4), the sample order
-  (file 3), then the i, j and w origins (files 0, 1 and 2), the order in
-  which their data arrives on the quad pins. They stand 1.08 um apart, with
-  their top edge at least 8.64 um below the partitions.
+* The five ``fakeregfile_64x64`` stand upright in two groups at the ends of
+  the strip, where the fewest routes cross it (next section): the order
+  counts and the sample order (files 4 and 3) at the west end, 10.8 um in
+  from the edge for the AHB-Lite slave, and the i, j and w origins (files
+  0, 1 and 2) against the east edge. In a group, mirrored files face each
+  other across an 8.64 um pin channel, and the east group's single file
+  faces the logic. Orientations run MY, R0 in the west and R0, MY, R0 in
+  the east. Both groups stand on the nearest row below 6.48 um under the
+  partitions that puts their pins on the M4 tracks (y = 6.48 to 34.48 um).
 * The registers that drive a partition pin or capture one (transport,
   reset retiming, configuration and return registers, 401 for each
   partition) are moved after global placement under the pin that they
@@ -226,17 +229,21 @@ as described under Top pins.
      - 129
      - 5
      - 168
-   * - Queue writes, ingress to files 4, 3, 0, 1 and 2
-     - 20, 64, 44, 34, 32
-     - 113 to 186
-     - 130 to 230
-   * - Queue reads, files to the prefetch register
-     - 5, 64, 44, 34, 32
-     - 121 to 168
-     - 168 to 237
-   * - Queue addresses and enables, setup fence, control
-     - 32
-     - 5 to 100
+   * - Queue writes and reads of files 4 and 3, to the west end
+     - 84 and 69
+     - 24
+     - 150
+   * - Queue writes and reads of files 0, 1 and 2, to the east end
+     - 110 and 110
+     - 165
+     - 360
+   * - Queue addresses and enables, to both ends
+     - 14 each way
+     - 24
+     - 360
+   * - Setup fence, control
+     - 18
+     - 5 to 64
      - 168 to 375
 
 The queue counts its 194 written and 179 read bits, not the 640 data pins
@@ -246,8 +253,8 @@ of the five files: bits that are written as constants or never read
 Across a cut, the strip offers its horizontal tracks: M2 six per 0.27 um row
 (the seventh lies under the rail), M4 one per 0.048 um and M6 one per
 0.064 um less 13% under the supply straps. The global router keeps 75% of
-each layer (layer adjustment 0.25). A register file blocks M1 to M4 over its
-height, 8.36 um turned and 28 um upright, and M6 passes over it.
+each layer (layer adjustment 0.25). An upright register file blocks M1 to
+M4 over 28 um of the strip's height, and M6 passes over it.
 
 .. list-table::
    :header-rows: 1
@@ -256,83 +263,68 @@ height, 8.36 um turned and 28 um upright, and M6 passes over it.
      - Routes
      - Free tracks
      - Share
+   * - 25 to 35 (west files)
+     - 429
+     - 862
+     - 50%
    * - 60 (under lane 0)
-     - 461
+     - 628
      - 1,767
-     - 26%
-   * - 120 (file 4)
-     - 708
-     - 1,497
-     - 47%
-   * - 150 to 167 (file 3 and file 0, the busiest)
-     - 801
-     - 1,497
-     - 54%
-   * - 190 to 200 (file 1)
-     - 759
-     - 1,497
+     - 36%
+   * - 120 (quad pins)
+     - 841
+     - 1,767
+     - 48%
+   * - 167 (crossbar, the busiest)
+     - 908
+     - 1,767
      - 51%
-   * - 220 (file 2)
-     - 566
-     - 1,497
-     - 38%
+   * - 200
+     - 847
+     - 1,767
+     - 48%
    * - 280 (under lane 2)
-     - 566
+     - 800
      - 1,767
-     - 32%
-   * - 320 (under lane 3)
-     - 285
-     - 1,767
-     - 16%
+     - 45%
+   * - 345 to 355 (east files)
+     - 396
+     - 862
+     - 46%
 
-An upright file leaves 862 free tracks across its column, so the same 801
-routes at the busiest cut would fill 93% of it. The same count calibrates
-against the earlier outlines, whose files stood upright at the west end of
-the strip. There the cut beside the row carried the queue both ways (373),
-the trunk, lane 0's crossbar bits and the snapshot, about 836 routes. On
-the first outline's 39.42 um strip that is 836 on 771 free tracks (108%),
-and global routing overflowed by 5,318 gcell edges, all beside the row. On
-release 1.0's 56.7 um strip it is 836 on 1,504 (56%), which routed. We hold
-every cut at about 70% or less, which only turned files allow under the
-quad pins.
+Under the quad pins, where the queue's data would stay local, an upright
+file column has 862 free tracks against about 800 routes (93%). The same
+count calibrates against the earlier outlines, whose files stood upright in
+one row at the west end of the strip. There the cut beside the row carried
+the queue both ways (373), the trunk, lane 0's crossbar bits and the
+snapshot, about 836 routes. On the first outline's 39.42 um strip that is
+836 on 771 free tracks (108%), and global routing overflowed by 5,318 gcell
+edges, all beside the row. On release 1.0's 56.7 um strip it is 836 on
+1,504 (56%), which routed. Split between the two ends, each group's
+columns carry under half of what they offer, and the queue's 373 routes
+cross the middle of the strip at full height.
+
+Turned files (R90, 8.36 um of the strip's height each) would leave 1,497
+free tracks at every cut and keep the queue under the quad pins, at 54%.
+Top run 16 built them and routed globally without overflow, but detailed
+routing could not reach their pins (``runs/16_top_outline.rst``). A turned
+file's 210 pins lie 96 nm apart along M4, and each pin's via to M5 needs
+an M4 patch of about 83 nm for M4's minimum area, which comes within
+12 nm of its neighbours' patches. All 4,137 markers left after five
+iterations lay on the files' pin edges.
 
 The partition row fixes the width. Four partitions and three 11.772 um
 channels take 371.844 um, so the smallest 2:1 outline on the row grid is
-374.22 x 187.11 um, with a 38.61 um strip and 59% at the busiest cut. We
-take 380.16 x 190.08 um, which keeps the cut at 54% and gives the strip 8%
-more rows for the same logic. Static drop on VSS was 0.92% of the top's 1.0%
-in release 1.0, with the same logic spread over 1.4 times the rows.
+374.22 x 187.11 um, with a 38.61 um strip. There an upright file column
+offers 716 free tracks, and the west group's 429 routes fill 60% of it. We
+take 380.16 x 190.08 um, within the specification's goal, which keeps the
+file columns near half full and gives the strip 8% more rows for the same
+logic. Static drop on VSS was 0.92% of the top's 1.0% in release 1.0, with
+the same logic spread over 1.4 times the rows.
 
-Release 1.0 was 410.4 x 205.2 um (84,214 um2), with the files upright in a
-row at the west end of the strip. The queue's data then ran from the quad
-pins west to the files and back east to the window, beside the ``grd_*``
-trunk and lane 0's crossbar bits, and the outline had been grown from
-375.84 x 187.92 um until those routes fit. Under the quad pins the queue's
-routes stay within the files' own columns.
-
-Turned files
-~~~~~~~~~~~~
-
-A turned file has its 210 signal pins along one 28 um edge, on M4, 96 nm
-apart, and is reached by vias up to M5. No site and row puts those pins on
-the tracks (the sites, rows and M4 and M5 tracks share only 6 nm), so each
-file is shifted east and north by up to 47 nm from its site and row until
-its pins lie on the M4 tracks and under the M5 tracks
-(``::siu::track_shift``). The check holds every turned macro to that
-instead of to the site grid.
-
-The file's supply pins, M4 bars, then run north to south and meet no M5
-strap, so each file has M6 pairs of its own every 2.7 um, joined to the bars
-by stacked vias and up to the M7 straps. The first pair lies 1.06 um from
-the pin edge, clear of the pins' vias. The core grid's M5 straps stop at
-the file's halo of 1.08 um, and the rows stop one row further, 1.35 um from
-every macro. With rows and straps both at 1.08 um, the last row under the
-files had its VDD rail on the halo's edge, where no strap reached it for
-146 um, and the drop estimate read 75 mV there (``runs/16_top_outline.rst``).
-
-The placement optimizer that follows legalization takes a turned macro
-with its upright outline, so it saw the cells above the files as
-overlapping them, and the top is placed without it (``ENABLE_DPO = 0``).
+Release 1.0 was 410.4 x 205.2 um (84,214 um2), with the files in one row
+at the west end of the strip, and the outline had been grown from
+375.84 x 187.92 um until the routes beside the row fit.
 
 Top pins
 --------
@@ -351,8 +343,8 @@ Top pins
 
 South pins share the whole edge in proportion to their counts, on M5. The
 setup packets arrive at x = 2 to 124 um, under lane 0 and the west of
-lane 1, the quads at 124 to 211 um under the register file row, and the
-output lanes at 214 to 378 um, under lanes 2 and 3. West pins lie within
+lane 1, the quads at 124 to 211 um, and the output lanes at 214 to 378 um,
+under lanes 2 and 3. West pins lie within
 the strip's height, on M4.
 
 Top constraints

@@ -1,5 +1,5 @@
-Top run 16: the smaller outline, register files turned under the quad pins
-=========================================================================
+Top run 16: the smaller outline with turned register files (stopped)
+===================================================================
 
 Release 1.0's top was 410.4 x 205.2 um (84,214 um2). The specification's
 goal on the top's outline is now at most 72,300 um2, so this run builds
@@ -137,7 +137,8 @@ with the new ones.
 The north row with rows stopped a row short of the halo was chosen and
 built as run 16: setup met at global routing, the pick's reserve kept,
 the estimate below release 1.0's on both rails, and the probe within
-18 ps of release 1.0's with 357 cells.
+18 ps of release 1.0's with 357 cells. Its detailed routing then failed on
+the files' pins (below), and the turned rows were given up.
 
 Run 16 at global routing
 ------------------------
@@ -168,3 +169,34 @@ buffers on long scan hops. Both are corrected, and a fault run
 Not run here: the congestion map is the GUI's routing heat map at all
 layers, redrawn from its table, since the GUI writes no picture on this
 machine.
+
+Detailed routing (stopped)
+--------------------------
+
+Detailed routing of run 16 left 18,218 markers after its first iteration
+and 4,137 after its fifth, when it was stopped::
+
+   Viol/Layer          M3     M4
+   EOL                  0    823
+   Metal Spacing        2    823
+   Min Area             0     20
+   eolKeepOut           0   2469
+
+Every marker of the fifth iteration's report lies at y = 25.68 to
+25.704 um, on the files' pin edges, between the wires of neighbouring
+pins::
+
+   violation type: Metal Spacing
+   	srcs: net:u_quad_queue.read_data\[197\] net:u_quad_queue.read_data\[198\]
+   	bbox = (152.2330, 25.6800) - (152.2450, 25.7040) on Layer M4
+
+A turned file's pins lie 96 nm apart along M4, its preferred direction, so
+no pin can leave in the plane and each takes a via up to M5. The via's M4
+landing (46 x 24 nm) is under M4's minimum area of 0.002 um2, and the
+patch that makes it up, about 83 nm along the edge, reaches within 12 nm
+of the next pin's. Upright files (release 1.0) leave each pin on its own
+M4 track in the plane. The turned candidates' global routing could not
+show this, since it does not model the pins' access.
+
+The files therefore stand upright again in top run 17
+(``runs/17_top_split_files.rst``), in two groups at the ends of the strip.

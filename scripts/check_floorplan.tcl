@@ -100,13 +100,8 @@ foreach inst $macros {
     "$name lies inside the core"
   set column [expr {($x0 - $core_x0) / 0.054}]
   set row [expr {($y0 - $core_y0) / 0.270}]
-  # A turned macro is shifted off the sites and rows to put its pins on the tracks.
-  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
-    ::siu::expect {[::siu::pin_on_tracks $inst]} "$name has its pins on the tracks"
-  } else {
-    ::siu::expect {abs($column - round($column)) < 1e-3 && abs($row - round($row)) < 1e-3} \
-      "$name stands on the site grid"
-  }
+  ::siu::expect {abs($column - round($column)) < 1e-3 && abs($row - round($row)) < 1e-3} \
+    "$name stands on the site grid"
 }
 foreach a $macros {
   foreach b $macros {

@@ -88,7 +88,6 @@ proc ::siu::attach_clock_pins {} {
     dict for {name pins} $memory_pins {
       if {[dict get $memory_leaf $name] ne $leaf_name} { continue }
       lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-      set pin_y [::siu::nearest_row_y $pin_x $pin_y]
       regsub -all {[^A-Za-z0-9]+} $name _ label
       # A memory's buffer draws more current than any other cell of the strip
       # and stood 4.7 um along the rails from the nearest strap in top run 14
@@ -108,25 +107,6 @@ proc ::siu::attach_clock_pins {} {
     }
   }
   estimate_parasitics -placement
-}
-
-# The y in database units unchanged where a row holds the point, else the
-# bottom of the nearest row below or above it. A turned register file's
-# clock pins lie on its pin edge, inside its keep-out.
-proc ::siu::nearest_row_y {x y} {
-  set best $y
-  set best_distance -1
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {$x < [$box xMin] || $x > [$box xMax]} { continue }
-    if {$y >= [$box yMin] && $y < [$box yMax]} { return $y }
-    set distance [expr {min(abs($y - [$box yMin]), abs($y - [$box yMax]))}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best [$box yMin]
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 
 # The x in database units of the centre of the strap of the net on the layer

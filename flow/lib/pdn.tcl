@@ -1,8 +1,7 @@
 # GRID HELPERS
 
 # Offset of a VSS and VDD strap pair, on the given grid step, that keeps the
-# pair farthest from the pin edge of every upright instance of the masters
-# (a turned one has its pin edge across the straps). The offset
+# pair farthest from the pin edge of every instance of the masters. The offset
 # is the centre of the first strap. A strap
 # over a row of off-grid macro pins leaves the router no via up from them.
 proc ::siu::strap_offset {masters pitch width spacing step} {
@@ -12,7 +11,6 @@ proc ::siu::strap_offset {masters pitch width spacing step} {
   set phases {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $masters} { continue }
-    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} { continue }
     set box [$inst getBBox]
     set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
     lappend phases [expr {fmod(double($edge) / $units - $core_left, $pitch)}]

@@ -32,8 +32,8 @@ export SDC_FILE        = $(SIU_ROOT)/constraints/siu_top_flow.sdc
 export SIU_SDC         = $(SDC_FILE)
 
 # FLOORPLAN
-# 2:1, with the strip under the partitions tall enough for the routes out of
-# the register file row, derived in doc/physical.rst.
+# 2:1 within the specification's 72,300 um2, with every vertical cut of the
+# strip at about 70% of its tracks or less, derived in doc/physical.rst.
 export DIE_AREA        = 0 0 380.16 190.08
 export CORE_AREA       = 1.08 1.08 379.08 189.0
 export FOOTPRINT_TCL   = $(BLOCK_FLOW)/floorplan.tcl
@@ -51,10 +51,6 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY   = 0.55
-# The placement optimizer after legalization reads a turned macro with its
-# upright outline and stopped on cells it took to overlap the register files'
-# columns (DPL-0033), so the top is legalized without it.
-export ENABLE_DPO      = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place.tcl
 
 # CLOCK TREE

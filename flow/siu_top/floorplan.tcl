@@ -53,39 +53,37 @@ set edge_margin 2.0
   $::siu::pin_sides M4
 
 # QUEUE REGISTER FILES
-# One row centred on the quad pins, its top edge the given gap below the
-# partitions. Each file is then shifted east and north by up to 47 nm, so that
-# its pins lie on the M4 tracks and under the M5 tracks. No site or row does
-# that for a turned file, since sites, rows and tracks share only 6 nm. Off
-# the tracks, a pin needs a stub that takes a neighbour's track too, and
-# along a dense pin edge the router runs out of ways in (DRT-0255).
-set units [$block getDbUnitsPerMicron]
+# Each group stands on the nearest row below its place that puts the pins on
+# the M4 tracks, one in eight. Off the tracks, a pin needs a stub that also
+# takes the track beside it, and along a dense pin edge the router runs out
+# of ways in (DRT-0255). After a mirrored file comes its pin channel, after
+# an unmirrored one the back-to-back gap.
 set files [::siu::instances_of fakeregfile_64x64]
-set file_length [::siu::microns [[[lindex $files 0] getMaster] getHeight]]
-set quad_pins {}
-foreach bterm [$block getBTerms] {
-  if {[string match q_* [$bterm getName]]} {
-    lassign [$bterm getFirstPinLocation] found x y
-    lappend quad_pins [::siu::microns $x]
+set file_master [[lindex $files 0] getMaster]
+set file_width  [::siu::microns [$file_master getWidth]]
+set file_height [::siu::microns [$file_master getHeight]]
+set file_y [::siu::snap [expr {$strip_top - $::siu::file_north_gap - $file_height}] $row_height $core_bottom]
+set file_y [::siu::on_track_row $file_master $file_y $row_height -1]
+foreach group $::siu::file_groups {
+  lassign $group end indices orientations
+  set length [expr {[llength $indices] * $file_width}]
+  foreach orientation [lrange $orientations 0 end-1] {
+    set length [expr {$length + ($orientation eq "MY" ? $::siu::file_pin_channel : $::siu::file_back_gap)}]
   }
-}
-set quad_centre [expr {([tcl::mathfunc::min {*}$quad_pins] + [tcl::mathfunc::max {*}$quad_pins]) / 2}]
-set row_length [expr {[llength $files] * $file_length + ([llength $files] - 1) * $::siu::file_gap}]
-set file_x [::siu::snap [expr {$quad_centre - $row_length / 2}] $site_width $core_left]
-set file_depth [::siu::microns [[[lindex $files 0] getMaster] getWidth]]
-set file_y [::siu::snap [expr {$strip_top - $::siu::file_north_gap - $file_depth}] $row_height $core_bottom]
-foreach index $::siu::file_order {
-  set file ""
-  foreach candidate $files {
-    if {[regexp "g_macro\\W+$index\\W" [$candidate getName]]} { set file $candidate }
+  if {$end eq "west"} {
+    set file_x [::siu::snap [expr {$core_left + $::siu::file_west_gap}] $site_width $core_left]
+  } else {
+    set file_x [::siu::snap [expr {$core_right - $::siu::file_east_gap - $length}] $site_width $core_left]
   }
-  if {$file eq ""} { utl::error FLW 926 "No register file g_macro\[$index\]." }
-  set x [expr {round($file_x * $units)}]
-  set y [expr {round($file_y * $units)}]
-  $file setOrient $::siu::file_orientation
-  $file setLocation $x $y
-  $file setLocation [expr {$x + [::siu::track_shift $file x]}] [expr {$y + [::siu::track_shift $file y]}]
-  if {![::siu::pin_on_tracks $file]} { utl::error FLW 925 "The pins of [$file getName] are off their tracks." }
-  $file setPlacementStatus FIRM
-  set file_x [::siu::snap [expr {$file_x + $file_length + $::siu::file_gap + $site_width}] $site_width $core_left]
+  foreach index $indices orientation $orientations {
+    set file ""
+    foreach candidate $files {
+      if {[regexp "g_macro\\W+$index\\W" [$candidate getName]]} { set file $candidate }
+    }
+    if {$file eq ""} { utl::error FLW 926 "No register file g_macro\[$index\]." }
+    place_macro -macro_name [$file getName] -location [list $file_x $file_y] -orientation $orientation -exact
+    $file setPlacementStatus FIRM
+    set gap [expr {$orientation eq "MY" ? $::siu::file_pin_channel : $::siu::file_back_gap}]
+    set file_x [::siu::snap [expr {$file_x + $file_width + $gap + $site_width - 1e-6}] $site_width $core_left]
+  }
 }

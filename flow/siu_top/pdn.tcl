@@ -38,11 +38,13 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells siu_lane
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # REGISTER FILES
-# The files stand turned, so their M4 supply pins run north to south and
-# meet no M5 strap. Each file gets M6 pairs of its own every 2.7 um, joined
-# down to those pins and up to the M7 straps, the first pair 1.2 um clear of
-# the pin edge, where the pins' vias up to M5 need the room.
+# With one M5 pair of the core grid over each 8.36 um file, sign-off read
+# 20 mV (2.86%) at the files' supply pins in top run 10. Each file gets M5
+# pairs of its own every 1.35 um, at least 0.6 um clear of its pin edge on
+# either side, so that mirrored files are served alike.
+# The straps stop 1.08 um from a file, a row short of the rows' 1.35 um, so
+# that no rail ends on the edge of their halo.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.2
-add_pdn_connect -grid memories -layers {M4 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.7
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

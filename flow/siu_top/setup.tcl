@@ -39,19 +39,26 @@ set ::siu::port_hold_margin   30.0
 set ::siu::memory_hold_margin 30.0
 set ::siu::hold_memories  fakeregfile_64x64
 
-# REGISTER FILE ROW
-# One row in the north of the strip under the quad pins, west to east in
-# the order of the data they hold (order count, sample order, then the i, j
-# and w origins). Turned to R90, a file blocks 8.36 um of the strip's height
-# on M1 to M4 instead of 28 um, and its pins face the logic to the south.
-set ::siu::file_orientation R90
-set ::siu::file_order      {4 3 0 1 2}   ;# g_macro indices, west to east
-set ::siu::file_gap        1.08
-set ::siu::file_north_gap  8.64   ;# um kept under the partitions for their pin registers, clock leaves and legalization
+# REGISTER FILES
+# Upright, in two groups at the ends of the strip, where the fewest routes
+# cross it: the order files (4 and 3) at the west end, beyond the AHB-Lite
+# slave, and the origin files (0, 1 and 2) against the east edge. In a
+# group, mirrored files face each other across a pin channel, and a single
+# file faces the logic. Turned files, which block less of the strip's height,
+# could not be routed (runs/16_top_outline.rst).
+set ::siu::file_groups {
+  {west {4 3}   {MY R0}}
+  {east {0 1 2} {R0 MY R0}}
+}
+set ::siu::file_west_gap    10.8   ;# um kept for the AHB slave at the west edge
+set ::siu::file_east_gap    1.08
+set ::siu::file_pin_channel 8.64
+set ::siu::file_back_gap    0.54
+set ::siu::file_north_gap   6.48   ;# um kept under the partitions for their pin registers and the routes over the files
 
 set ::siu::macro_plan {
-  {siu_lane          R0  north row}
-  {fakeregfile_64x64 R90 -     strip}
+  {siu_lane          R0                 north row}
+  {fakeregfile_64x64 {MY R0 R0 MY R0}   -     strip}
 }
 
 # PINS
