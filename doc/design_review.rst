@@ -173,14 +173,15 @@ or run has shown so far.
        free tracks across the last file's column, where files 0 to 3 and
        the through routes would need 890 to 985 (104 to 115%).
      - serious
-     - The files are turned (R90), so that each blocks 8.36 um of the
-       strip's height, and stand in one row under the quad pins. Every
-       vertical cut of the strip is counted before the first run and held
-       to about 70%.
+     - Every vertical cut of the strip is counted before the first run and
+       held to about 70%. Turned files (8.36 um of the height, 54% at the
+       busiest cut) routed globally but their pins could not be reached in
+       detailed routing, so the files stand upright in two groups at the
+       ends of the strip, where the fewest routes cross it.
      - count in the physical design notes (Routes across the strip), top
-       run 16's global routing and congestion map
-     - busiest cut 801 routes on 1,497 tracks (54%); global routing of
-       top run 16 without overflow
+       runs 16 and 17, their global routing and congestion maps
+     - file columns at 50% and 46%, busiest full-height cut 51%; top run
+       16 (turned) 4,137 pin markers, stopped
    * - A2
      - The revised top adds 368 of its 400 cells, and a denser strip
        spreads the compaction pick's wide nets, so that repair buffers

@@ -12,33 +12,38 @@ physical design notes.
 
 The partitions stand at y = 42.66 um, 11.772 um apart, from x = 3.888 um
 (``u_lane0``) to 375.732 um (``u_lane3``), so the strip under them is
-41.58 um high. The five ``fakeregfile_64x64`` of the quad queue stand in
-one row in that strip, turned (R90) with their pins facing south, at
-y = 25.68 to 34.04 um:
+41.58 um high. The five ``fakeregfile_64x64`` of the quad queue stand
+upright at y = 6.48 to 34.48 um, in two groups at the ends of the strip:
 
 .. list-table::
    :header-rows: 1
 
    * - Instance (``u_quad_queue.u_queue_ram``)
      - Holds
+     - Orientation
      - x (um)
    * - ``g_macro[4].u_regfile``
      - order counts
-     - 95.768 to 123.768
+     - MY
+     - 11.880 to 20.240
    * - ``g_macro[3].u_regfile``
      - sample order
-     - 124.856 to 152.856
+     - R0
+     - 28.890 to 37.250
    * - ``g_macro[0].u_regfile``
      - i origin, slot and tag
-     - 153.992 to 181.992
+     - R0
+     - 343.710 to 352.070
    * - ``g_macro[1].u_regfile``
      - j origin and setup count
-     - 183.080 to 211.080
+     - MY
+     - 352.620 to 360.980
    * - ``g_macro[2].u_regfile``
      - w origin
-     - 212.168 to 240.168
+     - R0
+     - 369.630 to 377.990
 
-These positions and the pins below are those of top run 16. Release 1.0
+These positions and the pins below are those of top run 17. Release 1.0
 (commit 012f21c) is 410.4 x 205.2 um with the files upright at the west
 end of the strip.
 
@@ -54,7 +59,7 @@ from the south (west edge). A south pin is 24 x 96 nm and the pins are 0.528 to 
 apart. A west pin is 96 x 24 nm, 0.336 to 0.384 um apart.
 
 The counts and positions below are read from the PINS section of top run
-16 (``build/siu_top/placed.def``, written by ``make top-image``), which
+17 (``build/siu_top/placed.def``, written by ``make top-image``), which
 holds 805 pins: 803 signal pins and the two supply pins. The pins do not
 move after placement. The counts per port come from::
 

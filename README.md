@@ -14,7 +14,7 @@ and AHB-Lite configuration over four instances of the hardened partition
 The specification's outline goal for the top is now at most 72,300 um2,
 and release 1.0's top (410.4 x 205.2 um, 84,214 um2) misses it. Main now
 builds the top in 380.16 x 190.08 um (72,260 um2), with the queue's
-register files turned and placed under the quad pins (`doc/physical.rst`,
+register files in two groups at the ends of the strip (`doc/physical.rst`,
 Top floorplan). That top is not signed off yet: both tops carry a pending
 row for `goals:die_area_um2` with release 1.0's figure, and release 1.0
 (commit 012f21c) is the signed-off design until release 1.1 is recorded.
