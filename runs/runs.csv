@@ -39,3 +39,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 16_top_outline,2026-12-26,siu_top,global route (candidate),10.3,0,,0,,,,1f82b4c,files south R270 0.54 um above the core edge; pick 152.8 ps; drop estimate 6.6/6.8 mV; ECO 1 probe 367 cells -537.7 ps hold -81.2 ps (resized gate locked: DPL-0033 until fixed)
 16_top_outline,2026-12-26,siu_top,global route,10.3,0,,0,,,,1f82b4c,run 16: files north R90 and rows 1.35 um from macros; wire 431374 um; pick 154.8 ps; drop estimate 7.3/7.1 mV (release 1.0 by the same estimate 11.3/35.6 mV); ECO 1 probe 357 cells -368.4 ps (release 1.0 363 cells -350.4 ps)
 16_top_outline,2026-12-26,siu_top,detailed route (stopped),,,,0,4137,,,1f82b4c,run 16: 18218 markers after iteration 0 and 4137 after 5; every one on the turned files' M4 pin edges (min-area patches of neighbouring pins 96 nm apart); stopped
+17_top_split_files,2026-12-26,siu_top,global route,0.4,0,,0,,,,669e63a,upright files split: 4 and 3 at the west end and 0 1 2 against the east edge; wire 477882 um; pick 149.5 ps; drop estimate 7.4/7.4 mV; ECO 1 probe 368 cells -298.5 ps hold -6.6 ps

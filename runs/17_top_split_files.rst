@@ -1,0 +1,81 @@
+Top run 17: upright register files in two groups at the ends of the strip
+========================================================================
+
+Top run 16 (``runs/16_top_outline.rst``) put the five register files of the
+quad queue, turned, in one row under the quad pins of the 380.16 x
+190.08 um top. It routed globally, but detailed routing could not reach the
+files' pins, which lie 96 nm apart along M4. Upright files reach every pin
+in the plane (release 1.0), but an upright column leaves only 862 free
+tracks across the 41.58 um strip, and under the quad pins about 800 routes
+cross it.
+
+Run 17 (commit 669e63a) stands the files upright where the fewest routes
+cross the strip: files 4 and 3 (order counts and sample order) at the west
+end, 10.8 um in from the edge for the AHB-Lite slave, as a mirrored pair
+sharing one pin channel, and files 0, 1 and 2 (the origins) against the
+east edge, R0, MY, R0, with the single file facing the logic. The queue's
+373 routes then cross the middle of the strip at its full height. By the
+count in ``doc/physical.rst`` the file columns carry 429 and 396 routes on
+862 free tracks (50% and 46%), and the busiest full-height cut 908 on 1,767
+(51%). Everything else is as in run 16: the outline, the partitions, rows
+1.35 um from every macro and straps 1.08 um, and the strip's top read from
+the placed partitions.
+
+At global routing
+-----------------
+
+::
+
+   Total          3408910        728905           21.38%             0 /  0 /  0
+   worst slack max 0.43
+   pass  compaction pick: 149.5 ps, from 116 registers
+   [INFO FLW-0974] ECO cells: added 368, removed 298, resized 0, swapped 0, moved 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Release 1.0 (run 15)
+     - Run 16 (turned, stopped)
+     - Run 17
+   * - Die area
+     - 84,214 um2
+     - 72,260 um2
+     - 72,260 um2
+   * - Strip height
+     - 56.7 um
+     - 41.58 um
+     - 41.58 um
+   * - Overflow
+     - 0
+     - 0
+     - 0
+   * - Setup, flow estimate at SS
+     - +10.1 ps
+     - +10.3 ps
+     - +0.4 ps (a reset path into lane 0's transport register)
+   * - Compaction pick reserve (at least 140 ps)
+     - 176.6 ps routed
+     - 154.8 ps
+     - 149.5 ps
+   * - Drop estimate VDD / VSS
+     - 11.3 / 35.6 mV
+     - 7.3 / 7.1 mV
+     - 7.4 / 7.4 mV (1.05%)
+   * - ECO 1 probe: cells added, setup, hold
+     - 363, -350.4, -5.1 ps
+     - 357, -368.4, -0.4 ps
+     - 368, -298.5, -6.6 ps
+   * - Wire length at global routing
+     -
+     - 431,374 um
+     - 477,882 um
+
+The drop estimate and the probe are read against release 1.0 as in run 16:
+the estimate ranks floorplans only (it read release 1.0 at 1.62% and 5.08%
+where sign-off read 0.83% and 0.92%), and the probe's worst paths are again
+the compaction loop's credit counters, which the routed ECO stage took from
+-382.2 ps to +11.0 ps in release 1.0. The congestion map is
+``runs/siu_top_congestion.png``; the file columns and the rows under the
+partitions' pin registers are the busiest, with no gcell over capacity
+outside the partitions. The placed top is ``runs/siu_top_placed.png``.
