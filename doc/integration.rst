@@ -808,7 +808,7 @@ Targets
 
 ``scripts/targets.tcl`` reads the final database of each level. It holds
 the cells as placed to the plan as corrected in the design plan, section
-Planned size, which gives 36,300 cells per partition and 31,000 at the top,
+Planned size, which gives 36,300 cells per partition and 32,600 at the top,
 each within 5%. The specification's estimate (27,000 per partition and 18,000 at the top)
 is printed beside them. The partition's starting utilization must lie
 within 5 points of 50%. The SLVT share is measured by
@@ -871,7 +871,7 @@ The targets as measured:
      - ``siu_top``
    * - Cells as placed (plan, specification's estimate)
      - 36,256 (36,300, 27,000)
-     - 31,950 (31,000, 18,000)
+     - 32,610 (32,600, 18,000), top run 17
    * - Starting utilization
      - 51.4%
      -

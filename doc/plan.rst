@@ -218,7 +218,7 @@ Planned size
 The specification's estimate is 27,000 cells as placed per partition and
 18,000 at the top, about 126,000 for the block with its 17 macros. The
 routed levels on the frozen RTL carry 36,256 cells in the partition
-(partition run 7) and 31,004 at the top (top run 12), about 176,000 for the
+(partition run 7) and 32,610 at the top (top run 17), about 177,600 for the
 block. ``WINDOW_QUADS`` is already 1, its smallest value, so no setting of
 the window brings the top nearer. The function is complete and no cell was
 added for size, so we plan from the measured figures and keep the estimate
@@ -237,17 +237,23 @@ beside them.
    * - At synthesis (frozen RTL)
      - 31,834
      - 24,389
-   * - As placed (partition run 7, top run 12)
+   * - As placed (partition run 7, top runs 12 and 17)
      - 36,256
-     - 31,004
+     - 31,004 and 32,610
    * - Planned, as placed
      - 36,300
-     - 31,000
+     - 32,600
    * - Accepted range (plan within 5%)
      - 34,485 to 38,115
-     - 29,450 to 32,550
+     - 30,970 to 34,230
 
-The block is planned at 4 x 36,300 + 31,000 = 176,200 cells with 17 macros.
+The block is planned at 4 x 36,300 + 32,600 = 177,800 cells with 17 macros.
+The top's plan was 31,000 (top run 12) until its outline shrank to
+380.16 x 190.08 um. With the register files at the two ends of the strip,
+the queue's 373 routes cross it, and top run 17 placed 328 more wire
+repeaters and 249 more hold buffers than top run 15 of release 1.0 (31,950
+cells): 32,610 in all, 5.2% above the old plan. The plan follows the new
+floorplan.
 Cells as placed are counted as ``scripts/targets.tcl`` counts them: every
 instance of the routed database except the macros, the partitions, tapcells,
 fillers and decaps. Tie cells are counted. The targets check holds each
@@ -269,7 +275,7 @@ We take 5% on either side of the plan at both levels:
 * The 1% left after the two terms above, about 300 cells at the top, was
   kept for the top's hold closure at FF, which adds delay cells in front of
   registers that capture inputs. Top run 15 closed it and placed 31,950
-  cells, 3.1% above the plan.
+  cells, 3.1% above the plan of that time.
 
 A level that comes out more than 5% below its plan has lost logic, so the
 lower bound is checked as well.

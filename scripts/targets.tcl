@@ -157,11 +157,11 @@ proc ::targets::check_level {level file planned_cells estimated_cells layer_limi
 }
 
 # PLANNED SIZE
-# Cells as placed in partition run 7 and top run 12, rounded. The tolerance
+# Cells as placed in partition run 7 and top run 17, rounded. The tolerance
 # holds both ECOs (800 cells at most per level) and the spread of repair
 # between routed runs. A level below the range has lost logic.
 set ::targets::cell_tolerance 0.05
-set ::targets::planned_cells {siu_lane 36300 siu_top 31000}
+set ::targets::planned_cells {siu_lane 36300 siu_top 32600}
 set ::targets::estimated_cells {siu_lane 27000 siu_top 18000 block 126000}
 
 # PARTITION
