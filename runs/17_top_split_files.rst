@@ -79,3 +79,59 @@ the compaction loop's credit counters, which the routed ECO stage took from
 ``runs/siu_top_congestion.png``; the file columns and the rows under the
 partitions' pin registers are the busiest, with no gcell over capacity
 outside the partitions. The placed top is ``runs/siu_top_placed.png``.
+
+Routed top
+----------
+
+Detailed routing converged in seven iterations (52 minutes on 6 threads)::
+
+   Number of violations: 12687, 1419, 1082, 40, 8, 8, 0
+
+The routed closure stage first swapped flavours only, as for release 1.0.
+Timed one corner a session afterwards, hold at FF in functional mode read
+-7.0 ps (TNS -17.7) on the write inputs of register file 3 from the ingress
+register, and -2.1 ps on one crossbar register, which no swap could
+reach::
+
+   Startpoint: u_quad_ingress.ingress_record[5]$_DFFE_PP_
+   Endpoint: u_quad_queue.u_queue_ram.g_macro[3].u_regfile
+                                 -7.0   slack (VIOLATED)
+
+The closure now also takes hold delay cells (``SIU_ECO_REPAIR="flavour
+hold"`` for the top), as the revised partition does. Delay cells stopped
+detailed routing twice in top run 14; the stage has since learnt to route
+every signal net again when a pin has no access point, which was not
+needed here::
+
+   [INFO FLW-0976] ECO hold pass 0: 18 delay cells, 0 paths without room for one.
+   [INFO FLW-0976] ECO hold pass 1: 6 delay cells, 0 paths without room for one.
+   [INFO FLW-0972] ECO: 24 cells changed, 43 nets on them and 504 on their neighbours, 480 wires taken out.
+   [INFO FLW-0973] ECO after: setup 5.5 ps (TNS 0.0), hold -2.2 ps (TNS -2.4).
+
+The stage's own figures load both corners at once. The corner reports of
+the result (``make top-timing``, one corner a session, flow extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func SS
+     - +19.1
+     - +25.2
+   * - func FF
+     - +163.0
+     - +1.9
+   * - shift SS
+     - +39.5
+     - +31.6
+   * - shift FF
+     - +361.4
+     - +1.9
+
+The routed top holds 32,610 cells, 660 more than release 1.0's top: 328
+more wire repeaters on the queue's routes across the strip, 249 more hold
+buffers, 62 more slew buffers and the 24 delay cells. The plan of the
+top's cells follows it (32,600, ``doc/plan.rst``). The routed picture is
+``runs/siu_top_routed.png``.
