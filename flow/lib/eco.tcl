@@ -326,6 +326,9 @@ proc ::siu::try_delay_cell {pin master setup_floor} {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin $pin]
   set old_net [$iterm getNet]
+  # The start can hold delay cells of an earlier pass (the top's closure),
+  # so the next free name is taken.
+  while {[$block findInst ecohold_$::siu::eco_delay_count] ne "NULL"} { incr ::siu::eco_delay_count }
   set name ecohold_$::siu::eco_delay_count
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation {*}[[$iterm getInst] getLocation]
