@@ -135,3 +135,69 @@ more wire repeaters on the queue's routes across the strip, 249 more hold
 buffers, 62 more slew buffers and the 24 delay cells. The plan of the
 top's cells follows it (32,600, ``doc/plan.rst``). The routed picture is
 ``runs/siu_top_routed.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/siu_top.toml -j 4 --record`` on the routed top::
+
+   SIGNOFF FAIL siu_top (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   fail slew/func/TT 105.37 ps (at most 60), u_quad_ingress.ingress_record[3]$_DFFE_PP_/CLK; 16 of 7080 pins over
+   pass die_area_um2 72261 (at most 72300)
+   fail pending/die_area_um2 nothing fails under the pending row siu_top:goals:die_area_um2: remove the row
+   pass drop/VDD 0.78943 % (at most 1), 5.53 mV at u_quad_queue.u_queue_ram.g_macro[1].u_regfile (356.8, 20.4)
+   pass drop/VSS 0.75214 % (at most 1), 5.26 mV at u_quad_queue.u_queue_ram.g_macro[0].u_regfile (347.89, 20.4)
+
+The outline meets the goal, and its pending row is removed. Slack,
+electrical, IR, DRC, LVS, routing, power, bench, gate-level simulation,
+equivalence, coverage and mutants pass. The one open class is clock-pin
+slew at TT: 16 ingress registers, the part of the quad's record that is
+written to the west files, were placed 90 to 105 um from the last buffer
+of the ingress clock gate's subtree (``clkbuf_4_0__f_u_quad_ingress.ingress_clk``
+at x = 115.6 um, its registers at x = 9.6 to 27.5 um). The tree's pass for
+far registers (``::siu::rehome_far_sinks``, 40 um) took only the register
+trees' leaves (``clkbuf_leaf_*``) for leaves, so these registers were
+neither moved to a nearer leaf nor given repeaters. The pass now takes the
+last level of each clock gate's subtree too; the top has not been rebuilt
+from its tree with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0 (run 15)
+     - Run 17
+   * - Die area
+     - 84,214 um2
+     - 72,261 um2
+   * - Setup, func SS / TT / FF
+     - +9.5 / +207.4 / +292.8 ps
+     - +19.1 / +113.5 / +163.0 ps
+   * - Setup, shift SS / TT / FF
+     - +55.6 / +262.1 / +372.0 ps
+     - +30.7 / +244.4 / +360.4 ps
+   * - Hold, SS / TT / FF (both modes)
+     - +25.9 / +15.0 / +6.0 ps
+     - +25.2 / +14.1 / +1.9 ps
+   * - Port skew at SS
+     - 29.6 ps
+     - 31.9 ps (limit 47.05)
+   * - Clock-pin slew at TT
+     - 52.2 ps
+     - 105.4 ps on 16 pins (limit 60)
+   * - Static drop VDD / VSS
+     - 0.83% / 0.92%
+     - 0.79% / 0.75% (limit 1.0%)
+   * - Cells as placed
+     - 31,950
+     - 32,610
+   * - Power at TT (workload)
+     - 231.2 mW
+     - 232.2 mW
+   * - Wire length
+     - 372,129 um
+     - 418,799 um
+
+Not run on run 17: flat timing, scan shift simulation, ``make targets``
+and ``make top-reserves`` on the routed top, and the revised top's
+sign-off.

@@ -40,3 +40,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 16_top_outline,2026-12-26,siu_top,global route,10.3,0,,0,,,,1f82b4c,run 16: files north R90 and rows 1.35 um from macros; wire 431374 um; pick 154.8 ps; drop estimate 7.3/7.1 mV (release 1.0 by the same estimate 11.3/35.6 mV); ECO 1 probe 357 cells -368.4 ps (release 1.0 363 cells -350.4 ps)
 16_top_outline,2026-12-26,siu_top,detailed route (stopped),,,,0,4137,,,1f82b4c,run 16: 18218 markers after iteration 0 and 4137 after 5; every one on the turned files' M4 pin edges (min-area patches of neighbouring pins 96 nm apart); stopped
 17_top_split_files,2026-12-26,siu_top,global route,0.4,0,,0,,,,669e63a,upright files split: 4 and 3 at the west end and 0 1 2 against the east edge; wire 477882 um; pick 149.5 ps; drop estimate 7.4/7.4 mV; ECO 1 probe 368 cells -298.5 ps hold -6.6 ps
+17_top_split_files,2026-12-26,siu_top,route,19.8,0,-7.0,0,0,,32586,669e63a,corner timing after flavour swaps only; FF hold -7.0 ps on register file 3's write inputs
+17_top_split_files,2026-12-26,siu_top,routed ECO,19.1,0,1.9,,0,,32610,5868cae,closure with 24 hold delay cells; corner timing func SS +19.1 FF hold +1.9 shift SS +39.5
+17_top_split_files,2026-12-26,siu_top,sign-off,19.1,0,1.9,,0,5229,32610,5868cae,SIGNOFF FAIL 27 pass; clocks: slew at TT 105.4 ps on 16 ingress register clock pins (limit 60); goals failed only on the stale outline pending row; die 72261 um2; IR 0.79/0.75%; port skew 31.9 ps; 232.2 mW

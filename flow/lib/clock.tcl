@@ -149,6 +149,7 @@ proc ::siu::nearest_strap {net_name layer x y} {
 # clock and the tree of its clock gates share one root but not their depth.
 proc ::siu::leaf_tree {inst} {
   regsub {^clkbuf_leaf_[0-9]+_} [$inst getName] {} tree
+  regsub {^clkbuf_[0-9_]+__f_} $tree {} tree
   return $tree
 }
 
@@ -162,9 +163,12 @@ proc ::siu::leaf_tree {inst} {
 proc ::siu::rehome_far_sinks {reach} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  # Leaves of the register trees, and the last level of each clock gate's
+  # subtree (clkbuf_4_0__f_u_quad_ingress.ingress_clk), whose registers
+  # stood up to 105 um away in top run 17 (105 ps of slew at TT).
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} { continue }
+    if {![regexp {^clkbuf_(leaf_|[0-9_]+__f_)} [$inst getName]]} { continue }
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} { continue }
     lassign [$inst getLocation] x y

@@ -12,13 +12,14 @@ and AHB-Lite configuration over four instances of the hardened partition
 ![siu_top routed](runs/siu_top_routed.png)
 
 The specification's outline goal for the top is now at most 72,300 um2,
-and release 1.0's top (410.4 x 205.2 um, 84,214 um2) misses it. Main now
-builds the top in 380.16 x 190.08 um (72,260 um2), with the queue's
-register files in two groups at the ends of the strip (`doc/physical.rst`,
-Top floorplan). That top is not signed off yet: both tops carry a pending
-row for `goals:die_area_um2` with release 1.0's figure, and release 1.0
-(commit 012f21c) is the signed-off design until release 1.1 is recorded.
-The partitions are unchanged.
+and release 1.0's top (410.4 x 205.2 um, 84,214 um2) misses it. Main builds
+the top in 380.16 x 190.08 um (72,260 um2), with the queue's register files
+in two groups at the ends of the strip (`doc/physical.rst`, Top floorplan).
+The picture above is that top, run 17. It is not signed off yet: its
+sign-off run passes 27 checks, the outline goal among them, and fails clock
+slew at TT on 16 pins (Smaller outline, below). The revised top has not
+been rebuilt on it. Release 1.0 (commit 012f21c) is the signed-off design
+until release 1.1 is recorded. The partitions are unchanged.
 
 In release 1.0 both revisions are signed off at both levels: one `make
 signoff` from a clean checkout rebuilt all four levels to GDS and gave
@@ -33,6 +34,25 @@ signoff` from a clean checkout rebuilt all four levels to GDS and gave
   (`runs/14_eco_top_buffers.rst`). The release run's sign-off counts 368
   cells added, 0 moved, 288 removed and 113 resized (flavour swaps), against
   400 added and moved.
+
+## Smaller outline (top run 17)
+
+Top run 17 (`runs/17_top_split_files.rst`) timed by the sign-off command
+on extracted parasitics. Turned register files under the quad pins (top
+run 16, `runs/16_top_outline.rst`) routed globally but their pins could
+not be routed in detail.
+
+| Figure | Limit | Release 1.0 top | Top run 17 |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | PASS (30 checks) | FAIL: 27 pass, clocks fail |
+| Die area | <= 72,300 um2 | 84,214 um2 | 72,261 um2 |
+| Worst setup, func SS | >= 0 ps | +9.5 ps | +19.1 ps |
+| Worst hold, FF | >= 0 ps | +6.0 ps | +1.9 ps |
+| Port skew at SS | <= 47.05 ps | 29.6 ps | 31.9 ps |
+| Clock-pin slew at TT | <= 60 ps | 52.2 ps | 105.4 ps on 16 of 7,080 pins |
+| Static IR drop VDD / VSS | <= 1.0% | 0.83% / 0.92% | 0.79% / 0.75% |
+| Cells as placed | plan 32,600 within 5% | 31,950 | 32,610 |
+| Power at TT | | 231.2 mW | 232.2 mW |
 
 ## Release 1.0
 
