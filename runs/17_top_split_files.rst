@@ -158,8 +158,28 @@ at x = 115.6 um, its registers at x = 9.6 to 27.5 um). The tree's pass for
 far registers (``::siu::rehome_far_sinks``, 40 um) took only the register
 trees' leaves (``clkbuf_leaf_*``) for leaves, so these registers were
 neither moved to a nearer leaf nor given repeaters. The pass now takes the
-last level of each clock gate's subtree too; the top has not been rebuilt
-from its tree with it.
+last level of each clock gate's subtree too. The top has not been rebuilt
+from its tree with it; only the tree stage was rerun, in a scratch variant
+from run 17's placement, and timed at TT on placement estimates with the
+functional constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock pins over 60 ps at TT (estimate)
+     - Worst
+   * - Run 17
+     - 18
+     - 116.4 ps, ``u_quad_ingress.ingress_record[0]``
+   * - With the pass on gated leaves (21 registers moved, 37 repeaters)
+     - 1
+     - 80.4 ps, the clock pin of ``u_setup_buffer.g_entry[1].u_entry_gate.u_icg``
+
+The estimate counts 18 pins where sign-off counted 16 on the routed top.
+The clock gate's own pin is left: the pass moves registers only, not clock
+gates. The repeaters make those registers' clocks later, and their effect
+on port skew and on the paths into the west files is not yet measured.
 
 .. list-table::
    :header-rows: 1
