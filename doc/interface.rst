@@ -55,7 +55,8 @@ in the table. Bit 0 is the least significant bit of every vector.
      - in
      - 1
      - 
-     - Fabric clock, 533 MHz (1876 ps), asynchronous to ``clk``
+     - Fabric clock, 533 MHz (1876 ps), asynchronous to ``clk``. The
+       core needs it only for a configuration transfer.
    * - ``hresetn``
      - in
      - 1
@@ -217,7 +218,8 @@ Quad packet
      - Ignored
 
 The quad origin is the upper left corner of pixel 0. A quad whose coverage
-is zero is accepted and produces no output.
+is zero is accepted, reads no gradients and produces no output, so it may
+name any slot.
 
 Setup packet
 ------------
@@ -349,7 +351,9 @@ earlier beats use the old gradients, and samples of later beats the new
 ones. The write uses a beat in which no lane reads its gradient memory. A
 lane reads its memory only when its sample's slot differs from the slot of
 the lane's previous sample. When no such beat comes before the first fenced
-quad, the write goes in an empty beat (a bubble).
+quad, the write goes in an empty beat (a bubble), as does the write of a
+setup packet with no quad after it, so a setup packet never waits for a
+quad.
 
 With every quad fully covered, three beats in four leave every memory free,
 so setup packets cost no throughput. With partial coverage, one setup
@@ -393,8 +397,9 @@ or with a size other than a word are ignored.
      - ``STATUS``
      - RO
      - 0x00000001
-     - Bit 0 ``PENDING``: a commit, or the transfer after a reset, has
-       not yet been loaded by the core.
+     - Bit 0 ``PENDING``: a commit, or the transfer of the reset values
+       after ``hresetn``, has not yet been loaded by the core. The reload
+       after ``rst_n`` alone does not set it.
    * - 0x10 + 4p
      - ``SAMPLE_POS[p]``
      - RW
@@ -445,7 +450,10 @@ quad be sent. Setup packets are not held during a load and do not depend on
 the configuration.
 
 If the request falls before the core has loaded (a fabric reset), the core
-abandons the load and does not raise its acknowledge.
+abandons the load once its synchronizer shows the fall. Up to three ``clk``
+cycles after the fall it can still load the snapshot and raise its
+acknowledge for one cycle, so quads accepted before the reset values are
+loaded may use that committed set.
 
 The shadow drives ``cfg_round`` of every partition.
 
@@ -480,9 +488,11 @@ Resets
 each partition, so the core reset is released three to four cycles after
 ``rst_n`` rises. Eight cycles cover the synchronizer, the retiming and one
 cycle of synchronous reset everywhere, with margin. Four ``hclk`` cycles
-(7.5 ns) cover the core's synchronizer on the request level and the
-abandoned load, so the fabric cannot start a new snapshot while the core
-may still sample the old one.
+(7.5 ns) cover the core's synchronizer on the request level, a late load
+with its one-cycle acknowledge, and the 941 ps bound on each crossing, so
+the fabric cannot start a new snapshot while the core may still sample the
+old one or raise a late acknowledge. Both minimum lengths hold with ``clk``
+at 941 ps or faster and ``hclk`` at 1876 ps or slower.
 
 After ``rst_n`` alone, the core asks the fabric for a transfer through a
 third synchronized level, keeps ``q_ready`` and ``s_ready`` low until that
@@ -644,8 +654,8 @@ Throughput and latency
   latency
   is the number of ``clk`` cycles from the rising edge at which the quad is
   accepted to the rising edge at which its first sample is transferred.
-* Refill of the window is one quad a cycle, so sparse coverage (one sample
-  a quad) runs at one sample a cycle.
+* Refill of the window is one quad a cycle once the pipeline has filled,
+  so sparse coverage (one sample a quad) runs at one sample a cycle.
 
 Partition interface
 -------------------

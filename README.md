@@ -141,7 +141,10 @@ Closed:
   `make lane-eco-guide-proof`), and both revised levels signed off;
 - the end-to-end `make signoff` and the release runs.
 
-Nothing stands in `signoff/pending`. Known weaknesses are listed in the run
+Two rows stand in `signoff/pending`: the top's clock-pin slew at TT
+(105.4 ps on 16 of 7,080 pins in top run 17, limit 60 ps) and the revised
+top's outline (84,214 um2 in release 1.0, goal 72,300 um2). Known
+weaknesses are listed in the run
 records: the top's two surviving mutants (caught by the internal checkers),
 figures that rest on typical-only macro models (marked as estimates), and
 the sticky proof, which checks the formula of `eco/sticky_check.sv` rather
