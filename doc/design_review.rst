@@ -103,8 +103,9 @@ or run has shown so far.
      - After a core reset alone, the core cannot start a transfer, so
        ``q_ready`` stays low.
      - minor
-     - A third synchronized level, set by a core reset, asks the fabric for
-       a transfer.
+     - A third synchronized level, raised in the first cycle after a core
+       reset, asks the fabric for a transfer, and the core resumes only
+       with a snapshot whose request it has seen low after the release.
      - bench runs ``reset_core`` and ``reset_sweep``
      - passes
    * - R12

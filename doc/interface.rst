@@ -498,6 +498,13 @@ After ``rst_n`` alone, the core asks the fabric for a transfer through a
 third synchronized level, keeps ``q_ready`` and ``s_ready`` low until that
 transfer has been loaded, and then resumes. The fabric registers keep their
 values, so the core comes back with the last programmed configuration. The
+level rises in the first cycle after the core reset is released, and the
+core resumes only with a snapshot whose request it has seen low three or
+more cycles after the release, so that snapshot was taken after the
+release. Writes to ``MODE`` and ``SAMPLE_POS``
+while ``rst_n`` is low are therefore in the set that the core resumes
+with, committed or not. A transfer that is under way across the reset
+completes its handshake first and is followed by the requested one. The
 gradient memories are not cleared, but their contents are undefined after
 a core reset: a quad sent after a core reset may use only slots written by
 setup packets accepted after that reset.

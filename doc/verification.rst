@@ -27,6 +27,8 @@ The bench has four parts:
 starting 0.35 ns after ``clk`` so that the two drift against each other.
 Random gaps and ``o_ready`` patterns come from ``$urandom``, seeded by
 ``+seed``. They change the timing of a run but never its expected output.
+A run stops at its twelfth error. ``+error_limit=N`` raises that limit, so
+that every failing case of a run is reported.
 
 Inputs change 0.2 cycle after a rising edge. The monitor samples at 0.75
 cycle and the driver decides acceptance at the falling edge. Nothing is
@@ -146,7 +148,9 @@ Each run is one entry of the bench's plusargs. The sign-off tool appends
        into a stream of one quad a cycle.
    * - ``+test=reset_core +seed=6``
      - ``rst_n`` alone in mid-traffic, three times, with ``o_ready`` random,
-       held low and toggling, and once more in test mode.
+       held low and toggling, and once more in test mode. Then 20 core
+       resets with register writes while ``rst_n`` is low (see Reload after
+       a core reset).
    * - ``+test=reset_fabric +seed=7``
      - ``hresetn`` alone in mid-traffic, both resets together in
        mid-traffic, ``rst_n`` released 48 cycles before ``hresetn``,
@@ -266,6 +270,46 @@ overflow and underflow in the planes and in the final multiplies, exact and
 near cancellation, small exact values whose sums are powers of two, random
 bit patterns and random exponents over the whole range.
 
+Reload after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric registers keep their values through ``rst_n`` alone, and the
+core loads them through a transfer of its own before it resumes (interface
+specification, section Resets). Writes to ``MODE`` and ``SAMPLE_POS`` while
+``rst_n`` is low are legal, so the set that the core loads must be the
+registers as they stand after the release. The ``reset_core`` run ends with
+20 resets that check this. Three sets are used:
+
+* the reset values;
+* a first set, with ``MODE.ROUND`` set;
+* a second set, whose ``SAMPLE_POS`` registers are the complement of the
+  first set's, so that every sample moves, and with ``ROUND`` clear.
+
+In every reset the second set is written in five back-to-back transfers
+(``MODE``, then ``SAMPLE_POS[0]`` to ``SAMPLE_POS[3]``) while ``rst_n`` is
+low, and never committed. ``rst_n`` rises 6.6 to 7.3 cycles after the last
+data phase and 20 to 32 cycles after it fell, with ``o_ready`` high. Once
+``q_ready`` is high and ``PENDING`` reads zero, one setup packet and one
+fully covered quad are sent, and all 16 samples must match the model under
+the second set. The resets differ in what comes before them:
+
+* 13 resets with the unit idle and the first set committed and loaded. The
+  writes start 0 to 12 cycles after ``rst_n`` falls, so the last data phase
+  ends 12.5 to 24.8 cycles after the fall.
+* 6 resets during a transfer. The reset values are committed and loaded,
+  and the first set is written and committed. ``rst_n`` falls 0.8 to 6.5
+  cycles after the ``COMMIT`` data phase, before the core can load it, and
+  the writes start 4 cycles after the fall.
+* The same with four fully covered quads held at the output by ``o_ready``
+  low, so that the load waits for a drain, and ``rst_n`` falling 11 cycles
+  after the commit.
+
+A core that loads the snapshot of the commit, a snapshot taken while
+``rst_n`` is low, or nothing at all therefore fails on the positions. In
+the base revision ``ROUND`` has no effect. In the ECO revision the second
+set's expectations are those of truncation, so a quad that the core rounds
+under the first set's ``ROUND`` fails there.
+
 Signed sums near zero
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -343,7 +387,7 @@ Results
 
 All twelve runs pass on the RTL of the current checkout with Verilator
 5.046 (``signoff run --only design,bench,coverage``). Together they take
-1.8 s of simulation. They reach 100% of the RTL lines and 324 of 326
+about 2 s of simulation. They reach 100% of the RTL lines and 324 of 326
 branches (99.4%, commit 45006df). The two branches missed are the ``else``
 arms at lines 247 and 257 of ``rtl/siu_compact.sv``, which cannot be reached
 with ``WINDOW_QUADS`` at 1. Branches that the parameter switches off
@@ -387,8 +431,8 @@ through its four instances in ``siu_top``.
      - pass
      -
    * - ``test=reset_core``
-     - 1355
-     - 1597
+     - 4300
+     - 1937
      - pass
      -
    * - ``test=reset_fabric``
@@ -626,6 +670,9 @@ Not covered
 * Unknown values can only show in a four-state simulator. Verilator is
   two-state, so the checks for unknown bits have no effect there.
 * The bench has not yet been run on the synthesized or the final netlist.
+* In the base revision the ``ROUND`` that the core holds is not visible at
+  the ports, so the reload after a core reset checks it only in the ECO
+  revision.
 
 ECO revision
 ------------
@@ -723,8 +770,8 @@ The bench check of ``make eco-bench`` gives these results, with the figures from
      - pass
      -
    * - ``test=reset_core``
-     - 1363
-     - 1644
+     - 4246
+     - 1939
      - pass
      -
    * - ``test=reset_fabric``

@@ -107,8 +107,8 @@
  
 @@ -646,6 +652,8 @@
    accepted to the rising edge at which its first sample is transferred.
- * Refill of the window is one quad a cycle, so sparse coverage (one sample
-   a quad) runs at one sample a cycle.
+ * Refill of the window is one quad a cycle once the pipeline has filled,
+   so sparse coverage (one sample a quad) runs at one sample a cycle.
 +* Because a beat never splits a pixel, partial coverage can leave a beat
 +  short. Coverage 0x7777 runs at three samples a cycle.
  

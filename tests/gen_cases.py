@@ -30,6 +30,8 @@ SWEEP_Y = [siu.SAMPLE_POS_RESET, 0xF7391B5D, siu.SAMPLE_POS_RESET, siu.SAMPLE_PO
 INGRESS_X = [0x2C6A4E08, 0xD1937B5F, 0x68E0C24A, 0xB5F7193D]
 INGRESS_Y = [0xA5E3D791, 0x3B0C96E2, 0xF3571DB8, 0x0A4E8C61]   # every nibble differs from INGRESS_X
 ABANDONED = [0x93C57B48, 0x4F1B8C95, 0x15D3A76C, 0xC4717D89]   # every nibble differs from RESET_COMMITTED and the reset value
+RELOAD_FIRST = [0x4B1E7C29, 0xD2873AF5, 0x1F6C94E3, 0xA5D8061B]
+RELOAD_SECOND = [value ^ 0xFFFFFFFF for value in RELOAD_FIRST]  # the complement, so every sample moves
 
 # FP32 PATTERNS
 
@@ -446,6 +448,17 @@ def sweep_set(positions):
     return [siu.write_item(siu.SAMPLE_POS + 4 * pixel, value) for pixel, value in enumerate(positions)]
 
 
+def reload(rng):
+    primitive = Primitive(rng, 58)
+    return [primitive.setup(), primitive.quad(rng, FULL, 58)]
+
+
+# Quads left in the unit by a held output when rst_n falls
+def reload_fill(rng):
+    primitive = Primitive(rng, 57)
+    return [primitive.setup()] + [primitive.quad(rng, FULL, tag) for tag in range(4)]
+
+
 def special(rng):
     ordinary = Primitive(rng, 0)
     zeros = [POSITIVE_ZERO, NEGATIVE_ZERO] + DENORMALS
@@ -761,6 +774,21 @@ def main(argv=None):
         rng = random.Random(arguments.seed * 100 + index)
         if configurations is None:
             configurations = [("", DEFAULT_POSITIONS)]
+        write_case(arguments.out, name, build(rng), configurations, arguments.revision)
+
+    # These cases are seeded by name, so that the cases which the ECO revision
+    # appends to the list above keep their seeds
+    reload_cases = [
+        ("reload", reload, [("", RELOAD_SECOND)]),
+        ("reload_fill", reload_fill, [("", DEFAULT_POSITIONS)]),
+        ("reload_set_default", lambda _: position_items(DEFAULT_POSITIONS), []),
+        # ROUND is set in the first set and clear in the second, so that the
+        # expectations of the second are the same in both revisions
+        ("reload_set_first", lambda _: position_items(RELOAD_FIRST, 1), []),
+        ("reload_set_second", lambda _: position_items(RELOAD_SECOND), []),
+    ]
+    for name, build, configurations in reload_cases:
+        rng = random.Random(f"{arguments.seed} {name}")
         write_case(arguments.out, name, build(rng), configurations, arguments.revision)
     return 0
 
