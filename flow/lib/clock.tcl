@@ -177,6 +177,7 @@ proc ::siu::rehome_far_sinks {reach} {
 
   set moved 0
   set repeaters 0
+  set ::siu::repeater_count 0
   foreach leaf $leaves {
     lassign $leaf inst net tree leaf_x leaf_y
     foreach iterm [$net getITerms] {
@@ -212,25 +213,54 @@ proc ::siu::rehome_far_sinks {reach} {
 
       # Repeaters
       # A register with no leaf of its tree within the reach gets repeaters
-      # on the way from its leaf, one every reach or less. In top run 14 a
-      # lone return FIFO register 78 um from its leaf read 86 ps of slew at
-      # TT against 60.
-      if {$distance <= $reach * $units || ![info exists ::siu::leaf_repeater_cell]} { continue }
-      set count [expr {int(ceil(double($distance) / ($reach * $units))) - 1}]
-      set load $iterm
-      for {set index $count} {$index >= 1} {incr index -1} {
-        set x [expr {($from_x + ($pin_x - $from_x) * $index / ($count + 1.0)) / $units}]
-        set y [expr {($from_y + ($pin_y - $from_y) * $index / ($count + 1.0)) / $units}]
-        set repeater [::siu::clock_buffer $::siu::leaf_repeater_cell [list $x $y] [list $load] \
-          clkleaf_repeat_$repeaters]
-        set load [$repeater findITerm A]
-        incr repeaters
+      # on the way from its leaf. In top run 14 a lone return FIFO register
+      # 78 um from its leaf read 86 ps of slew at TT against 60.
+      if {$distance > $reach * $units} {
+        incr repeaters [::siu::repeat_to_pin $iterm $from_x $from_y $distance $reach]
       }
-      utl::info FLW 936 [format "%s takes %d repeaters over %.1f um from its leaf." [$sink getName] $count \
-        [expr {double($distance) / $units}]]
+    }
+  }
+
+  # Clock gates
+  # A clock gate hangs on the trunk ahead of its leaves, so it keeps its net
+  # and takes repeaters instead. In top run 17 a setup buffer gate 80 um
+  # from its trunk buffer read 80 ps of slew at TT.
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    lassign [[$driver getInst] getLocation] from_x from_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $from_x) + abs($pin_y - $from_y)}]
+    if {$distance > $reach * $units} {
+      incr repeaters [::siu::repeat_to_pin $iterm $from_x $from_y $distance $reach]
     }
   }
   utl::info FLW 939 "$moved registers moved to a nearer leaf, $repeaters repeaters."
+}
+
+# Repeaters from a clock driver at (from_x, from_y) in database units to one
+# clock pin, one every reach or less, made only where the top names a cell.
+proc ::siu::repeat_to_pin {iterm from_x from_y distance reach} {
+  if {![info exists ::siu::leaf_repeater_cell]} { return 0 }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set count [expr {int(ceil(double($distance) / ($reach * $units))) - 1}]
+  set load $iterm
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set x [expr {($from_x + ($pin_x - $from_x) * $index / ($count + 1.0)) / $units}]
+    set y [expr {($from_y + ($pin_y - $from_y) * $index / ($count + 1.0)) / $units}]
+    set name clkleaf_repeat_$::siu::repeater_count
+    incr ::siu::repeater_count
+    set repeater [::siu::clock_buffer $::siu::leaf_repeater_cell [list $x $y] [list $load] $name]
+    set load [$repeater findITerm A]
+  }
+  utl::info FLW 936 [format "%s takes %d repeaters over %.1f um from its driver." [[$iterm getInst] getName] \
+    $count [expr {double($distance) / $units}]]
+  return $count
 }
 
 # LEAF BALANCE
