@@ -23,6 +23,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
+
+# Rails that start beside a register file are fed from one end. In the drop
+# estimate of top run 18 the sample-order logic placed against file 3 read
+# 17 mV on a rail 5.5 um from its first pair, against 6 mV elsewhere.
+foreach extra [::siu::rail_end_offsets {fakeregfile_64x64} 5.4 $m5_offset 0.12 0.072 1.08 2.0] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $extra -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch [lindex $m7 0] -offset [lindex $m7 1]
 add_pdn_connect -grid core -layers {M1 M2}
