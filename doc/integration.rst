@@ -349,7 +349,8 @@ clock (interface specification, section Resets).
        every transfer accepted but not yet delivered is lost. After the
        release the core asks the fabric for a configuration transfer and
        keeps ``q_ready`` and ``s_ready`` low until it has been loaded. The
-       AHB-Lite port keeps working and its registers keep their values. The
+       AHB-Lite port keeps working and its registers keep their values, and
+       writes made while ``rst_n`` is low are in the loaded set. The
        gradient memories are undefined, so a quad may then use only slots
        written by setup packets accepted after the reset.
    * - ``hresetn``

@@ -454,6 +454,18 @@ M5 track step, that keeps each VSS and VDD pair farthest from every macro
 pin edge. It gives 2.784 um in the partition (pairs 2.45 um from the pins)
 and is used the same way for the top's register files.
 
+The strip's rails stop 1.08 um from each register file, so the rails beside
+a file are fed from one end only. With the files in two groups the regular
+pairs stood 5.24 um from the rail ends beside file 3 and 4.72 um beside file
+4, and in top run 18 the drop estimate at global routing read 17.0 mV on
+VDD and 13.7 mV on VSS at the sample-order logic placed against file 3,
+against about 6 mV elsewhere. ``::siu::rail_end_offsets`` adds one M5 pair
+0.5 um outside the halo wherever the rails on a file's side without pins end
+more than 2 um from the regular grid, and the estimate then read 6.1 mV on
+both rails. Pin sides are left to the router. At 0.2 um from the halo the
+extra VSS strap came within the spacing rule of a regular pair that the
+halo cuts off, and pdngen trimmed it off the end rail (9.9 mV on that rail).
+
 Clock plan
 ----------
 
