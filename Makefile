@@ -202,19 +202,19 @@ $(BUILD)/siu_top/final.odb: $(TOP_CLOSED)/6_final.odb
 # ROUTED ECO OF THE TOP
 # Flavour swaps on the routed top, timed on its extraction
 # (flow/lib/route_eco.tcl), written as a flow variant of its own, which the
-# flow then reports and streams to GDS. Swaps keep every wire. Hold misses
-# that swaps leave take delay cells: in top run 17 the register files' write
-# inputs read -7.0 ps at FF after the swaps. Delay cells stopped detailed
-# routing twice on a pin without an access point in top run 14
-# (runs/10_top_closure.rst); the stage now routes every signal net again
-# when that happens.
+# flow then reports and streams to GDS. Swaps keep every wire. In top run 18
+# the swaps alone leave hold at FF at +0.9 ps. Delay cells ("flavour hold")
+# were needed in top run 17 (-7.0 ps at the register files' write inputs),
+# but in run 18 their rerouted neighbours stopped detailed routing twice on
+# a setup buffer register's pin without an access point, where the stage
+# falls back to routing every signal net again.
 TOP_ECO = $(TOP) FLOW_VARIANT=closure
 
 $(TOP_CLOSED)/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_CLOSED)
 	$(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco \
 	  SIU_ECO_START=$(TOP_RESULTS)/6_final.odb SIU_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  SIU_ECO_EDITS= SIU_ECO_REPAIR="flavour hold"
+	  SIU_ECO_EDITS= SIU_ECO_REPAIR=flavour
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_CLOSED)/6_1_fill.sdc
 	$(TOP_ECO) do-6_report do-gds
 	cp $(TOP_CLOSED)/6_1_fill.sdc $(TOP_CLOSED)/6_final.sdc
