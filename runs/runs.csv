@@ -43,3 +43,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 17_top_split_files,2026-12-26,siu_top,route,19.8,0,-7.0,0,0,,32586,669e63a,corner timing after flavour swaps only; FF hold -7.0 ps on register file 3's write inputs
 17_top_split_files,2026-12-26,siu_top,routed ECO,19.1,0,1.9,,0,,32610,5868cae,closure with 24 hold delay cells; corner timing func SS +19.1 FF hold +1.9 shift SS +39.5
 17_top_split_files,2026-12-26,siu_top,sign-off,19.1,0,1.9,,0,5229,32610,5868cae,SIGNOFF FAIL 27 pass; clocks: slew at TT 105.4 ps on 16 ingress register clock pins (limit 60); goals failed only on the stale outline pending row; die 72261 um2; IR 0.79/0.75%; port skew 31.9 ps; 232.2 mW
+18_top_reload,2026-12-26,siu_top,global route,10.2,0,,0,,,,e18158f,first build with the reload mend and clock gate repeaters; drop estimate 17.0/13.7 mV (2.43/1.96%) on rails beside file 3 fed from one end; routed 0 markers; its finish restarted from the floorplan when the grid changed and was stopped
+18_top_reload,2026-12-26,siu_top,global route,11.6,0,,0,,,,677818a,extra M5 pairs at the rail ends beside files 3 and 4; drop estimate 6.1/6.1 mV (0.87%); wire 451626 um
+18_top_reload,2026-12-26,siu_top,route,11.8,0,-2.8,,0,,,677818a,0 markers; 393537 um of wire
+18_top_reload,2026-12-26,siu_top,routed ECO,28.8,0,0.9,,0,,,4d7bab4,flavour swaps only (12 cells); the hold delay cells stopped detailed routing twice on DRT-1231; corner timing func SS +28.8 FF hold +0.9 shift FF hold +5.3
+18_top_reload,2026-12-26,siu_top,sign-off,28.8,0,0.9,,0,5192,32497,4d7bab4,SIGNOFF PASS 29 checks; shift SS setup +11.8; clock-pin slew 49.6 ps at TT; port skew 39.0 ps; IR 0.79/0.75%; die 72261 um2; 231.8 mW

@@ -37,19 +37,19 @@ siu_top,bench_cycles,1097
 siu_top,bench_quad_latency_cycles,26
 siu_top,bench_samples_per_kcycle,4000
 siu_top,bench_sparse_samples_per_kcycle,1000
-siu_top,cell_area_um2,5228.56
+siu_top,cell_area_um2,5192.05
 siu_top,core_area_um2,71033.8
 siu_top,die_area_um2,72260.8
-siu_top,excepted_endpoints,1070
+siu_top,excepted_endpoints,1076
 siu_top,exceptions,16
-siu_top,hold_slack_ns,0.001882
+siu_top,hold_slack_ns,0.000943
 siu_top,max_delays_ns,0.941
 siu_top,period_ns,0.941
-siu_top,power_mw,232.16
-siu_top,setup_slack_ns,0.01909
-siu_top,synth_cells,24389
-siu_top,timed_endpoints,32291
-siu_top,wire_length_um,418799
+siu_top,power_mw,231.766
+siu_top,setup_slack_ns,0.011759
+siu_top,synth_cells,24677
+siu_top,timed_endpoints,32303
+siu_top,wire_length_um,393538
 siu_top_eco,bench_cycles,1097
 siu_top_eco,bench_pixel_samples_per_kcycle,3000
 siu_top_eco,bench_quad_latency_cycles,26
