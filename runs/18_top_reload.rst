@@ -216,9 +216,13 @@ so the pairs' effect on the sign-off figure itself is not measured.
 
 Own checks on top run 18: ``make scan-shift`` passes (12 top chains, 2516
 cycles, and 2 partition chains), and ``make top-reserves`` reads 152.5 ps on
-the compaction pick (at least 140). Flat timing is in the table below if it
-finished before this record was written. ``make targets`` was not run,
-since it also measures the revised top, which is not rebuilt.
+the compaction pick (at least 140). ``make flat-timing`` on the two sign-off
+runs' extractions passes: func SS +17.7 / +20.8 ps, func FF +195.9 /
++0.9 ps, shift SS +25.5 / +31.8 ps, shift FF +343.7 / +5.3 ps (setup /
+hold). Its log also lists 21,433 register clock pins without a rising
+arrival in each corner section; that line was not examined further here.
+``make targets`` was not run, since it also measures the revised top,
+which is not rebuilt.
 
 Not run: the revised top on top run 18 (``make top-eco-final``) and its
 sign-off, and the release run.
