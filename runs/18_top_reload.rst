@@ -220,7 +220,7 @@ the compaction pick (at least 140). ``make flat-timing`` on the two sign-off
 runs' extractions passes: func SS +17.7 / +20.8 ps, func FF +195.9 /
 +0.9 ps, shift SS +25.5 / +31.8 ps, shift FF +343.7 / +5.3 ps (setup /
 hold). Its log also lists 21,433 register clock pins without a rising
-arrival in each corner section; that line was not examined further here.
+arrival in two of its four sections; that line was not examined further here.
 ``make targets`` was not run, since it also measures the revised top,
 which is not rebuilt.
 

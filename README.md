@@ -85,7 +85,7 @@ release (commit b9d5aa8, interface specification, section Resets), which
 both revisions carry and top run 18 is built from. The partition's RTL is
 unchanged since the freeze. Both ECO
 stages keep their 140 ps reserve on the routed levels (compaction pick
-176.6 ps in top run 15, multiply stage 2 189.6 ps in partition run 7), and
+152.5 ps in top run 18, multiply stage 2 189.6 ps in partition run 7), and
 the two ECOs go in as patches in `eco/` (`runs/eco_trials.rst`).
 
 ## Targets and measured results
