@@ -793,7 +793,15 @@ the top's parasitics and those of the partition once for each copy
 (``read_spef -path u_lane<k>``), and reads the top's constraints for the
 mode. It reports the worst setup and hold slack and, once the clock trees are
 built, the clock arrival at the registers of the top and of each partition
-copy, with the mean offset of each copy from the top.
+copy, with the mean offset of each copy from the top. A register that
+``clk`` does not reach fails the session, since it is not timed at all.
+
+The sequential libraries are read from a copy made at run time under
+``build/checks/liberty``, in which the clock gates' falling arc from ``CLK``
+has no ``when`` condition. With the condition in place, OpenSTA passes no
+rising edge through an ICG whose ``SE`` is held at 1, so in shift mode every
+gated register would be left without a clock. The clock targets in
+``make targets`` read the same copy.
 
 The sources are the sign-off run's ``layout/final.v`` and
 ``parasitics/SS.spef`` and ``FF.spef`` of both levels. Until these exist,

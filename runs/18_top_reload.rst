@@ -218,9 +218,36 @@ Own checks on top run 18: ``make scan-shift`` passes (12 top chains, 2516
 cycles, and 2 partition chains), and ``make top-reserves`` reads 152.5 ps on
 the compaction pick (at least 140). ``make flat-timing`` on the two sign-off
 runs' extractions passes: func SS +17.7 / +20.8 ps, func FF +195.9 /
-+0.9 ps, shift SS +25.5 / +31.8 ps, shift FF +343.7 / +5.3 ps (setup /
-hold). Its log also lists 21,433 register clock pins without a rising
-arrival in two of its four sections; that line was not examined further here.
++0.9 ps, shift SS +17.6 / +20.8 ps, shift FF +341.5 / +0.9 ps (setup /
+hold), with all 21,931 registers clocked in both modes.
+
+The first flat timing of this run read shift SS +25.5 / +31.8 ps and shift
+FF +343.7 / +5.3 ps and passed, while its log listed 21,433 register clock
+pins without a rising arrival in both shift sessions. Only the 498 ungated
+registers had been timed in shift mode. The cause is in OpenSTA: with
+``scan_en`` held at 1 by case analysis, the ICG's falling arc from ``CLK``
+carries the condition ``(ENA) + (!ENA * SE)``, and the timer then passes no
+rising edge to ``GCLK``. A probe on one return FIFO entry gate read::
+
+   shift: GCLK rise -INF fall 5494.544922
+   scan_en 0: GCLK rise 447.890839
+
+The check now reads the sequential libraries from a run-time copy without
+that condition on the ICG's timing arcs (the same ten lines in each
+library that the sign-off command's own copy leaves out), and fails when
+any register has no ``clk`` arrival. With the stock libraries the changed
+check fails as it should::
+
+   worst setup slack 25.5 ps, total negative setup slack 0.0 ps, worst hold slack 31.8 ps
+   flat timing shift SS: FAIL, 21433 registers without a rising clk arrival
+
+The sessions also report 2,037 drivers without parasitics. Listed, they
+are outputs that drive nothing: 1,511 dummy clock loads, 461 unused
+memory output bits and 65 reserved or unused input bits.
+
+The sign-off command's own timing was not affected, since it times these
+registers itself. The clock-pin slew of ``make targets`` in shift mode read
+the same libraries and now reads the copy too.
 ``make targets`` was not run, since it also measures the revised top,
 which is not rebuilt.
 

@@ -47,6 +47,9 @@ if {"balance" in $checks} {
   if {![dict exists $figures top]} {
     fail "no register of the top reached by clk, so the balance is not measured"
   }
+  if {$::unreached_registers > 0} {
+    fail "$::unreached_registers registers without a rising clk arrival, left out of the balance"
+  }
   foreach group [concat top $lanes] {
     if {![dict exists $figures $group]} { continue }
     lassign [dict get $figures $group] count minimum mean maximum

@@ -97,6 +97,7 @@ proc report_arrivals {lanes} {
         [expr {[lindex [dict get $figures $lane] 2] - [lindex [dict get $figures top] 2]}]]
     }
   }
+  set ::unreached_registers [llength $unreached]
   if {[llength $unreached]} {
     puts "  [llength $unreached] register clock pins without a rising arrival, such as [lrange $unreached 0 2]"
   }

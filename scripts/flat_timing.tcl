@@ -25,10 +25,15 @@ puts ""
 puts [format "worst setup slack %.1f ps, total negative setup slack %.1f ps, worst hold slack %.1f ps" \
   $setup $setup_total $hold]
 set failures {}
-if {$setup < 0} { lappend failures setup }
-if {$hold < 0} { lappend failures hold }
+if {$setup < 0} { lappend failures "negative setup slack" }
+if {$hold < 0} { lappend failures "negative hold slack" }
+
+# A register that clk never reaches is not timed at all.
+if {$clock_tree_built && $::unreached_registers > 0} {
+  lappend failures "$::unreached_registers registers without a rising clk arrival"
+}
 if {[llength $failures]} {
-  puts "flat timing $mode $corner: FAIL, negative [join $failures { and }] slack"
+  puts "flat timing $mode $corner: FAIL, [join $failures { and }]"
   exit 1
 }
 puts "flat timing $mode $corner: PASS"

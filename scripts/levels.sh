@@ -40,7 +40,27 @@ signoff_current() {
 }
 
 # LIBERTY
-# Every Vt flavour of one corner, and the memories' typical views.
+# Every Vt flavour of one corner, and the memories' typical views. The
+# sequential libraries are read from a copy in which each clock gate's
+# falling arc from CLK has no when condition. With that condition OpenSTA
+# passes no rising edge through a gate whose ENA or SE is held at 1, which
+# in shift mode would leave every gated register without a clock.
+ungated_copy() {
+  local library=$1
+  local copy=$PWD/build/checks/liberty/$(basename "$library")
+  if [ ! -f "$copy" ]; then
+    mkdir -p "$(dirname "$copy")"
+    local partial
+    partial=$(mktemp "$copy.XXXXXX")
+    awk '
+      /^[ \t]*timing_type : combinational_fall;/ { fall = 1; print; next }
+      fall && /^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";/ { fall = 0; next }
+      { fall = 0; print }
+    ' "$library" > "$partial" && mv "$partial" "$copy"
+  fi
+  echo "$copy"
+}
+
 liberty_of() {
   local corner=$1
   local files=""
@@ -50,7 +70,7 @@ liberty_of() {
     files="$files $library_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz"
     files="$files $library_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz"
     files="$files $library_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz"
-    files="$files $library_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib"
+    files="$files $(ungated_copy "$library_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib")"
   done
   local memory
   for memory in fakeregfile_64x64 fakeram7_64x256 fakeregfile_32x46; do

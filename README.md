@@ -124,7 +124,7 @@ specified macro models, so they are estimates. Bench figures come from
 | Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | 2 chains, pass | 12 chains, pass | `make scan-shift`, `make scan-shift-eco` |
 | Four-state check after reset | no unknown control output | pass | pass | pass (revision RTL) | pass (revision RTL) | `make xcheck`, `make xcheck-eco` |
 | ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 152.5 ps | | taken by ECO 1 | `make lane-reserves`, `make top-reserves` |
-| Flat timing | >= 0 ps | | pass (top run 18): func SS +17.7 / +20.8 ps, FF +195.9 / +0.9 ps; shift SS +25.5 / +31.8, FF +343.7 / +5.3 ps | | pass: func SS +4.4 / +20.9 ps, FF +168.3 / +5.6 ps; shift SS +5.3 / +32.3, FF +339.0 / +9.5 ps | `make flat-timing`, `make flat-timing-eco` |
+| Flat timing | >= 0 ps | | pass (top run 18): func SS +17.7 / +20.8 ps, FF +195.9 / +0.9 ps; shift SS +17.6 / +20.8, FF +341.5 / +0.9 ps, every register clocked | | pass: func SS +4.4 / +20.9 ps, FF +168.3 / +5.6 ps; shift SS +5.3 / +32.3, FF +339.0 / +9.5 ps | `make flat-timing`, `make flat-timing-eco` |
 
 The plan's cells as placed were corrected from the measured figures
 (design plan, section Planned size). The top's own logic is above 18,000
