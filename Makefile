@@ -394,7 +394,7 @@ lane-eco-final: lane-eco-route
 TOP_ECO_REVISION = $(TOP) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ECO_RESULTS) \
                    SDC_FILE=$(CURDIR)/constraints/siu_top_eco_flow.sdc
 
-.PHONY: top-eco-route top-eco-swaps top-eco-final
+.PHONY: top-eco-route top-eco-swaps top-eco-sizes top-eco-final
 
 # The revised partition's views are made once, by lane-eco-final, so that
 # make signoff does not route the revised partition a second time here.
@@ -408,11 +408,18 @@ top-eco-route: top-eco-netlist $(LANE_ECO_BUILD)/siu_lane_WC.lib
 	$(MAKE) --no-print-directory top-eco-swaps
 
 # The second pass at the top also buffers the nets that its extraction finds
-# over their slew limit.
+# over their slew limit, and a third sizes the gates of the paths that still
+# fail on the second pass's extraction.
 top-eco-swaps:
 	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco_swaps \
 	  SIU_ECO_START=$(TOP_ECO_RESULTS)/6_1_fill.odb SIU_ECO_SPEF=$(TOP_ECO_RESULTS)/6_1_fill_eco.spef \
 	  SIU_ECO_EDITS= SIU_ECO_REPAIR="flavour slew"
+	$(MAKE) --no-print-directory top-eco-sizes
+
+top-eco-sizes:
+	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco_sizes \
+	  SIU_ECO_START=$(TOP_ECO_RESULTS)/6_1_fill.odb SIU_ECO_SPEF=$(TOP_ECO_RESULTS)/6_1_fill_eco.spef \
+	  SIU_ECO_EDITS= SIU_ECO_REPAIR=size
 	cp $(TOP_CLOSED)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_REVISION) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -655,6 +655,14 @@ The stage works in this order:
   loads. The edit reuses gates of the base where they stand, so some of its
   nets run far, and the revised top's first routed build had 27 pins on
   five nets 0.1 to 75 ps over the 320 ps limit at SS.
+* Gate sizing, where the repairs ask for it (the revised top's third
+  pass). ``repair_timing`` gives the cells of failing setup paths a larger
+  drive or a faster flavour, registers included, and then adds buffers
+  where that falls short, aiming at 10 ps above zero on the start's
+  extraction. On the revised top of top run 18, flavour swaps alone left
+  -211.3 ps on the compaction's credit counters, whose paths start at a
+  register of drive 1 with nine loads and run through gates of the edit at
+  150 to 250 ps of slew.
 * At the top, with edits, buffers on the edited nets
   (``::siu::eco_buffer_edits``). The edit copies the revision's synthesized
   netlist, which has no buffers, so its select nets in the compaction pick
@@ -664,8 +672,8 @@ The stage works in this order:
   nets alone, with every other net marked as not to be touched. Repair
   alone put 64 small buffers on those ten nets, which with the edit's 340
   cells passes the 400-cell budget.
-* Legalization with every recorded cell locked, so that only new cells
-  move. At the top each new cell keeps a site clear on either side
+* Legalization with every recorded cell of its old footprint locked, so
+  that only new and resized cells move. At the top each new cell keeps a site clear on either side
   (``::siu::eco_padding``), because a new cell beside a transport flop left
   that flop's scan input without an access point in the revision's first
   try. The wires of the nets on new or moved cells and their neighbours are
@@ -687,7 +695,8 @@ The stage works in this order:
 * Fillers go back in, and the result is extracted and timed again.
 
 With edits, a second run of the stage without edits swaps flavours on the
-first run's own extraction (``make lane-eco-swaps``, ``make top-eco-swaps``).
+first run's own extraction (``make lane-eco-swaps``, ``make top-eco-swaps``),
+and at the top a third sizes gates on the second's (``make top-eco-sizes``).
 The revised top is timed with ``constraints/siu_top_eco_flow.sdc``, which
 takes the base flow's 801 ps bound off the compaction window's paths,
 since ECO 1 uses that reserve.

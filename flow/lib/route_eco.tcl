@@ -10,7 +10,7 @@ source $::env(SIU_FLOW)/lib/eco.tcl
 # legalized with every other cell locked, and only the nets on their pins
 # are routed again. Inputs: SIU_ECO_START (database), SIU_ECO_SPEF (its
 # extracted parasitics), SIU_ECO_EDITS (Tcl files of netlist edits, may be
-# empty) and SIU_ECO_REPAIR (any of flavour, hold and slew).
+# empty) and SIU_ECO_REPAIR (any of flavour, hold, slew and size).
 read_db $::env(SIU_ECO_START)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -63,6 +63,21 @@ if {"hold" in $repairs} {
 # 0.1 to 75 ps over the 320 ps limit at SS.
 if {"slew" in $repairs} {
   ::siu::buffer_slew_nets $::siu::eco_slew_buffer $::env(REPORTS_DIR)/5_eco_slew.rpt
+}
+
+# GATE SIZING
+# Where the repairs ask for it, cells on failing setup paths take a larger
+# drive or a faster flavour, and buffers where that falls short, timed on the
+# start's extraction. Flavour swaps alone left the revised top at -211 ps on
+# the compaction's credit counters, whose paths run through gates of the
+# edit that drive up to 13 loads at 150 to 250 ps of slew, from a register
+# of drive 1 with nine loads.
+if {"size" in $repairs} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin $::siu::eco_size_margin -max_passes 200
+  ::siu::eco_report sizes
+  repair_timing -setup -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin $::siu::eco_size_margin -max_passes 200
+  ::siu::eco_report buffers
 }
 
 # BUFFERS ON THE EDITED NETS

@@ -98,6 +98,7 @@ set ::siu::eco_hold_margin  5.0    ;# ps of hold that flavour swaps keep on the 
 set ::siu::eco_delay_margin 3.0    ;# ps of hold below which an input takes a delay cell
 set ::siu::eco_delay_setup  10.0   ;# ps of setup that an input must keep behind its delay cell
 set ::siu::eco_setup_margin 40.0   ;# ps of setup that a cell made slower must keep
+set ::siu::eco_size_margin  10.0   ;# ps of setup that gate sizing aims above zero
 set ::siu::eco_hold_cell    BUFx2_ASAP7_75t_R
 set ::siu::eco_padding      1      ;# sites kept clear beside each new cell
 set ::siu::eco_route_all    1      ;# every signal net routed again after an edit
