@@ -394,7 +394,7 @@ lane-eco-final: lane-eco-route
 TOP_ECO_REVISION = $(TOP) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ECO_RESULTS) \
                    SDC_FILE=$(CURDIR)/constraints/siu_top_eco_flow.sdc
 
-.PHONY: top-eco-route top-eco-swaps top-eco-sizes top-eco-final
+.PHONY: top-eco-route top-eco-swaps top-eco-sizes top-eco-hold top-eco-final
 
 # The revised partition's views are made once, by lane-eco-final, so that
 # make signoff does not route the revised partition a second time here.
@@ -420,6 +420,16 @@ top-eco-sizes:
 	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco_sizes \
 	  SIU_ECO_START=$(TOP_ECO_RESULTS)/6_1_fill.odb SIU_ECO_SPEF=$(TOP_ECO_RESULTS)/6_1_fill_eco.spef \
 	  SIU_ECO_EDITS= SIU_ECO_REPAIR=size
+	$(MAKE) --no-print-directory top-eco-hold
+
+# The signal nets routed again beside the clock wires add to their
+# capacitance, so some capture clocks arrive a few ps later than in the
+# base. Scan paths that the base held at under 2 ps at FF then miss hold,
+# and a fourth pass puts delay cells on them.
+top-eco-hold:
+	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco_hold \
+	  SIU_ECO_START=$(TOP_ECO_RESULTS)/6_1_fill.odb SIU_ECO_SPEF=$(TOP_ECO_RESULTS)/6_1_fill_eco.spef \
+	  SIU_ECO_EDITS= SIU_ECO_REPAIR=hold
 	cp $(TOP_CLOSED)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_REVISION) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -696,7 +696,11 @@ The stage works in this order:
 
 With edits, a second run of the stage without edits swaps flavours on the
 first run's own extraction (``make lane-eco-swaps``, ``make top-eco-swaps``),
-and at the top a third sizes gates on the second's (``make top-eco-sizes``).
+and at the top a third sizes gates on the second's (``make top-eco-sizes``)
+and a fourth puts delay cells on the hold misses that follow
+(``make top-eco-hold``). The signal nets routed again beside the clock
+wires add to their capacitance, so on the revised top of top run 18 two
+scan paths that the base held at under 2 ps at FF missed by up to 1.9 ps.
 The revised top is timed with ``constraints/siu_top_eco_flow.sdc``, which
 takes the base flow's 801 ps bound off the compaction window's paths,
 since ECO 1 uses that reserve.
