@@ -246,8 +246,9 @@ are outputs that drive nothing: 1,511 dummy clock loads, 461 unused
 memory output bits and 65 reserved or unused input bits.
 
 The sign-off command's own timing was not affected, since it times these
-registers itself. The clock-pin slew of ``make targets`` in shift mode read
-the same libraries and now reads the copy too.
+registers itself. ``make targets`` measures no clock figure in shift mode
+(its balance is taken in func mode, and no SDC limits the slew on clock
+paths), so it was not affected. Its sessions read the copy too.
 ``make targets`` was not run, since it also measures the revised top,
 which is not rebuilt.
 

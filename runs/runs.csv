@@ -48,3 +48,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 18_top_reload,2026-12-26,siu_top,route,11.8,0,-2.8,,0,,,677818a,0 markers; 393537 um of wire
 18_top_reload,2026-12-26,siu_top,routed ECO,28.8,0,0.9,,0,,,4d7bab4,flavour swaps only (12 cells); the hold delay cells stopped detailed routing twice on DRT-1231; corner timing func SS +28.8 FF hold +0.9 shift FF hold +5.3
 18_top_reload,2026-12-26,siu_top,sign-off,28.8,0,0.9,,0,5192,32497,4d7bab4,SIGNOFF PASS 29 checks; shift SS setup +11.8; clock-pin slew 49.6 ps at TT; port skew 39.0 ps; IR 0.79/0.75%; die 72261 um2; 231.8 mW
+19_top_eco_reload,2026-12-26,siu_top_eco,routed ECO,-593.7,-26688.9,2.2,,0,,,d093d6c,ECO 1 on top run 18 (261 added 249 removed; 12 BUFx16f on edited nets of 62-76 loads; 5 hold delay cells): every signal net routed again; 0 markers in 8 iterations; worst path from a drive-1 register with 9 loads into the credit counters
+19_top_eco_reload,2026-12-26,siu_top_eco,routed ECO,-211.3,-1337.6,2.1,,0,,,d093d6c,second pass: 666 faster and 6 slower flavour swaps; one slew buffer
+19_top_eco_reload,2026-12-26,siu_top_eco,routed ECO,2.0,0,0.8,,0,,,5a43a9e,third pass (gate sizing): 69 resized then 3 buffers and 5 resized; 28 cells legalized (max 1.1 um); sign-off of this layout failed hold FF by 1.9 ps on 2 scan paths (capture clock 7.7 ps later than in the base)
+19_top_eco_reload,2026-12-26,siu_top_eco,routed ECO,1.7,0,3.9,,0,,,db9d011,fourth pass: 2 hold delay cells; 0 markers
+19_top_eco_reload,2026-12-26,siu_top_eco,sign-off,1.7,0,3.1,,0,5200,32545,db9d011,SIGNOFF PASS 30 checks; 297 added 10 moved 249 removed 511 resized; shift SS +12.8; port skew 37.3 ps; slew 51.1 ps; IR 0.79/0.75%; 232.3 mW; flat-timing-eco func SS -32.4 ps on cfg_round into lane 3
