@@ -391,8 +391,12 @@ lane-eco-final: lane-eco-route
 # The revised top: the signed-off top with ECO 1's netlist edits, timed and
 # routed with the revised partition's views, and with the compaction pick at
 # the clock's bound, since ECO 1 takes the reserve kept there.
+# The revision's routing runs alone once the base top is signed off, so it
+# takes more threads than the other stages (a run repeats exactly only at
+# its own thread count).
+TOP_ECO_CORES    := 12
 TOP_ECO_REVISION = $(TOP) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ECO_RESULTS) \
-                   SDC_FILE=$(CURDIR)/constraints/siu_top_eco_flow.sdc
+                   SDC_FILE=$(CURDIR)/constraints/siu_top_eco_flow.sdc NUM_CORES=$(TOP_ECO_CORES)
 
 .PHONY: top-eco-route top-eco-swaps top-eco-sizes top-eco-hold top-eco-final
 
@@ -401,10 +405,12 @@ TOP_ECO_REVISION = $(TOP) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ECO_RESULTS) \
 $(LANE_ECO_BUILD)/siu_lane_WC.lib:
 	$(MAKE) --no-print-directory lane-eco-final
 
+# The first pass also puts a buffer at each partition input of a net that
+# reaches several partitions, whose slew the partitions' views do not show.
 top-eco-route: top-eco-netlist $(LANE_ECO_BUILD)/siu_lane_WC.lib
 	$(TOP_ECO_REVISION) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=route_eco \
 	  SIU_ECO_START=$(BUILD)/siu_top/final.odb SIU_ECO_SPEF=$(TOP_CLOSED)/6_final.spef \
-	  SIU_ECO_EDITS=$(TOP_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold"
+	  SIU_ECO_EDITS=$(TOP_ECO_RESULTS)/eco_netlist.edits.tcl SIU_ECO_REPAIR="flavour hold partition"
 	$(MAKE) --no-print-directory top-eco-swaps
 
 # The second pass at the top also buffers the nets that its extraction finds

@@ -151,6 +151,18 @@ test inputs and ``scan_out`` come straight from top ports and get 300 ps.
 ``rst_n`` of the partition comes from a retiming flop of the top and is
 timed like any other registered input.
 
+Synthesis merges the top flops of a bit that several partitions take.
+``cfg_round`` leaves one flop and one inverter for all four partitions, and
+``grd_valid`` and the partitions' reset reach lanes 1 to 3 and lanes 2 and 3
+from one buffer each. Such a net runs up to 290 um, against the budget's
+short wire. The
+top times each partition by its Liberty view, whose setup constraint does
+not grow with the input slew, so the top's own timing does not see what
+that slew costs inside the partition. The revised top therefore buffers
+every partition input of such a net (Routed ECO), and flat timing checks
+both tops across the boundary. In the base partitions ``cfg_round`` has no
+load, and flat timing of the base top passes on the other two nets.
+
 Top floorplan
 -------------
 
@@ -655,6 +667,14 @@ The stage works in this order:
   loads. The edit reuses gates of the base where they stand, so some of its
   nets run far, and the revised top's first routed build had 27 pins on
   five nets 0.1 to 75 ps over the 320 ps limit at SS.
+* Buffers at partition inputs, where the repairs ask for them (the
+  revised top's first pass). A net that drives inputs of two or more
+  partitions takes one ``BUFx6f`` at each of those partitions, chained in
+  order of distance from the driver, so that each buffer drives its
+  partition's pins and the wire to the next (section Partition port
+  budgets). On the revised top this gives 11 buffers on four nets. Without
+  them one INVx5 drove ``cfg_round`` over 290 um and 96 fF, and flat timing
+  read 882 ps of slew at lane 3's input buffer and -32.4 ps of setup at SS.
 * Gate sizing, where the repairs ask for it (the revised top's third
   pass). ``repair_timing`` gives the cells of failing setup paths a larger
   drive or a faster flavour, registers included, and then adds buffers
@@ -863,9 +883,11 @@ Every stage leaves its database in ``build/flow/results/asap7/<level>/base``
 ``5_route.odb``, ``6_final.odb``), and ORFS skips a stage whose database is
 newer than its inputs, so each target restarts from the last current
 database. A change of the RTL, a library view or a stage's script makes
-the stages after it run again. The thread count is fixed at 6. When a
-sign-off run shares the machine, both are given 4 (``NUM_CORES=4`` on
-make's command line, ``-j 4`` for ``signoff``).
+the stages after it run again. The thread count is fixed at 6, and at 12
+for the revised top's routed ECO passes (``TOP_ECO_CORES``), which in
+``make signoff`` run alone once the base top's sign-off has ended. A run
+repeats exactly only at its own thread count, since detailed routing
+splits its work by thread.
 
 A long run can be pinned to a copy of the RTL with ``RTL_DIR``, for example
 ``make lane-final RTL_DIR=build/flow/rtl_run2``. Edits in ``rtl/`` during

@@ -458,6 +458,57 @@ proc ::siu::buffer_slew_nets {master report} {
   return $count
 }
 
+# PARTITION INPUTS
+# A net that drives inputs of two or more partitions takes one buffer of the
+# given master at each partition, chained in order of distance from the
+# driver, so that each buffer drives its partition's pins and the wire to the
+# next. Synthesis keeps one register for a bit that every partition takes,
+# and on the revised top one INVx5 drove cfg_round across 290 um to four
+# partitions (96 fF). The top times a partition by its view, whose setup
+# does not grow with the input slew, so only flat timing saw the 882 ps slew
+# at lane 3's input buffer. Returns the number of buffers.
+proc ::siu::buffer_partition_nets {master} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET} || [llength [$net getBTerms]]} { continue }
+    set driver ""
+    set partitions [dict create]
+    foreach iterm [$net getITerms] {
+      set instance [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && $instance in $::siu::lane_instances} {
+        dict lappend partitions $instance $iterm
+      }
+    }
+    if {$driver eq "" || [dict size $partitions] < 2} { continue }
+
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set order {}
+    dict for {instance pins} $partitions {
+      lassign [[lindex $pins 0] getAvgXY] found x y
+      lappend order [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $instance $x $y]
+    }
+    set name [$net getName]
+    set remaining [lsort -integer -index 0 $order]
+    while {[llength $remaining]} {
+      set loads {}
+      foreach entry $remaining {
+        lappend loads {*}[dict get $partitions [lindex $entry 1]]
+      }
+      lassign [lindex $remaining 0] distance instance x y
+      incr count
+      ::siu::buffer_loads $net $loads $cell eco_partition_$count $x $y
+      set net [$block findNet eco_partition_net_$count]
+      utl::info FLW 986 "ECO: $name into $instance buffered by eco_partition_$count."
+      set remaining [lrange $remaining 1 end]
+    }
+  }
+  return $count
+}
+
 # Buffers on the nets that the edit changed, for slew, capacitance and
 # fanout, with every other net kept as it is. A net of the limit's loads or
 # more first takes one strong buffer at the centre of its loads, since repair

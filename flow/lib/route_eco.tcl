@@ -10,7 +10,7 @@ source $::env(SIU_FLOW)/lib/eco.tcl
 # legalized with every other cell locked, and only the nets on their pins
 # are routed again. Inputs: SIU_ECO_START (database), SIU_ECO_SPEF (its
 # extracted parasitics), SIU_ECO_EDITS (Tcl files of netlist edits, may be
-# empty) and SIU_ECO_REPAIR (any of flavour, hold, slew and size).
+# empty) and SIU_ECO_REPAIR (any of flavour, hold, slew, partition and size).
 read_db $::env(SIU_ECO_START)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -63,6 +63,11 @@ if {"hold" in $repairs} {
 # 0.1 to 75 ps over the 320 ps limit at SS.
 if {"slew" in $repairs} {
   ::siu::buffer_slew_nets $::siu::eco_slew_buffer $::env(REPORTS_DIR)/5_eco_slew.rpt
+}
+
+# BUFFERS AT PARTITION INPUTS
+if {"partition" in $repairs} {
+  ::siu::buffer_partition_nets $::siu::eco_partition_buffer
 }
 
 # GATE SIZING

@@ -106,4 +106,5 @@ set ::siu::eco_buffer_edits 1      ;# nets of the edit buffered before legalizat
 set ::siu::eco_fanout_limit 48     ;# loads from which an edited net takes one strong buffer first
 set ::siu::eco_fanout_buffer BUFx16f_ASAP7_75t_R
 set ::siu::eco_slew_buffer  BUFx6f_ASAP7_75t_L    ;# at the driver of a net over its slew limit
+set ::siu::eco_partition_buffer BUFx6f_ASAP7_75t_L ;# at each partition input of a shared net
 set ::siu::eco_early_swaps  0      ;# no swaps on global-route estimates after an edit
