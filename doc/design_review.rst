@@ -192,7 +192,7 @@ or run has shown so far.
        (``make top-eco-probe``) and held to about 380 cells.
      - the probe on each candidate, the revised top's ``goals`` check
      - 357 cells on top run 16 at global routing, 363 on release 1.0;
-       307 added and moved in the revised top on top run 18 (run 19)
+       319 added and moved in the revised top on top run 18 (run 20)
    * - A3
      - Static drop on VSS had 0.56 mV left in release 1.0, and the same
        top logic moves into about two thirds of the rows.

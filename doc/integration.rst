@@ -672,7 +672,7 @@ database.
    * - Cells
      - At most 400 added or moved at each level (goal ``eco_cells``):
        348 added in the partition, none moved, and in the revised top
-       on top run 18, 297 added and 10 moved
+       on top run 18, 309 added (11 of them buffers at partition inputs) and 10 moved
    * - Scan
      - The same ports and chains. Each of ECO 2's flops follows its
        clock neighbour in that flop's chain, so the two chains of each

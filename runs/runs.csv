@@ -53,3 +53,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 19_top_eco_reload,2026-12-26,siu_top_eco,routed ECO,2.0,0,0.8,,0,,,5a43a9e,third pass (gate sizing): 69 resized then 3 buffers and 5 resized; 28 cells legalized (max 1.1 um); sign-off of this layout failed hold FF by 1.9 ps on 2 scan paths (capture clock 7.7 ps later than in the base)
 19_top_eco_reload,2026-12-26,siu_top_eco,routed ECO,1.7,0,3.9,,0,,,db9d011,fourth pass: 2 hold delay cells; 0 markers
 19_top_eco_reload,2026-12-26,siu_top_eco,sign-off,1.7,0,3.1,,0,5200,32545,db9d011,SIGNOFF PASS 30 checks; 297 added 10 moved 249 removed 511 resized; shift SS +12.8; port skew 37.3 ps; slew 51.1 ps; IR 0.79/0.75%; 232.3 mW; flat-timing-eco func SS -32.4 ps on cfg_round into lane 3
+20_top_eco_partition_inputs,2026-12-27,siu_top_eco,routed ECO,5.0,0,1.8,,0,,,686fc80,trial: fifth pass on run 19 (6 threads): 11 BUFx6f at the partition inputs of 4 shared nets (cfg_round to 4 partitions; grd_valid 3; reset 2; test_mode 2); 1437 violations after iteration 0 then 0 after 6 (39.7 min)
+20_top_eco_partition_inputs,2026-12-27,siu_top_eco,sign-off,5.0,0,1.9,,0,5201,32556,686fc80,trial layout: 30 checks pass and record fails (eco_cells 318 against run 19's 307); flat timing passes (func SS +4.4 ps; cfg_round into lane 3 +188.4 ps from -32.4)
+20_top_eco_partition_inputs,2026-12-27,siu_top_eco,routed ECO,-601.6,-27612.5,-0.2,,0,,,686fc80,first pass on 12 threads: ECO 1 edit and 11 partition input buffers (302 added 249 removed); every signal net routed again; 0 violations (52.8 min of detailed routing)
+20_top_eco_partition_inputs,2026-12-27,siu_top_eco,routed ECO,-218.9,-1357.4,-0.6,,0,,,686fc80,second pass: 644 faster and 4 slower flavour swaps; 2 slew buffers
+20_top_eco_partition_inputs,2026-12-27,siu_top_eco,routed ECO,0.7,0,-2.3,,0,,,686fc80,third pass (gate sizing): 63 resized (-9.6 ps) then 3 buffers and 4 resized (+4.7 ps on the start's extraction)
+20_top_eco_partition_inputs,2026-12-27,siu_top_eco,routed ECO,0.5,0,3.6,,0,,,686fc80,fourth pass: 2 hold delay cells; 0 violations
+20_top_eco_partition_inputs,2026-12-27,siu_top_eco,sign-off,0.5,0,2.9,,0,5201,32557,686fc80,SIGNOFF PASS 30 checks (--record); 309 added 10 moved 249 removed 485 resized; shift SS +5.5; port skew 36.2 ps; slew 49.9 ps; IR 0.79/0.75%; 232.3 mW; flat timing passes (func SS +0.5 / FF hold +2.9 ps)

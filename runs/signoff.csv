@@ -55,17 +55,17 @@ siu_top_eco,bench_pixel_samples_per_kcycle,3000
 siu_top_eco,bench_quad_latency_cycles,26
 siu_top_eco,bench_samples_per_kcycle,4000
 siu_top_eco,bench_sparse_samples_per_kcycle,1000
-siu_top_eco,cell_area_um2,5199.62
+siu_top_eco,cell_area_um2,5201.31
 siu_top_eco,core_area_um2,71033.8
 siu_top_eco,die_area_um2,72260.8
-siu_top_eco,eco_cells,307
+siu_top_eco,eco_cells,319
 siu_top_eco,excepted_endpoints,1076
 siu_top_eco,exceptions,16
-siu_top_eco,hold_slack_ns,0.00309
+siu_top_eco,hold_slack_ns,0.002868
 siu_top_eco,max_delays_ns,0.941
 siu_top_eco,period_ns,0.941
-siu_top_eco,power_mw,232.333
-siu_top_eco,setup_slack_ns,0.00174
+siu_top_eco,power_mw,232.329
+siu_top_eco,setup_slack_ns,0.000453
 siu_top_eco,synth_cells,24640
 siu_top_eco,timed_endpoints,32311
-siu_top_eco,wire_length_um,403956
+siu_top_eco,wire_length_um,404015

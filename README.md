@@ -17,15 +17,14 @@ groups at the ends of the strip (`doc/physical.rst`, Top floorplan). The
 picture above is top run 18 (`runs/18_top_reload.rst`), built from the RTL
 with the core reset's reload mend (commit b9d5aa8). Its sign-off run gives `SIGNOFF
 PASS` (29 checks), with the outline goal met. The revised top, ECO 1 on
-top run 18 (`runs/19_top_eco_reload.rst`), gives `SIGNOFF PASS`
-(30 checks) in the same outline. The partitions are unchanged, and
-both rebuilt partitions sign off as in release 1.0. So all four levels
-sign off on the current RTL, each by its own sign-off run in the working
-build. Scan shift and targets pass on both tops, and flat timing on the
-base. The flat timing of the revision misses setup at SS by 32.4 ps on
-the `cfg_round` input of the revised partitions (Status below), so the
-revision is not signed off as a whole. No `make signoff` from a clean checkout has been run on this
-RTL. Release 1.0 (commit 012f21c) is the last
+top run 18 with a buffer at each partition input of a net shared by
+several partitions (run 20, `runs/20_top_eco_partition_inputs.rst`),
+gives `SIGNOFF PASS` (30 checks) in the same outline. The partitions are
+unchanged, and both rebuilt partitions sign off as in release 1.0. So all
+four levels sign off on the current RTL, each by its own sign-off run in
+the working build, and scan shift, flat timing and targets pass on both
+tops. No `make signoff` from a clean checkout has been run on this RTL,
+so it is not yet released. Release 1.0 (commit 012f21c) is the last
 release. It does not carry the reload mend, and its tops (84,214 um2) miss
 the outline goal.
 
@@ -45,24 +44,25 @@ signoff` from a clean checkout rebuilt all four levels to GDS and gave
 
 ## Top run 18 and its revision
 
-Top run 18 and its revision (ECO 1 on it, `runs/19_top_eco_reload.rst`)
-timed by the sign-off command on extracted parasitics, against release
+Top run 18 and its revision (ECO 1 on it, run 20,
+`runs/20_top_eco_partition_inputs.rst`) timed by the sign-off command on
+extracted parasitics, against release
 1.0's top and top run 17 (`runs/17_top_split_files.rst`), the first build
 in the smaller outline.
 
-| Figure | Limit | Release 1.0 top | Top run 17 | Top run 18 | Revised top on run 18 |
+| Figure | Limit | Release 1.0 top | Top run 17 | Top run 18 | Revised top on run 18 (run 20) |
 |---|---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | PASS (30 checks) | FAIL: 27 pass, clocks fail | PASS (29 checks) | PASS (30 checks) |
 | Die area | <= 72,300 um2 | 84,214 um2 | 72,261 um2 | 72,261 um2 | 72,261 um2 |
-| Worst setup, func SS | >= 0 ps | +9.5 ps | +19.1 ps | +28.8 ps | +1.7 ps (compaction credit counter) |
-| Worst setup, shift SS | >= 0 ps | +55.6 ps | +30.7 ps | +11.8 ps (`rst_n` into `q_ready`) | +12.8 ps (`rst_n` into the shadow's drain flag) |
-| Worst hold, FF | >= 0 ps | +6.0 ps | +1.9 ps | +0.9 ps | +3.1 ps |
-| Port skew at SS | <= 47.05 ps | 29.6 ps | 31.9 ps | 39.0 ps | 37.3 ps |
-| Clock-pin slew at TT | <= 60 ps | 52.2 ps | 105.4 ps on 16 of 7,080 pins | 49.6 ps (7,083 pins) | 51.1 ps (7,083 pins) |
+| Worst setup, func SS | >= 0 ps | +9.5 ps | +19.1 ps | +28.8 ps | +0.5 ps (compaction credit counter) |
+| Worst setup, shift SS | >= 0 ps | +55.6 ps | +30.7 ps | +11.8 ps (`rst_n` into `q_ready`) | +5.5 ps (`rst_n` into the shadow's drain flag) |
+| Worst hold, FF | >= 0 ps | +6.0 ps | +1.9 ps | +0.9 ps | +2.9 ps |
+| Port skew at SS | <= 47.05 ps | 29.6 ps | 31.9 ps | 39.0 ps | 36.2 ps |
+| Clock-pin slew at TT | <= 60 ps | 52.2 ps | 105.4 ps on 16 of 7,080 pins | 49.6 ps (7,083 pins) | 49.9 ps (7,083 pins) |
 | Static IR drop VDD / VSS | <= 1.0% | 0.83% / 0.92% | 0.79% / 0.75% | 0.79% / 0.75% | 0.79% / 0.75% |
 | Power at TT (workload) | | 231.2 mW | 232.2 mW | 231.8 mW | 232.3 mW |
-| Wire length | | 372,129 um | 418,799 um | 393,540 um | 403,956 um |
-| ECO cells added / moved / removed / resized | added and moved <= 400 | | | | 297 / 10 / 249 / 511 |
+| Wire length | | 372,129 um | 418,799 um | 393,540 um | 404,015 um |
+| ECO cells added / moved / removed / resized | added and moved <= 400 | | | | 309 / 10 / 249 / 485 |
 
 ## Release 1.0
 
@@ -100,7 +100,7 @@ the two ECOs go in as patches in `eco/` (`runs/eco_trials.rst`).
 
 Figures name the run that made them: partition run 7, top run 18, the
 revision's second build for the partition and the revised top on top run
-18 (run 19). Each is timed by the sign-off command on extracted parasitics
+18 (run 20). Each is timed by the sign-off command on extracted parasitics
 unless marked. The partitions were rebuilt from a clean checkout for top
 run 18 and their sign-off runs matched the recorded figures. Paths through
 the memories and the IR and power figures rest on typical-only or
@@ -109,17 +109,17 @@ specified macro models, so they are estimates. Bench figures come from
 
 | Target | Limit | siu_lane | siu_top | siu_lane_eco | siu_top_eco | Run |
 |---|---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (29 checks) | PASS (29 checks), top run 18 | PASS (30 checks) | PASS (30 checks), run 19 | sign-off |
-| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +11.8 ps (shift; func +28.8 ps) | +4.4 ps | +1.7 ps (func; shift +12.8 ps) | sign-off `slack` |
-| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +26.2 / +0.9 ps | +20.0 / +5.2 ps | +25.5 / +3.1 ps | sign-off `slack` |
-| Port skew at SS | <= 47.05 ps | 13.8 ps | 39.0 ps | 13.6 ps | 37.3 ps | sign-off `clocks` |
-| Clock-pin slew at TT | <= 60 ps | pass | 49.6 ps | 48.9 ps | 51.1 ps | sign-off `clocks` |
+| Sign-off command | SIGNOFF PASS | PASS (29 checks) | PASS (29 checks), top run 18 | PASS (30 checks) | PASS (30 checks), run 20 | sign-off |
+| Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +11.8 ps (shift; func +28.8 ps) | +4.4 ps | +0.5 ps (func; shift +5.5 ps) | sign-off `slack` |
+| Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +26.2 / +0.9 ps | +20.0 / +5.2 ps | +25.3 / +2.9 ps | sign-off `slack` |
+| Port skew at SS | <= 47.05 ps | 13.8 ps | 39.0 ps | 13.6 ps | 36.2 ps | sign-off `clocks` |
+| Clock-pin slew at TT | <= 60 ps | pass | 49.6 ps | 48.9 ps | 49.9 ps | sign-off `clocks` |
 | Router markers, DRC, LVS | 0, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off `routing`, `drc`, `lvs` |
 | Static IR drop, VDD / VSS | 2.0% / 1.0% | 0.95% | 0.79% / 0.75% | 0.95% / 0.93% | 0.79% / 0.75% | sign-off `ir`, estimates |
 | Power at TT (workload) | | 43.7 mW | 231.8 mW with the partitions | 43.8 mW | 232.3 mW with the partitions | sign-off `power`, estimates |
 | Throughput, fully covered quads | >= 4000 samples/kcycle | | 4000 | 4000 (revision bench) | 4000 (revision bench) | bench `+test=workload` |
 | Latency, acceptance to first sample | <= 28 cycles | | 26 | 26 (revision bench) | 26 (revision bench) | bench `+test=latency` |
-| Cells added / moved / removed / resized by an ECO | added and moved <= 400 per level | | | 348 / 0 / 0 / 18 | 297 / 10 / 249 / 511 | sign-off (partition: release run) |
+| Cells added / moved / removed / resized by an ECO | added and moved <= 400 per level | | | 348 / 0 / 0 / 18 | 309 / 10 / 249 / 485 | sign-off (partition: release run) |
 | SLVT share of cells | <= 25% | 11.3% | 3.6% | 11.3% | 4.2% | `make targets` |
 | Outline | partition <= 1:2, top 2:1 | 84.13 x 146.34 um (1:1.74) | 380.16 x 190.08 um (2:1), sign-off `goals` and the floorplan check | frozen | frozen | `make targets` |
 | Starting utilization | partition 50% | 51.4% | | | | `make targets` |
@@ -131,7 +131,7 @@ specified macro models, so they are estimates. Bench figures come from
 | Scan shift through every chain | all chains | 2 chains, pass | 12 chains, pass | 2 chains, pass | 12 chains, pass | `make scan-shift`, `make scan-shift-eco` |
 | Four-state check after reset | no unknown control output | pass | pass | pass (revision RTL) | pass (revision RTL) | `make xcheck`, `make xcheck-eco` |
 | ECO reserve, setup slack of each ECO's stage at SS | >= 140 ps | multiply stage 2: 189.6 ps | compaction pick: 152.5 ps | | taken by ECO 1 | `make lane-reserves`, `make top-reserves` |
-| Flat timing | >= 0 ps | | pass (top run 18): func SS +17.7 / +20.8 ps, FF +195.9 / +0.9 ps; shift SS +17.6 / +20.8, FF +341.5 / +0.9 ps, every register clocked | | FAIL (run 19): func SS -32.4 / +20.9 ps, FF +202.4 / +3.1 ps; shift SS +20.5 / +20.9, FF +379.0 / +3.1 ps | `make flat-timing`, `make flat-timing-eco` |
+| Flat timing | >= 0 ps | | pass (top run 18): func SS +17.7 / +20.8 ps, FF +195.9 / +0.9 ps; shift SS +17.6 / +20.8, FF +341.5 / +0.9 ps, every register clocked | | pass (run 20): func SS +0.5 / +20.9 ps, FF +198.1 / +2.9 ps; shift SS +13.6 / +20.9, FF +376.2 / +2.9 ps | `make flat-timing`, `make flat-timing-eco` |
 
 The plan's cells as placed were corrected from the measured figures
 (design plan, section Planned size). The top's own logic is above 18,000
@@ -150,25 +150,18 @@ Closed:
 - the top in the smaller outline with the reload mend (top run 18),
   signed off (`SIGNOFF PASS`, 29 checks), with scan shift and the
   compaction pick's reserve (152.5 ps) passing;
-- the revised top on top run 18 (run 19), signed off (`SIGNOFF PASS`,
-  30 checks, 307 ECO cells added and moved), with scan shift and targets
-  passing;
+- the revised top on top run 18 (run 20), signed off (`SIGNOFF PASS`,
+  30 checks, 319 ECO cells added and moved), with scan shift, flat timing
+  and targets passing;
 - the routed ECO stage (`flow/lib/route_eco.tcl`), used for the top's last
-  hold misses and for both ECOs, with buffers for the edit's wide nets and
-  a slew repair on the routed extraction;
+  hold misses and for both ECOs, with buffers for the edit's wide nets, a
+  slew repair on the routed extraction, gate sizing, and buffers at the
+  partition inputs of nets that several partitions share;
 - the revision's specification, model, bench patches and their fault runs,
   and the proofs behind ECO 2 (`make eco-sticky-proof`,
   `make lane-eco-guide-proof`).
 
 Open:
-- flat timing of the revision (`make flat-timing-eco`), func SS setup
-  -32.4 ps into lane 3's rounding mode register. Synthesis keeps one
-  `cfg_round` register for all four partitions (`g_port[3]`'s, clocked
-  60 ps after the mean through a far-register repeater), and one INVx5
-  drives the four pins, 95.9 fF with the partitions' inner wires, so lane
-  3's input buffer sees 882 ps of slew. The top's sign-off times the
-  partition by its Liberty view and does not report it. The miss needs an
-  ECO on the revised top and stands in `signoff/pending`;
 - a release of the current RTL: one `make signoff` from a clean checkout
   and `signoff run --release` on all four levels.
 
@@ -178,9 +171,12 @@ typical-only macro models (marked as estimates), the sticky proof, which
 checks the formula of `eco/sticky_check.sv` rather than the patched RTL
 itself (the guide proof and the revision's bench tie the two), the
 drop estimate at global routing, which ranks floorplans but is not the
-sign-off figure, and thin margins: the revised top's setup at SS is
-+1.7 ps on the compaction's credit counters after gate sizing, and the
-base top's hold at FF is +0.9 ps.
+sign-off figure, the partitions' Liberty views, whose setup on an input
+does not grow with its slew (flat timing is the check across the
+boundary, and the base top keeps its nets shared by several partitions
+unbuffered, since they pass there), and thin margins: the revised top's
+setup at SS is +0.5 ps on the compaction's credit counters after gate
+sizing, and the base top's hold at FF is +0.9 ps.
 
 ## Layout of the repository
 
