@@ -98,10 +98,13 @@ base_top_chain() {
 revised_top_chain() {
   await top-final lane-eco-final
   item top-eco-final "" run top-eco-final
+
+  # Scan shift reads the database itself, so it runs beside the sign-off.
+  item scan-shift-eco "^scan-shift: " run scan-shift-eco &
   await signoff-siu_lane_eco
   item signoff-siu_top_eco "^SIGNOFF " signoff_level siu_top_eco
-  item scan-shift-eco "^scan-shift: " run scan-shift-eco
   item flat-timing-eco "^flat timing: " run flat-timing-eco
+  wait
 }
 
 # The patched copy is written once, before anything reads it.

@@ -222,8 +222,12 @@ ends with one line, `ci: N passed, N failed`.
 checkout, runs `signoff run` on each and then the own checks, and prints
 one summary line per item. After the partition, the top and the revised
 partition are built side by side, and each sign-off run starts as soon as
-its level is written (about 15 threads at the peak). It takes hours and
-runs outside CI. `make
+its level is written. The revised top's routing runs on 12 threads, and
+with the base top's sign-off beside its first hour the peak is about 18
+threads. The longest chain (partition, base top, revised top, its sign-off
+and flat timing) comes to about five and a half hours by the stage times
+of release 1.0 and run 20, so the run is started at the beginning of a
+working day, outside CI. `make
 handoff` then collects each signed-off level's views (GDS, netlist, SPEF per
 corner, SDC per mode, and the partition's LEF and Liberty per corner) into
 `build/handoff/`.
