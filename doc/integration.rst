@@ -43,9 +43,9 @@ upright at y = 6.48 to 34.48 um, in two groups at the ends of the strip:
      - R0
      - 369.630 to 377.990
 
-These positions and the pins below are those of top run 17. Release 1.0
-(commit 012f21c) is 410.4 x 205.2 um with the files upright at the west
-end of the strip.
+These positions and the pins below are those of top runs 17 and 18, and
+so of release 1.1 (commit 4830f49). Release 1.0 (commit 012f21c) is
+410.4 x 205.2 um with the files upright at the west end of the strip.
 
 Pins
 ----

@@ -60,3 +60,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,no
 20_top_eco_partition_inputs,2026-12-27,siu_top_eco,routed ECO,0.7,0,-2.3,,0,,,686fc80,third pass (gate sizing): 63 resized (-9.6 ps) then 3 buffers and 4 resized (+4.7 ps on the start's extraction)
 20_top_eco_partition_inputs,2026-12-27,siu_top_eco,routed ECO,0.5,0,3.6,,0,,,686fc80,fourth pass: 2 hold delay cells; 0 violations
 20_top_eco_partition_inputs,2026-12-27,siu_top_eco,sign-off,0.5,0,2.9,,0,5201,32557,686fc80,SIGNOFF PASS 30 checks (--record); 309 added 10 moved 249 removed 485 resized; shift SS +5.5; port skew 36.2 ps; slew 49.9 ps; IR 0.79/0.75%; 232.3 mW; flat timing passes (func SS +0.5 / FF hold +2.9 ps)
+21_release,2026-12-27,siu_lane,make signoff,16.5,0,5.2,,0,4802,36256,4830f49,clean checkout; layout equal to partition run 7; SIGNOFF PASS 29 checks; --release PASS
+21_release,2026-12-27,siu_top,make signoff,11.8,0,0.9,,0,5192,32497,4830f49,layout equal to top run 18; SIGNOFF PASS 30 checks; --release PASS; func SS +28.8; flat timing, scan shift, targets, reserves pass
+21_release,2026-12-27,siu_lane_eco,make signoff,4.4,0,5.2,,0,4839,36604,4830f49,layout equal to the revised partition's second build; 348 added 0 moved 0 removed 18 resized; SIGNOFF PASS 30 checks; --release PASS
+21_release,2026-12-27,siu_top_eco,make signoff,0.5,0,2.9,,0,5201,32557,4830f49,layout equal to run 20; 309 added 10 moved 249 removed 485 resized; SIGNOFF PASS 31 checks; --release PASS; flat timing and scan shift of the revision pass

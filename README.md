@@ -14,33 +14,29 @@ and AHB-Lite configuration over four instances of the hardened partition
 The top is built in 380.16 x 190.08 um (72,260 um2, the specification's
 outline goal is at most 72,300 um2), with the queue's register files in two
 groups at the ends of the strip (`doc/physical.rst`, Top floorplan). The
-picture above is top run 18 (`runs/18_top_reload.rst`), built from the RTL
-with the core reset's reload mend (commit b9d5aa8). Its sign-off run gives `SIGNOFF
-PASS` (29 checks), with the outline goal met. The revised top, ECO 1 on
-top run 18 with a buffer at each partition input of a net shared by
-several partitions (run 20, `runs/20_top_eco_partition_inputs.rst`),
-gives `SIGNOFF PASS` (30 checks) in the same outline. The partitions are
-unchanged, and both rebuilt partitions sign off as in release 1.0. So all
-four levels sign off on the current RTL, each by its own sign-off run in
-the working build, and scan shift, flat timing and targets pass on both
-tops. No `make signoff` from a clean checkout has been run on this RTL,
-so it is not yet released. Release 1.0 (commit 012f21c) is the last
-release. It does not carry the reload mend, and its tops (84,214 um2) miss
-the outline goal.
+picture above is top run 18 (`runs/18_top_reload.rst`).
 
-In release 1.0 both revisions are signed off at both levels: one `make
-signoff` from a clean checkout rebuilt all four levels to GDS and gave
-`SIGNOFF PASS` at each, and every own check passed (Release 1.0 below).
+Release 1.1 (commit 4830f49, `runs/21_release.rst`) signs off both
+revisions at both levels: one `make signoff` from a clean checkout rebuilt
+all four levels to GDS and gave `SIGNOFF PASS` at each, every own check
+passed (flat timing across the hierarchy among them), and `signoff run
+--release` passed on all four configurations.
 
 - `siu_lane`, the partition (run 7, `runs/07_lane_kept_adder.rst`).
-- `siu_top`, the top (run 15, `runs/12_top_run15.rst`).
+- `siu_top`, the top with the core reset's reload mend of commit b9d5aa8
+  (top run 18, `runs/18_top_reload.rst`).
 - `siu_lane_eco`, the partition with ECO 2 (`runs/13_eco_revision2.rst`).
-  The release run's sign-off counts 348 cells added, 0 moved, 0 removed and
+  The sign-off command counts 348 cells added, 0 moved, 0 removed and
   18 resized (flavour swaps), against 400 added and moved.
-- `siu_top_eco`, the top with ECO 1 over the revised partition
-  (`runs/14_eco_top_buffers.rst`). The release run's sign-off counts 368
-  cells added, 0 moved, 288 removed and 113 resized (flavour swaps), against
-  400 added and moved.
+- `siu_top_eco`, the top with ECO 1 over the revised partition, on top
+  run 18 with a buffer at each partition input of a net that several
+  partitions share (run 20, `runs/20_top_eco_partition_inputs.rst`). The
+  sign-off command counts 309 cells added, 10 moved, 249 removed and 485
+  resized, against 400 added and moved.
+
+Release 1.0 (commit 012f21c, `runs/15_release.rst`) is the one before. It
+does not carry the reload mend, and its tops (84,214 um2) miss the outline
+goal.
 
 ## Top run 18 and its revision
 
@@ -64,13 +60,11 @@ in the smaller outline.
 | Wire length | | 372,129 um | 418,799 um | 393,540 um | 404,015 um |
 | ECO cells added / moved / removed / resized | added and moved <= 400 | | | | 309 / 10 / 249 / 485 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 012f21c (`runs/15_release.rst`). `make signoff` ran
-on a fresh clone with an empty build folder, starting from commit 57db8cf
-and fast-forwarded to 012f21c before any stage that reads the changed
-files; every final layout equals the stage-by-stage build that the figures
-below come from.
+Release 1.1 is commit 4830f49 (`runs/21_release.rst`). `make signoff` ran
+on a fresh clone with an empty build folder in 6 h 14 min, and every final
+layout equals the stage-by-stage build that the figures below come from.
 
 | Level | `make signoff` | `signoff run --release` |
 |---|---|---|
@@ -101,15 +95,15 @@ the two ECOs go in as patches in `eco/` (`runs/eco_trials.rst`).
 Figures name the run that made them: partition run 7, top run 18, the
 revision's second build for the partition and the revised top on top run
 18 (run 20). Each is timed by the sign-off command on extracted parasitics
-unless marked. The partitions were rebuilt from a clean checkout for top
-run 18 and their sign-off runs matched the recorded figures. Paths through
+unless marked. Release 1.1 rebuilt all four to the same layouts, and its
+sign-off runs give the same figures. Paths through
 the memories and the IR and power figures rest on typical-only or
 specified macro models, so they are estimates. Bench figures come from
 `signoff run --only bench`.
 
 | Target | Limit | siu_lane | siu_top | siu_lane_eco | siu_top_eco | Run |
 |---|---|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (29 checks) | PASS (29 checks), top run 18 | PASS (30 checks) | PASS (30 checks), run 20 | sign-off |
+| Sign-off command | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks), top run 18 | PASS (30 checks) | PASS (31 checks), run 20 | release 1.1, `make signoff` and `--release` |
 | Core clock at SS, worst setup slack | >= 0 ps at 941 ps | +16.5 ps | +11.8 ps (shift; func +28.8 ps) | +4.4 ps | +0.5 ps (func; shift +5.5 ps) | sign-off `slack` |
 | Hold at SS / FF | >= 0 ps | +20.6 / +5.2 ps | +26.2 / +0.9 ps | +20.0 / +5.2 ps | +25.3 / +2.9 ps | sign-off `slack` |
 | Port skew at SS | <= 47.05 ps | 13.8 ps | 39.0 ps | 13.6 ps | 36.2 ps | sign-off `clocks` |
@@ -145,14 +139,16 @@ balance buffers and the port delay cells come on top. The partition has
 Closed:
 - specification, reference model and bit-exact RTL of both levels, and the
   self-checking testbench at both levels;
-- the partition and the revised partition, rebuilt from a clean checkout
-  and signed off (29 and 30 checks, record compared);
-- the top in the smaller outline with the reload mend (top run 18),
-  signed off (`SIGNOFF PASS`, 29 checks), with scan shift and the
-  compaction pick's reserve (152.5 ps) passing;
-- the revised top on top run 18 (run 20), signed off (`SIGNOFF PASS`,
-  30 checks, 319 ECO cells added and moved), with scan shift, flat timing
-  and targets passing;
+- release 1.1 (commit 4830f49): one `make signoff` from a clean checkout
+  gives `SIGNOFF PASS` at all four levels with every own check passing,
+  and `signoff run --release` passes on all four;
+- the partition and the revised partition (29 and 30 checks, record
+  compared);
+- the top in the smaller outline with the reload mend (top run 18, 29
+  checks), with scan shift, flat timing and the compaction pick's reserve
+  (152.5 ps) passing;
+- the revised top on top run 18 (run 20, 30 checks, 319 ECO cells added
+  and moved), with scan shift, flat timing and targets passing;
 - the routed ECO stage (`flow/lib/route_eco.tcl`), used for the top's last
   hold misses and for both ECOs, with buffers for the edit's wide nets, a
   slew repair on the routed extraction, gate sizing, and buffers at the
@@ -161,9 +157,7 @@ Closed:
   and the proofs behind ECO 2 (`make eco-sticky-proof`,
   `make lane-eco-guide-proof`).
 
-Open:
-- a release of the current RTL: one `make signoff` from a clean checkout
-  and `signoff run --release` on all four levels.
+Nothing is open.
 
 Known weaknesses are listed in the run records: the top's two
 surviving mutants (caught by the internal checkers), figures that rest on
@@ -225,9 +219,8 @@ partition are built side by side, and each sign-off run starts as soon as
 its level is written. The revised top's routing runs on 12 threads, and
 with the base top's sign-off beside its first hour the peak is about 18
 threads. The longest chain (partition, base top, revised top, its sign-off
-and flat timing) comes to about five and a half hours by the stage times
-of release 1.0 and run 20, so the run is started at the beginning of a
-working day, outside CI. `make
+and flat timing) took 6 h 14 min in release 1.1, so the run is started at
+the beginning of a working day, outside CI. `make
 handoff` then collects each signed-off level's views (GDS, netlist, SPEF per
 corner, SDC per mode, and the partition's LEF and Liberty per corner) into
 `build/handoff/`.
